@@ -1,0 +1,175 @@
+Foehn-DEC design review
+=======================
+
+The plan was reviewed before design work against the requirements by
+reviewers who had no part in it. They worked concrete cases through it and
+recomputed its budgets, and reported only faults that they could show. The
+plan was then fixed. DR-13 to DR-16 come from a second review of the plan.
+Every finding held except DR-11. Runs are testbench runs and trial flow
+runs, whose records are kept with the runs. The assertions are in the RTL
+and are active in every run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 35 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-1
+     - In a frame of 900 tokens about 165 epsilon pushes arrive before the
+       first pop. Buckets of 16 entries overflow in about 40% of frames, and
+       a stalled push deadlocks the emitting pass.
+     - high
+     - A slot is queued at most once (inq bit). Entries are 10-bit slot
+       addresses, four to a word, so the 1,024 entries hold every slot. A
+       push to a full bucket goes to the nearest bucket with room, and a pop
+       reads the current cost.
+     - ``eps_one_bucket`` (every next-frame token has epsilon arcs, all
+       costs in one bucket). Assertion that no push is lost.
+   * - DR-2
+     - A configuration packet for the next utterance passes the ingress while
+       the previous utterance's last frame decodes. The rest of that frame
+       uses the new WFST base, bucket width and backpointer base.
+     - high
+     - Each frame captures a shadow set at its first beat and uses only that.
+       A new WFST base clears the cache tags at the start of its frame, and
+       each record drains at the base of the frame that confirms it.
+     - ``config_b2b``
+   * - DR-3
+     - States X (cost 40) and Y (cost 50) share a slot. Y reads the row
+       before X writes it and writes 50 over 40 without counting an
+       eviction.
+     - high
+     - The bank pipeline matches in-flight updates by row and forwards the
+       whole resident token.
+     - ``slot_collide``. Assertion that a live slot's cost never rises
+       within a frame.
+   * - DR-4
+     - Three winning updates reach one single-port bank within two cycles.
+       They need six port cycles, so the third misses a 5-cycle bound that
+       includes arbitration.
+     - high
+     - The bound runs from the bank grant to write-back, which takes 3
+       cycles. Each bank has a queue, the write cycle is reserved at the
+       grant, and queue time counts as a stall.
+     - Assertion on every update. ``slot_collide`` (all lanes on one bank).
+   * - DR-5
+     - With lines of eight arcs the cache holds 256 states, and nearly every
+       line of a 900-token frame misses. The read channel caps throughput at
+       about 1.55 relaxations per cycle.
+     - high
+     - Lines of four arcs in one beat, 512 lines, a separate epsilon table,
+       lines used in the frame kept and later misses streamed past the
+       cache, a prefetch 80 cycles ahead with 64 reads outstanding, a cap of
+       600 tokens on the workload and a read channel budget in the
+       specification.
+     - ``workload``, measuring ``relax_per_cycle`` of at least 2.5 and the
+       read channel's busy share.
+   * - DR-6
+     - Epsilon lines prefetched at an early push are evicted before the pop.
+       9 to 48 misses a frame at 60 to 80 cycles each bring throughput down
+       to between 0.6 and 1.9.
+     - high
+     - Epsilon lines are pinned while their state is queued. A pop that
+       misses waits aside with its read outstanding while later pops go on.
+     - ``workload``, with epsilon misses per frame. ``cache_fill`` (cache
+       filled during the emitting pass).
+   * - DR-7
+     - At the asserting edge of a core reset the ready outputs are still
+       high, so a beat is taken while the register clears. R and B beats and
+       half a W burst from before the reset are taken as new traffic after
+       it.
+     - high
+     - Ready and valid outputs are gated after their port registers by the
+       asynchronously asserted reset. The score source and the AXI4
+       subordinates are reset with the core, as an integration rule, and the
+       first beat after release starts a new packet.
+     - ``core_reset`` (reset in mid-traffic on every port, a beat in the
+       first cycle after release). ``backpressure``.
+   * - DR-8
+     - After a core reset the frame tags restart while the SRAMs keep their
+       contents, so stale tokens read as live. Registers behind a closed
+       clock gate keep old values. The last frame's word-end records are
+       never confirmed, so the last word of every utterance is lost.
+     - high
+     - Every utterance starts by clearing the token store, the record buffer
+       counters and the cache tags. Clock gates are open in reset. An
+       utterance end runs a confirmation pass and drains before done.
+     - ``reset_random`` (reset in mid-frame, new utterance from random SRAM
+       contents, last word of each utterance checked). The four-state reset
+       simulation.
+   * - DR-9
+     - The ring's 544 wires over the 42 um token bank row, where M6 is the
+       only horizontal signal layer, need 83% of its 656 tracks.
+     - medium
+     - The ring and its pins spread over the whole north half (1,453 M6
+       tracks, 37% used) and M4 beside the macros. Power via stacks stand
+       between ring bundles.
+     - Record of the first global route, with the ring's layer use and
+       overflow over the north half.
+   * - DR-10
+     - The closure pops A from bucket 2 and then B from bucket 9 while A is in
+       flight. A pushes C into bucket 2, so B is relaxed at a worse cost and
+       pushed again.
+     - medium
+     - A pop from a worse bucket waits while a relaxation from a better
+       bucket is in flight, at most 8 cycles at each bucket change.
+     - Assertion that no pop comes from a worse bucket while a better one is
+       in flight. ``eps_one_bucket``, ``workload``.
+   * - DR-11
+     - With the ``arc_axi`` registers in the north-east corner and the clock
+       tree frozen, the late change's 645 ps output budget was estimated at
+       525 ps of path against 496 ps.
+     - medium, as reported
+     - None needed. Budgets count from the mean clock arrival, so the
+       insertion delay cancels and about 466 ps remain for about 220 ps of
+       path. The registers are still placed against the east edge.
+     - Record of the trial timing run with the late budgets and pin
+       positions, before RTL freeze.
+   * - DR-12
+     - A graph dense in word ends fills a 256-record buffer. A record can
+       neither wait, because confirmation needs the next frame, nor be lost
+       silently.
+     - medium
+     - Each bank owns a region of 32 records. A record that finds its region
+       full is dropped and counted in the status outputs.
+     - ``records_full`` (more than 32 word-end records in one bank and more
+       than 256 in a frame).
+   * - DR-13
+     - Costs are never rebased. At 8,192 a frame every cost saturates after
+       2,048 frames, and 16 buckets of 1,024 are passed after two frames, so
+       ranking is lost in long utterances.
+     - high
+     - Fixed in the specification. Costs are stored relative to the previous
+       frame's best, and beams, buckets and bins are measured on that scale.
+     - ``long_utterance`` (more frames than unrebased costs would take to
+       saturate, past the wrap of the frame tags).
+   * - DR-14
+     - An utterance-end packet sent after the last frame's scores goes to the
+       next frame's shadow set and waits for scores that never come. Done is
+       never reported.
+     - high
+     - The end applies to the last complete frame and acts when that frame
+       is decoded, without further scores.
+     - ``utt_end_after``
+   * - DR-15
+     - With one slot for each state, about 900 states must hash into 1,024
+       slots to leave 600 tokens, and about 300 are lost although they are
+       inside the beam and slots are free.
+     - high
+     - An update probes up to four rows of the same bank before an eviction.
+     - ``slot_collide`` (five states in one probe window). ``workload``, with
+       evictions per frame.
+   * - DR-16
+     - A queued token is replaced by a state that also has epsilon arcs.
+       Keeping the in-queue bit loses the new state's arcs, and clearing it
+       gives the slot two entries and breaks the 1,024-entry bound.
+     - high
+     - The in-queue bit belongs to the slot and survives replacement. A pop
+       clears it in the bank pipeline and relaxes the resident token when it
+       is live and has epsilon arcs.
+     - ``slot_collide`` (a queued token replaced at the fourth probe by a
+       state with epsilon arcs).

@@ -1,0 +1,806 @@
+Foehn-DEC specification
+=======================
+
+Foehn-DEC is one slice of a WFST beam-search decoder for speech recognition,
+built in ASAP7 as the flat level ``foehn_dec``. For every frame it takes 4,096
+acoustic scores from the score stream, relaxes the arcs of the active tokens
+against them, closes the frame over epsilon arcs and writes confirmed word-end
+backpointers to memory. Relaxation lanes add token cost, arc weight and
+acoustic score, test the sum against the beam and min-merge it into the
+destination token. The number of lanes is the parameter ``LANES`` (8 by
+default, 6 to 10 legal). The decoder runs on ``core_clk`` at 850 MHz. A chip
+memory ring passes through the block on its own clock, ``ring_clk`` at
+1.1 GHz, and shares no logic with the decoder.
+
+Ports, handshakes, the configuration packet and the score frame layout are
+given in the Foehn-DEC interface description.
+
+1 Units
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Module
+     - Function
+   * - ``score_ingress``
+     - Register slice on the score stream. Separates configuration packets
+       from score beats, keeps the working and shadow configuration sets.
+   * - ``score_buffer``
+     - Double buffer of scores, one set loading while the other is decoded.
+       A 16:1 score multiplexer beside each bank, so 16 bits leave a bank.
+       Read combining for lanes that ask for the same bank row.
+   * - ``arc_fetch``
+     - AXI4 read master for arc lines, running ahead of the walk.
+   * - ``arc_cache``
+     - 512 lines of four arcs, tags in flops. Emitting, stream and epsilon
+       regions (section 2).
+   * - ``token_scheduler``
+     - Walks the current half of the token store, skips empty, stale and
+       out-of-beam tokens, prefetches arc lines, hands arcs to the lanes,
+       runs the epsilon closure and the final pass of an utterance.
+   * - ``relax_lane`` (``LANES`` copies)
+     - Score read, saturating add, beam test, update request to the token
+       store. Counts relaxations.
+   * - ``token_store``, 8 ``token_bank``
+     - Hash-addressed token store. Each bank has a request queue and its own
+       read, compare and write pipeline with forwarding by row.
+   * - ``eps_queue``
+     - 16 buckets ordered by cost, one-cycle selection of the best nonempty
+       bucket.
+   * - ``score_histogram``
+     - Counts next-frame token costs in 32 bins and gives the next cutoff.
+   * - ``bp_unit``
+     - Record buffers, confirmation, drain over the AXI4 write port.
+   * - ``frame_ctrl``
+     - Frame sequence, parity, tags, status outputs.
+   * - ``ring_pipe``
+     - Two flop stages in each ring direction, on ``ring_clk`` only.
+
+SRAMs, clock gates and reset synchronizers are instantiated only through the
+``sram_*`` wrappers (one for each macro type), ``clock_gate`` and
+``reset_sync``.
+
+2 Memories
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 6 10 50
+
+   * - Use
+     - Macro
+     - Count
+     - Words x bits
+     - Organization
+   * - Score buffer
+     - ``fakeram7_64x256``
+     - 8
+     - 64 x 256
+     - Set 0 is banks 0 to 3, set 1 is banks 4 to 7. Score i of a frame is in
+       bank set*4 + i[5:4], row i[11:6], bits 16*i[3:0] + 15 to 16*i[3:0].
+   * - Token store
+     - ``fakeram_256x64``
+     - 8
+     - 256 x 64
+     - One token per word. Bank = slot[2:0], row = {half, slot[9:3]}. Half 0
+       and half 1 hold 1,024 tokens each.
+   * - Arc cache
+     - ``fakeram_256x128``
+     - 4
+     - 256 x 128
+     - Line i (0 to 511) is in macros 2p and 2p+1 with p = i[0], row i[8:1].
+       Arcs 0 and 1 are in macro 2p, arcs 2 and 3 in macro 2p+1.
+   * - Epsilon queue
+     - ``fakeregfile_128x64`` (1R1W)
+     - 2
+     - 128 x 64
+     - Bucket b is in macro b[0] at words {b[3:1], w[3:0]}. Entry e of a bucket
+       is word e[5:2], 16-bit lane e[1:0], slot address in lane bits 9:0,
+       written through the write mask.
+   * - Record buffers
+     - ``fakeram_256x64``
+     - 2
+     - 256 x 64
+     - Buffer p holds the records written by frames of parity p. Entry
+       {bank, count[4:0]}, 32 entries for each token bank.
+
+A read returns data in the cycle after the access, and a single-port macro
+never reads and writes in one cycle. The arc cache lines are divided into
+three regions:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 72
+
+   * - Region
+     - Lines
+     - Use
+   * - Emitting
+     - 0 to 383
+     - Line (s[15:7] mod 3)*128 + s[6:0] for state s, tag s[15:7]. A line
+       used in the current frame is kept.
+   * - Stream
+     - 384 to 447
+     - Taken from a free list for a miss whose emitting line was used in this
+       frame or is still being filled. Freed when it is read.
+   * - Epsilon
+     - 448 to 511
+     - Line 448 + s[5:0], tag s[15:6]. Fetched when the state is pushed and
+       pinned while it is queued. A pinned line is never replaced, so a state
+       whose line is pinned by another state is fetched at its pop.
+
+Every line has valid, tag, pending (fill outstanding), used (this frame) and
+pinned flags in flops. The tags are cleared at each utterance start and at a
+frame start that changes the WFST base, and the used flags at every frame
+start.
+
+3 Formats
+---------
+
+3.1 Token
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 70
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 63:56
+     - ``tag``
+     - Frame number mod 256 of the frame the token belongs to
+   * - 55
+     - ``valid``
+     -
+   * - 54
+     - ``inq``
+     - The slot has an entry in the epsilon queue
+   * - 53
+     - ``eps``
+     - The state has epsilon arcs
+   * - 52
+     - ``rec_valid``
+     - A backpointer record exists for this token
+   * - 51:44
+     - ``rec_idx``
+     - Record entry in the buffer of the writing frame's parity
+   * - 43:40
+     -
+     - Zero
+   * - 39:24
+     - ``state``
+     -
+   * - 23:0
+     - ``cost``
+     - Unsigned, saturating at 0xFFFFFF (section 4.1)
+
+A slot is live for frame f when valid = 1 and tag = f mod 256. A word of all
+zeros is an empty slot, and clearing writes it.
+
+3.2 Arc
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 70
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 63
+     - ``valid``
+     - An invalid arc in a line is skipped
+   * - 62
+     - ``dest_eps``
+     - The destination state has epsilon arcs
+   * - 61
+     - ``word_end``
+     -
+   * - 60
+     -
+     - Zero
+   * - 59:48
+     - ``ilabel``
+     - Score index 0 to 4095, ignored on epsilon arcs
+   * - 47:32
+     - ``dest``
+     - Destination state
+   * - 31:16
+     - ``weight``
+     - Unsigned
+   * - 15:0
+     - ``olabel``
+     - Word id, used when ``word_end`` = 1
+
+3.3 WFST image
+~~~~~~~~~~~~~~
+
+The image is read through the arc AXI4 port. A line is one 256-bit beat of
+four arcs, arc j in bits 64j+63 to 64j. ``wfst_base`` is 32-byte aligned and
+its bits 4:0 are ignored.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 35 45
+
+   * - Table
+     - Byte address of state s
+     - Contents
+   * - Emitting lines
+     - ``wfst_base + 32*s``
+     - Up to four emitting arcs, unused arcs with valid = 0
+   * - Epsilon lines
+     - ``wfst_base + 0x20_0000 + 32*s``
+     - Up to four epsilon arcs, read only for tokens with eps = 1
+
+3.4 Backpointer record
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 70
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 63:48
+     - ``frame``
+     - Utterance frame number whose decode took the word-end arc
+   * - 47:32
+     - ``word``
+     - ``olabel`` of the arc
+   * - 31:16
+     - ``src``
+     - Source state
+   * - 15:0
+     - ``dest``
+     - Destination state
+
+4 Decoding
+----------
+
+4.1 Costs
+~~~~~~~~~
+
+Costs are 24-bit unsigned, lower is better, and every sum saturates at
+0xFFFFFF (written ``sat`` below). Costs are rebased in every frame. A cost
+stored in a frame f+1 token is relative to best(f), the lowest cost among the
+frame f tokens, which is subtracted as each frame f token is expanded. Beams,
+buckets and histogram bins are measured on the scale of the costs that they
+are compared with. Ranking therefore does not depend on the length of the
+utterance, and absolute path costs are not kept.
+
+4.2 Utterances and configuration
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A configuration packet updates the working set of values at once. At the
+first score beat of a frame, the working set is copied into that frame's
+shadow set, together with the utterance-start flag when an utterance-start
+packet has arrived since the previous frame's first beat. The flag is then
+cleared. A frame uses its own shadow set from its start to its end, so a
+packet never changes a frame whose first beat has passed. A frame whose WFST
+base differs from the previous frame's clears the arc cache tags at its start.
+
+A frame with the start flag begins an utterance and waits until the previous
+utterance is done. Before it is decoded, the token store (both halves), the
+region counters of both record buffers and the arc cache tags are cleared,
+which takes 256 cycles with all banks in parallel. The utterance frame
+counter is set to 0, and the start token (start state, cost 0, eps = 0) is
+written into half 0 at the probe 0 slot of its state with tag 0. The start
+state's epsilon arcs are not followed, and best(0) = cutoff(0) = 0.
+
+Frames outside an utterance, after a reset or after an utterance is done and
+without the start flag, are taken from the stream and discarded. The source
+must end an utterance before the first beat of the next utterance's first
+frame, and the outcome is undefined otherwise.
+
+A packet with both the start and the end bit ends the current utterance
+first and then marks the next frame as a start. An end packet without the
+start bit cancels a start that is still pending.
+
+4.3 Frame sequence
+~~~~~~~~~~~~~~~~~~
+
+Frame f is decoded from the score set it was loaded into, while the next
+frame loads into the other set. The sets are loaded alternately, set 0 first
+after a reset. The tokens of frame f are in half f mod 2 with tag f mod 256,
+and its records go to buffer f mod 2. Frame f starts when its score_last has
+been accepted and frame f-1 is done (or the utterance-start clear is done).
+best(f) and cutoff(f) are fixed at the start.
+
+1. Emitting pass. The walk reads every slot of the current half. A live token
+   with cost c <= cutoff(f) is expanded with the relative cost
+   r = c - best(f). Each valid arc of its emitting line gives
+   ``new = sat(r + weight + score[ilabel])``. An arc with new > beam(f) is
+   dropped, and any other becomes an update of its destination in the next
+   half (section 4.4). The same walk confirms records (section 4.7).
+2. Epsilon closure (section 4.5), once the emitting pass and all its updates
+   are complete.
+3. End of frame (section 4.6). best(f+1) and cutoff(f+1) are computed, the
+   status figures of the frame are published and the parity flips.
+
+A walk read of a slot with valid = 1 and (f - tag) mod 256 >= 128 rewrites
+the slot as empty. This scrub prevents tag aliasing in long utterances and
+never changes a result.
+
+4.4 Token update
+~~~~~~~~~~~~~~~~
+
+The probe 0 slot of state s is h = ``s[9:0] ^ s[15:6] ^ {s[5:0], 4'b0000}``.
+Probe k (0 to 3) is bank h[2:0], row {half, (h[9:3] + k) mod 128}, and its
+slot address is {row[6:0], bank}. An update of state s with cost new reads
+the slot of its probe and acts on the resident token:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Resident
+     - Action
+   * - Empty or stale (valid = 0 or tag other than (f+1) mod 256)
+     - Write the new token with inq = 0.
+   * - Live, same state
+     - Write when new < cost. A tie keeps the resident.
+   * - Live, other state, k < 3
+     - Retry at probe k+1 as a new update.
+   * - Live, other state, k = 3
+     - Count one eviction. Write when new < cost, else drop the update.
+
+A written token has valid = 1, tag (f+1) mod 256, the state, cost new and
+eps = dest_eps of the arc. Over a live resident it keeps the slot's inq bit,
+including when it replaces another state. A word-end arc allocates a record
+(section 4.7) and sets rec_valid and rec_idx, and any other arc clears
+rec_valid. A write with eps = 1 and inq = 0 pushes the slot address into the
+epsilon queue and sets inq.
+
+4.5 Epsilon closure
+~~~~~~~~~~~~~~~~~~~
+
+A push goes to bucket b = min(15, cost >> shift). When bucket b holds 64
+entries, the push goes to the nearest bucket with room, tried in the order
+b+1, b-1, b+2, b-2 and so on within 0 to 15. The inq bit allows one entry
+for each slot, so the 1,024 entries never overflow and a push is never
+refused. A pop takes the oldest entry of the lowest nonempty bucket. A pop
+from bucket b waits while a relaxation popped from a bucket below b is in
+flight, from its pop to the C stage of its last update, retries included.
+
+A pop reads the resident token of its slot in the next half and clears its
+inq bit in the same bank operation. When the resident is live and has
+eps = 1, each valid arc of its epsilon line gives ``new = sat(cost + weight)``
+without a score. An arc with new > beam(f) is dropped and any other becomes
+an update as in section 4.4, with dest_eps and word_end from the arc and the
+popped token's state as the source. A resident that is not live or has
+eps = 0 ends the pop. A token that replaced a queued token in its slot is
+therefore relaxed by that entry's pop, with its own cost at the time of the
+pop. The closure ends when the queue is empty and no relaxation or update is
+in flight.
+
+4.6 End of frame
+~~~~~~~~~~~~~~~~
+
+best(f+1) is the lowest cost written to the next half during frame f, or
+0xFFFFFF when nothing was written. The histogram has 32 bins over the live
+next-half tokens, bin = min(31, cost >> shift), kept exact as tokens are
+created, improved and replaced. A bin counts up to 1,024 tokens. Let M be the
+maximum number of active tokens and k the largest bin for which bins 0 to k
+hold at most M tokens together. Then cutoff_hist = ((k+1) << shift) - 1, or
+(1 << shift) - 1 when bin 0 alone holds more than M. The next cutoff is
+
+``cutoff(f+1) = min(sat(best(f+1) + beam(f)), cutoff_hist)``
+
+where the beam, shift and M are all frame f's. The status figures of frame f
+are its evictions, its epsilon misses, and the tokens kept, which is the
+number of tokens that its walk expanded.
+
+4.7 Backpointer records
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A record buffer has 256 entries in eight regions of 32, one region for each
+token bank. A word-end update that writes in bank b takes the next entry of
+region b in buffer f mod 2 and stores {f, olabel, source state, destination
+state} there. When the 32 entries of region b are used, the record is dropped
+and counted, and the written token has rec_valid = 0. The region counters of
+buffer f mod 2 are reset when frame f starts.
+
+During frame f's walk, a live token with rec_valid = 1 and
+cost <= sat(best(f) + lookahead(f)) confirms record rec_idx of buffer
+(f-1) mod 2, which is then queued for the drain. Records of that buffer that
+frame f does not confirm are discarded without being counted. A record is
+drained at an address taken from the backpointer base of the frame that
+confirms it, as the interface description, section 6, gives.
+
+4.8 Utterance end
+~~~~~~~~~~~~~~~~~
+
+An utterance-end packet applies to the last complete frame N of the
+utterance, the most recent frame whose score_last was accepted before the
+packet, whether or not frame N has started. After frame N is decoded, a final
+pass walks the frame N+1 tokens with cutoff(N+1) and lookahead(N). It
+confirms records and counts tokens kept, and reads no arcs. When the drain
+has finished and every write response has been received, ``status_done`` is
+set and the utterance ends. When the utterance has no complete frame, it ends
+at once without a pass. Packets after the end packet never affect frame N or
+the final pass.
+
+4.9 Results and the order of updates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Updates reach the token store in an order that depends on bank queues, cache
+misses and the AXI latency. The following results are independent of that
+order as long as no eviction has occurred in the utterance, and the testbench
+compares them exactly with the reference model:
+
+* best(f+1) and cutoff(f+1),
+* the set of (state, cost) of the live next-half tokens with
+  cost <= cutoff(f+1),
+* tokens kept,
+* the set of confirmed records of each frame, provided that no region of the
+  frame's buffer was full, except for destinations whose final cost was
+  reached by more than one update (a tie keeps the first arrival and its
+  record). The reference model marks these destinations.
+
+Slot positions, eviction counts, epsilon misses, records dropped in a full
+region, the drain order of records and their addresses depend on the order.
+After a frame with an eviction, every later result of the utterance depends
+on it too.
+
+5 Pipelines and latencies
+-------------------------
+
+5.1 Token bank
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 78
+
+   * - Stage
+     - Cycle
+     - Action
+   * - Q
+     -
+     - Request queue, 4 deep, bypassed when empty. Retries go first, then
+       pops, the walk, and the lanes in round robin.
+   * - G
+     - 0
+     - Grant, SRAM address
+   * - M
+     - 1
+     - SRAM data registered
+   * - C
+     - 2
+     - Forward by row, compare, decide, push and record allocation
+   * - W
+     - 3
+     - Write back
+
+A bank grants nothing in a cycle with a W, which reserves the write slot. An
+update that writes therefore takes two port cycles and one that does not
+takes one. C takes the whole resident token from the W stage or from the last
+written row when the row matches, so an update never acts on a row that an
+earlier update is about to write. The token update takes 3 cycles from grant
+to write-back, against a bound of 5 cycles. Time in the queue is a stall and
+is outside the bound.
+
+5.2 Epsilon relaxation
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Cycle
+     - Action
+   * - c0
+     - Best bucket select, register file read
+   * - c1
+     - Grant at the slot's bank
+   * - c2
+     - M, token data
+   * - c3
+     - C, inq cleared, resident token available
+   * - c4
+     - Epsilon line lookup and cache read
+   * - c5
+     - Arcs registered
+   * - c6
+     - Lane add and beam test, grant at the destination bank
+   * - c7
+     - M
+   * - c8
+     - C, the improved destination is written into its bank's push FIFO
+
+Pop to push takes 8 cycles when the line is in the cache and no bank waits,
+which is the bound. A pop whose line misses waits aside with its read
+outstanding while later pops go on, and counts as an epsilon miss. At most 4
+pops wait aside.
+
+5.3 Other latencies
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Operation
+     - Latency
+   * - Best nonempty bucket select and pop
+     - 1 cycle
+   * - Walk read, from acceptance to token
+     - 3 cycles
+   * - Score read, from grant to score at the lane
+     - 2 cycles
+   * - Arc line read of the walk, from grant to data
+     - 2 cycles
+   * - Cutoff computation at the end of a frame
+     - at most 16 cycles
+   * - Ring, each direction
+     - exactly 2 ``ring_clk`` cycles
+
+The RTL asserts, on every operation, that a token update writes back within
+5 cycles of its grant, that an epsilon relaxation with a hit and no bank wait
+pushes within 8 cycles of its pop, that a bucket pop takes 1 cycle, that no
+pop comes from a worse bucket while a better one is in flight, that a live
+slot's cost never rises within a frame, and that no push is lost. The
+testbench checks the ring latency at the ports.
+
+6 Throughput
+------------
+
+At ``LANES`` = 8 the slice sustains at least 2.5 arc relaxations per cycle on
+the workload. A relaxation is one arc whose cost a lane computed and tested,
+emitting or epsilon. The workload is an HMM-like WFST of about 8,000 states,
+each with a self-loop and one to three forward arcs. One state in ten has an
+epsilon arc and one arc in thirty is a word end. The maximum of 600 active
+tokens is reached in most frames, and the AXI read latency is 60 cycles plus
+up to 20 at random. The workload run prints ``FIGURE relax_per_cycle``,
+measured from the start of frame 2 to the end of the last frame over at least
+12 frames.
+
+Estimated budget of a frame:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Item
+     - Estimate
+   * - Emitting relaxations, 600 tokens x about 3 arcs
+     - about 1,800
+   * - Epsilon relaxations, one pop each
+     - up to about 100
+   * - Relaxations in a frame
+     - about 1,900
+   * - Cycles allowed at 2.5 a cycle
+     - 760
+   * - Emitting pass at 4 score reads a cycle
+     - at least 450 cycles
+   * - Closure, 100 pops plus 8 cycles at each of at most 15 bucket changes
+     - at most 220 cycles
+   * - Cutoff computation
+     - at most 16 cycles
+
+The three phases take at most about 690 of the 760 cycles. The token banks
+have 8 port cycles a cycle. An update that writes takes two, so the 8 banks
+carry at most 4 writing updates a cycle, against 2.5 needed. In a frame, the
+walk takes 1,024 port cycles, the updates at most 3,800 when every one writes,
+and the pops 200, which is 5,024 of the 6,080 available in 760 cycles (83%).
+The remaining 1,056 cover probe retries and scrubs.
+
+At most 384 of a frame's 600 tokens find their emitting line in the cache,
+since the emitting region has 384 lines, so a frame reads at least 216 lines.
+With 64 reads outstanding against at most 80 cycles of latency the read
+channel sustains 0.8 lines a cycle, or 608 a frame. The workload run prints
+the read channel's busy share and the epsilon misses of each frame.
+
+7 Sizes and margins
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 58
+
+   * - Item
+     - Size
+     - Derivation
+   * - Lookahead FIFOs
+     - 64 tokens
+     - 8 FIFOs of 8 tokens. At about 1.3 cycles a token (760 cycles for 600
+       tokens) the prefetch runs 80 cycles ahead, which covers the read
+       latency of 60 + 20 cycles.
+   * - Reads outstanding
+     - 64
+     - A miss for every token in the 80-cycle window is about 62 reads.
+   * - Stream lines
+     - 64
+     - One for each token in the lookahead window.
+   * - Epsilon queue
+     - 1,024 entries
+     - 16 buckets of 64. One entry for each slot, so it never overflows.
+   * - Record regions
+     - 32 per bank
+     - 256 records a frame. The workload has about 1,900 / 30 = 63 word-end
+       relaxations a frame, about 8 for each bank.
+   * - Token slots
+     - 1,024 per half
+     - 600 tokens kept is about 60% of the slots, and up to four probes
+       before an eviction.
+   * - Bank queue, push FIFO, record FIFO
+     - 4 each
+     - A bank stops granting while its push FIFO is full, so no push is lost.
+   * - Score load
+     - 256 cycles
+     - One beat a cycle, 34% of the 760-cycle frame.
+   * - Histogram bin
+     - 0 to 1,024
+     - Every slot of a half can fall into one bin.
+
+8 Clocks and resets
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 18 18 36
+
+   * - Clock
+     - Period
+     - Setup uncertainty
+     - Hold uncertainty
+     - Drives
+   * - ``core_clk``
+     - 1.176 ns
+     - 35.3 ps (3%)
+     - 8 ps
+     - All decoder logic and all 24 macros
+   * - ``ring_clk``
+     - 0.909 ns
+     - 27.3 ps (3%)
+     - 8 ps
+     - The ring stages and their reset synchronizer
+
+Setup is timed at SS, 0.63 V and 100 C with OCV, and hold also at FF. The
+clocks are asynchronous to each other and no signal crosses between them.
+
+Each domain has its own active-low reset, ``core_rst_n`` and ``ring_rst_n``.
+It is asserted asynchronously and released through a two-flop ``reset_sync``
+of its own domain, whose flops are the only ones with an asynchronous clear.
+Every other register takes the synchronized reset as a synchronous input,
+because the ASAP7 scan flops have no reset pin. Every clock gate is held open
+while its reset is asserted, so the registers behind it are reset too. The
+ready and valid outputs of the score stream and the AXI4 ports are gated after
+their port registers by the synchronizer's output, which falls asynchronously.
+
+A core reset alone returns the decoder to idle. Transactions in flight are
+abandoned, the configuration sets take their reset values, both score sets
+are empty and no utterance is in progress. SRAM contents are kept but never
+used before they are rewritten or cleared, because every utterance starts
+with the clear of section 4.2. The ring keeps passing data.
+
+A ring reset alone clears both stages of both ring directions, and the
+decoder is not disturbed. The port timing of both resets and of the first
+cycles after release is given in the interface description, section 8.
+
+9 Modes and scan
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 38 25 25
+
+   * - Mode
+     - Clocks
+     - ``scan_en``
+     - ``test_mode``
+   * - ``func``
+     - ``core_clk`` 850 MHz, ``ring_clk`` 1.1 GHz
+     - 0
+     - 0
+   * - ``shift``
+     - both clock ports at 10 ns (100 MHz)
+     - 1
+     - 1
+
+The design has full scan in 16 chains, and no chain mixes clocks. Chains 0 to
+13 are on ``core_clk``, chain 14 holds the eastbound ring stages and chain 15
+the westbound ones (544 flops each). The core chains are balanced at scan
+insertion. Clock gates are ICG cells behind ``clock_gate`` with the test
+enable on ``scan_en``. ``test_mode`` bypasses both reset synchronizers, whose
+flops are not scanned.
+
+10 Floorplan
+------------
+
+10.1 Outline
+~~~~~~~~~~~~
+
+The outline is a rectangle of about 2:1 with the long side west to east, at
+47% starting utilization. Utilization is the area of the synthesized
+standard cells, scan included, plus the macro area, over the core area.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Item
+     - Area
+   * - 10 ``fakeram_256x64`` (16.72 x 42.0 um)
+     - 10 x 702.2 um2
+   * - 4 ``fakeram_256x128`` (16.72 x 84.0 um)
+     - 4 x 1,404.5 um2
+   * - 8 ``fakeram7_64x256`` (33.25 x 46.8 um)
+     - 8 x 1,556.1 um2
+   * - 2 ``fakeregfile_128x64`` (8.36 x 33.6 um)
+     - 2 x 280.9 um2
+   * - Macros
+     - 25,651 um2
+   * - Standard cells, estimate
+     - about 7,000 um2
+   * - Core at 47%
+     - about 69,500 um2
+   * - Core at 2:1
+     - about 372 x 186 um
+
+The outline is recomputed from the first full netlist and frozen at RTL
+freeze.
+
+10.2 Regions
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Region
+     - Contents
+   * - South row, y 0 to about 47 um
+     - The 8 score banks as four face-to-face pairs, pins toward a shared
+       channel that holds the score multiplexers. The score ingress at the
+       west end.
+   * - Center band
+     - Lanes, crossbars, token scheduler, epsilon queue logic and its two
+       macros, histogram, frame control.
+   * - North row, y about 144 to 186 um
+     - The token banks as face-to-face pairs, each bank pipeline in the
+       channel at its macro's pins. The record buffers and ``bp_unit`` at the
+       west end under the ``bp_axi`` pins.
+   * - North-east
+     - Arc cache (84 um high) and ``arc_fetch``. The ``arc_axi`` skid buffers
+       against the east edge at y about 100 to 120 um, within about 110 um of
+       the pins of both revisions.
+   * - Ring fences
+     - Two columns about 6 um wide across the north half, at x = W/3
+       (eastbound stage 1, westbound stage 2) and x = 2W/3 (westbound stage 1,
+       eastbound stage 2). The north row leaves gaps for them.
+   * - East edge, south half
+     - No pins and no macros, kept for the late change.
+
+The macro pins are on one vertical edge on M4, so macros are placed R0 or MY
+only, facing a logic channel, and each channel leaves room for hold buffers
+on the macro inputs. The macros are clocked from the register tree slightly
+early, which helps hold at their inputs and setup at their outputs. Signals
+route on M1 to M7, and lane-to-bank traffic runs north and south on M5 and
+M7.
+
+10.3 Ring
+~~~~~~~~~
+
+The ring is 2 x 272 wires west to east. It runs on M6 spread over the whole
+north half (93 um), and on M4 where no macro lies. Over the north half M6
+has 93 um / 64 nm = 1,453 tracks, of which the ring takes 544 (37%). Over
+the 42 um token bank row alone it would take 544 of 656 tracks (83%). Power
+via stacks from M5 to M8 stand between ring bundles. Each ring segment
+(pin to stage 1, stage 1 to stage 2, stage 2 to pin) is about W/3 = 124 um
+long.
+
+10.4 Power grid
+~~~~~~~~~~~~~~~
+
+The grid has M1 and M2 rails, M5 straps over the rows and across the macro
+M4 pins, and an M8 and M9 mesh that carries the supply. The static IR drop
+is at most 3% per rail, with 2 mW for every macro accessed every cycle
+(48 mW for the 24 macros) and the logic at the workload's activity. This
+limit is the block's share, from its supply pins down. The chip grid's drop
+adds to it and is budgeted at the chip level.
