@@ -329,7 +329,8 @@ never changes a result.
 4.4 Token update
 ~~~~~~~~~~~~~~~~
 
-The probe 0 slot of state s is h = ``s[9:0] ^ s[15:6] ^ {s[5:0], 4'b0000}``.
+The probe 0 slot of state s is h = ``s[9:0] ^ {s[13:10], s[15:10]}``, which
+maps every aligned block of 1,024 states one to one onto the slots.
 Probe k (0 to 3) is bank h[2:0], row {half, (h[9:3] + k) mod 128}, and its
 slot address is {row[6:0], bank}. An update of state s with cost new reads
 the slot of its probe and acts on the resident token:

@@ -86,7 +86,7 @@ package foehn_pkg;
   localparam logic [39:0] EPS_TABLE_OFFSET = 40'h20_0000;
 
   function automatic logic [SLOT_W-1:0] slot_hash(input logic [STATE_W-1:0] state);
-    slot_hash = state[9:0] ^ state[15:6] ^ {state[5:0], 4'b0000};
+    slot_hash = state[9:0] ^ {state[13:10], state[15:10]};
   endfunction
 
   function automatic logic [COST_W-1:0] add_sat(input logic [COST_W-1:0] a, input logic [COST_W-1:0] b);
