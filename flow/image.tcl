@@ -1,0 +1,16 @@
+set platform $::env(FLOW_HOME)/platforms/asap7
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach tag {L R SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
+}
+foreach macro {fakeram_256x64 fakeram_256x128 fakeram7_64x256 fakeregfile_128x64} {
+  read_lef $platform/lef/$macro.lef
+}
+read_def $::env(IN_DEF)
+
+# cells and macros, without wires or the supply grid
+set options {}
+foreach control {Layers/M1 Layers/M2 Layers/M3 Layers/M4 Layers/M5 Layers/M6 Layers/M7 Layers/M8 Layers/M9} {
+  lappend options -display_option [list $control false]
+}
+save_image -width 2000 {*}$options $::env(IMAGE)

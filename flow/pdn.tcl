@@ -1,0 +1,32 @@
+source [file join [file dirname [info script]] kit.tcl]
+
+read_stage_db
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name Core -power VDD -ground VSS
+
+# rails on M1 and M2 along the rows, and M5 straps across the rows and over
+# the macros, whose supply pins run west to east on M4. The M8 and M9 mesh
+# carries the supply and has the block's supply pins on M9. M5 meets M8 by
+# via stacks, which the ring's M6 wires pass between.
+define_pdn_grid -name core -voltage_domains Core -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 2.04 -pitch 4.32 -offset 1.08
+add_pdn_stripe -grid core -layer M8 -width $m8_strap_width -spacing [expr {$m8_strap_step - $m8_strap_width}] \
+  -pitch [expr {2 * $m8_strap_step}] -offset $m8_strap_offset
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 9.2 -pitch 21.6 -offset 5.4
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+# cut pitches that keep the V6 and V8 arrays at the spacing the rules ask
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+define_pdn_grid -name sram -macro -cells $sram_masters -voltage_domains Core -grid_over_pg_pins -halo {0.5 0.5 0.5 0.5}
+add_pdn_connect -grid sram -layers {M4 M5}
+
+pdngen
+
+write_stage_db
