@@ -1,0 +1,293 @@
+module relax_lane
+  import foehn_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic                   scan_en,
+
+  input  logic                   arc_valid,
+  input  logic [STATE_W-1:0]     arc_src_state,
+  input  logic [COST_W-1:0]      arc_src_cost,
+  input  arc_t                   arc_word,
+  output logic                   arc_credit,
+
+  input  logic                   eps_valid,
+  input  logic [STATE_W-1:0]     eps_src_state,
+  input  logic [COST_W-1:0]      eps_src_cost,
+  input  arc_t                   eps_arc,
+  output logic                   eps_room,
+  output logic                   eps_slack,
+
+  output logic                   score_req_valid,
+  output logic [SCORE_IDX_W-1:0] score_req_index,
+  input  logic                   score_grant,
+  input  logic [SCORE_W-1:0]     score_in,
+
+  input  logic [COST_W-1:0]      beam,
+
+  output logic                   upd_valid,
+  output update_t                upd,
+  input  logic                   upd_ready,
+
+  output logic                   busy,
+  output logic                   relax
+);
+
+  localparam int OUT_DEPTH = 5;
+
+  typedef struct packed {
+    logic [STATE_W-1:0]     src_state;
+    logic [COST_W-1:0]      src_cost;
+    logic [STATE_W-1:0]     dest;
+    logic [15:0]            weight;
+    logic [SCORE_IDX_W-1:0] ilabel;
+    logic                   dest_eps;
+    logic                   word_end;
+    logic [15:0]            olabel;
+  } entry_t;
+
+  typedef struct packed {
+    logic [STATE_W-1:0] src_state;
+    logic [COST_W-1:0]  part;
+    logic [STATE_W-1:0] dest;
+    logic               dest_eps;
+    logic               word_end;
+    logic [15:0]        olabel;
+  } flight_t;
+
+  // input fifo, two entries
+  entry_t      in_first;
+  entry_t      in_second;
+  logic [1:0]  in_valid;
+  logic        in_rd;
+  logic        in_wr;
+  entry_t      head;
+  entry_t      arriving;
+
+  // score wait stages
+  logic [2:0]  stage_valid;
+  flight_t     stage [3];
+  logic [SCORE_W-1:0] score_q;
+
+  // update queue
+  update_t     out_entry [OUT_DEPTH];
+  logic [2:0]  out_count;
+  logic [2:0]  out_rd_ptr;
+  logic [2:0]  out_wr_ptr;
+  logic        out_take;
+  logic        out_wr;
+  update_t     out_new;
+
+  logic [1:0]  in_load;
+  logic [1:0]  in_clk;
+  logic        stage_clk;
+  logic [OUT_DEPTH-1:0] out_clk;
+  logic [2:0]  in_flight;
+  logic        room;
+  logic        emit_go;
+  logic [COST_W-1:0] head_part;
+  logic [COST_W-1:0] emit_cost;
+  logic        emit_pass;
+  logic [COST_W-1:0] eps_cost;
+  logic        eps_pass;
+
+  assign arriving.src_state = arc_src_state;
+  assign arriving.src_cost = arc_src_cost;
+  assign arriving.dest = arc_word.dest;
+  assign arriving.weight = arc_word.weight;
+  assign arriving.ilabel = arc_word.ilabel;
+  assign arriving.dest_eps = arc_word.dest_eps;
+  assign arriving.word_end = arc_word.word_end;
+  assign arriving.olabel = arc_word.olabel;
+
+  assign head = in_first;
+  assign out_take = upd_valid & upd_ready;
+
+  // room in the update queue for everything already past the score request,
+  // registered from next cycle's counts to keep the request early
+  assign in_flight = {2'b00, emit_go} + {2'b00, stage_valid[0]} + {2'b00, stage_valid[1]};
+
+  assign head_part = add_sat(head.src_cost, {8'h00, head.weight});
+
+  // emitting arcs wait for their score
+  assign score_req_valid = in_valid[0] & room;
+  assign score_req_index = head.ilabel;
+  assign emit_go = score_req_valid & score_grant;
+  assign in_rd = emit_go;
+  assign in_wr = arc_valid;
+
+  // epsilon arcs add and test in the cycle they arrive; the scheduler sends
+  // one only while eps_room is high, which also keeps the score stages empty
+  assign eps_room = (in_valid == 2'b00) & (stage_valid == 3'b000) & (out_count < 3'(OUT_DEPTH));
+  assign eps_slack = (in_valid == 2'b00) & (stage_valid == 3'b000) & (out_count < 3'(OUT_DEPTH - 2));
+  assign eps_cost = add_sat(eps_src_cost, {8'h00, eps_arc.weight});
+  assign eps_pass = eps_cost <= beam;
+
+  // input fifo
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_valid <= 2'b00;
+      arc_credit <= 1'b0;
+    end else begin
+      arc_credit <= in_rd;
+      case ({in_rd, in_wr})
+        2'b01: begin
+          if (in_valid[0]) begin
+            in_valid[1] <= 1'b1;
+          end else begin
+            in_valid[0] <= 1'b1;
+          end
+        end
+        2'b10: begin
+          in_valid[0] <= in_valid[1];
+          in_valid[1] <= 1'b0;
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  // the first entry takes the arriving arc or the second, the second only
+  // the arriving arc
+  assign in_load[0] = (in_wr & ~in_valid[0]) | in_rd;
+  assign in_load[1] = in_wr & in_valid[0] & (~in_rd | in_valid[1]);
+
+  for (genvar e = 0; e < 2; e++) begin : g_in
+    clock_gate u_gate (
+      .clk(clk),
+      .enable(in_load[e] | ~rst_n),
+      .test_enable(scan_en),
+      .gclk(in_clk[e])
+    );
+  end
+
+  always_ff @(posedge in_clk[0]) begin
+    if (in_rd & in_valid[1]) begin
+      in_first <= in_second;
+    end else begin
+      in_first <= arriving;
+    end
+  end
+
+  always_ff @(posedge in_clk[1]) begin
+    in_second <= arriving;
+  end
+
+  // score wait stages
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage_valid <= 3'b000;
+    end else begin
+      stage_valid <= {stage_valid[1:0], emit_go};
+    end
+  end
+
+  clock_gate u_stage_gate (
+    .clk(clk),
+    .enable(emit_go | stage_valid[0] | stage_valid[1] | ~rst_n),
+    .test_enable(scan_en),
+    .gclk(stage_clk)
+  );
+
+  always_ff @(posedge stage_clk) begin
+    stage[0].src_state <= head.src_state;
+    stage[0].part <= head_part;
+    stage[0].dest <= head.dest;
+    stage[0].dest_eps <= head.dest_eps;
+    stage[0].word_end <= head.word_end;
+    stage[0].olabel <= head.olabel;
+    stage[1] <= stage[0];
+    stage[2] <= stage[1];
+    score_q <= score_in;
+  end
+
+  // sum and beam test of an emitting arc, one cycle after its score
+  assign emit_cost = add_sat(stage[2].part, {8'h00, score_q});
+  assign emit_pass = emit_cost <= beam;
+
+  always_comb begin
+    out_wr = 1'b0;
+    out_new.dest = stage[2].dest;
+    out_new.slot = slot_hash(stage[2].dest);
+    out_new.cost = emit_cost;
+    out_new.dest_eps = stage[2].dest_eps;
+    out_new.word_end = stage[2].word_end;
+    out_new.olabel = stage[2].olabel;
+    out_new.src = stage[2].src_state;
+    if (stage_valid[2]) begin
+      out_wr = emit_pass;
+    end else if (eps_valid) begin
+      out_wr = eps_pass;
+      out_new.dest = eps_arc.dest;
+      out_new.slot = slot_hash(eps_arc.dest);
+      out_new.cost = eps_cost;
+      out_new.dest_eps = eps_arc.dest_eps;
+      out_new.word_end = eps_arc.word_end;
+      out_new.olabel = eps_arc.olabel;
+      out_new.src = eps_src_state;
+    end
+  end
+
+  // update queue
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_count <= '0;
+      out_rd_ptr <= '0;
+      out_wr_ptr <= '0;
+      relax <= 1'b0;
+      room <= 1'b1;
+    end else begin
+      room <= ({1'b0, in_flight} + {1'b0, out_count} + {3'b000, out_wr} - {3'b000, out_take}) < 4'(OUT_DEPTH);
+      relax <= stage_valid[2] | eps_valid;
+      out_count <= out_count + {2'b00, out_wr} - {2'b00, out_take};
+      if (out_wr) begin
+        out_wr_ptr <= (out_wr_ptr == 3'(OUT_DEPTH - 1)) ? '0 : out_wr_ptr + 3'd1;
+      end
+      if (out_take) begin
+        out_rd_ptr <= (out_rd_ptr == 3'(OUT_DEPTH - 1)) ? '0 : out_rd_ptr + 3'd1;
+      end
+    end
+  end
+
+  for (genvar e = 0; e < OUT_DEPTH; e++) begin : g_out
+    update_t entry_q;
+
+    assign out_entry[e] = entry_q;
+
+    clock_gate u_gate (
+      .clk(clk),
+      .enable((out_wr & (out_wr_ptr == 3'(e))) | ~rst_n),
+      .test_enable(scan_en),
+      .gclk(out_clk[e])
+    );
+
+    always_ff @(posedge out_clk[e]) begin
+      entry_q <= out_new;
+    end
+  end
+
+  assign upd_valid = out_count != '0;
+  assign upd = out_entry[out_rd_ptr];
+  assign busy = (in_valid != 2'b00) | (stage_valid != 3'b000) | (out_count != '0);
+
+  // epsilon arcs only into an idle lane with room
+  property eps_into_room;
+    @(posedge clk) disable iff (!rst_n)
+    eps_valid |-> eps_room;
+  endproperty
+  assert property (eps_into_room);
+
+  property fifo_never_overrun;
+    @(posedge clk) disable iff (!rst_n)
+    arc_valid |-> ~in_valid[1];
+  endproperty
+  assert property (fifo_never_overrun);
+
+  property queue_never_overrun;
+    @(posedge clk) disable iff (!rst_n)
+    out_wr |-> ((out_count < 3'(OUT_DEPTH)) | out_take);
+  endproperty
+  assert property (queue_never_overrun);
+
+endmodule
