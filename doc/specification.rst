@@ -387,8 +387,9 @@ best(f+1) is the lowest cost written to the next half during frame f, or
 next-half tokens, bin = min(31, cost >> shift), kept exact as tokens are
 created, improved and replaced. A bin counts up to 1,024 tokens. Let M be the
 maximum number of active tokens and k the largest bin for which bins 0 to k
-hold at most M tokens together. Then cutoff_hist = ((k+1) << shift) - 1, or
-(1 << shift) - 1 when bin 0 alone holds more than M. The next cutoff is
+hold at most M tokens together. Then cutoff_hist = ((k+1) << shift) - 1,
+(1 << shift) - 1 when bin 0 alone holds more than M, and 0xFFFFFF when all
+32 bins together hold at most M, so the last bin never cuts. The next cutoff is
 
 ``cutoff(f+1) = min(sat(best(f+1) + beam(f)), cutoff_hist)``
 

@@ -651,6 +651,8 @@ package foehn_model;
       end
       if (k < 0)
         cutoff_hist = (24'd1 << settings.shift) - 24'd1;
+      else if (k == BINS - 1)
+        cutoff_hist = COST_MAX;
       else
         cutoff_hist = (24'(k + 1) << settings.shift) - 24'd1;
       now.bin0 = histogram[0];
