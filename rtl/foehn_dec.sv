@@ -57,8 +57,14 @@ module foehn_dec
   output logic [271:0]  ring_w_out
 );
 
+  logic rst_sync_n;
   logic rst_n;
   logic ring_rst_sync_n;
+  logic arc_arvalid_reg;
+  logic arc_rready_reg;
+  logic bp_awvalid_reg;
+  logic bp_wvalid_reg;
+  logic bp_bready_reg;
 
   // ingress and score buffer
   logic         beat_valid;
@@ -213,8 +219,15 @@ module foehn_dec
     .clk(core_clk),
     .rst_n_in(core_rst_n),
     .test_mode(test_mode),
-    .rst_n_out(rst_n)
+    .rst_n_out(rst_sync_n)
   );
+
+  // the logic takes the synchronized reset one register later, so the
+  // synchronizer itself drives only this register and the port gates below,
+  // which still close at the asserting edge
+  always_ff @(posedge core_clk) begin
+    rst_n <= rst_sync_n;
+  end
 
   reset_sync u_ring_rst_sync (
     .clk(ring_clk),
@@ -259,8 +272,13 @@ module foehn_dec
     .utt_end_none(utt_end_none)
   );
 
-  // low from the asserting edge of the core reset
-  assign score_ready = ready_reg & rst_n;
+  // ready and valid ports are low from the asserting edge of the core reset
+  assign score_ready = ready_reg & rst_sync_n;
+  assign arc_axi_arvalid = arc_arvalid_reg & rst_sync_n;
+  assign arc_axi_rready = arc_rready_reg & rst_sync_n;
+  assign bp_axi_awvalid = bp_awvalid_reg & rst_sync_n;
+  assign bp_axi_wvalid = bp_wvalid_reg & rst_sync_n;
+  assign bp_axi_bready = bp_bready_reg & rst_sync_n;
 
   score_buffer #(
     .LANES(LANES)
@@ -516,14 +534,14 @@ module foehn_dec
     .arc_axi_arid(arc_axi_arid),
     .arc_axi_araddr(arc_axi_araddr),
     .arc_axi_arlen(arc_axi_arlen),
-    .arc_axi_arvalid(arc_axi_arvalid),
+    .arc_axi_arvalid(arc_arvalid_reg),
     .arc_axi_arready(arc_axi_arready),
     .arc_axi_rid(arc_axi_rid),
     .arc_axi_rdata(arc_axi_rdata),
     .arc_axi_rresp(arc_axi_rresp),
     .arc_axi_rlast(arc_axi_rlast),
     .arc_axi_rvalid(arc_axi_rvalid),
-    .arc_axi_rready(arc_axi_rready)
+    .arc_axi_rready(arc_rready_reg)
   );
 
   bp_unit u_bp (
@@ -546,16 +564,16 @@ module foehn_dec
     .wr_error(write_error),
     .bp_axi_awaddr(bp_axi_awaddr),
     .bp_axi_awlen(bp_axi_awlen),
-    .bp_axi_awvalid(bp_axi_awvalid),
+    .bp_axi_awvalid(bp_awvalid_reg),
     .bp_axi_awready(bp_axi_awready),
     .bp_axi_wdata(bp_axi_wdata),
     .bp_axi_wstrb(bp_axi_wstrb),
     .bp_axi_wlast(bp_axi_wlast),
-    .bp_axi_wvalid(bp_axi_wvalid),
+    .bp_axi_wvalid(bp_wvalid_reg),
     .bp_axi_wready(bp_axi_wready),
     .bp_axi_bresp(bp_axi_bresp),
     .bp_axi_bvalid(bp_axi_bvalid),
-    .bp_axi_bready(bp_axi_bready)
+    .bp_axi_bready(bp_bready_reg)
   );
 
   frame_ctrl u_frame (
@@ -610,5 +628,54 @@ module foehn_dec
     .status_stat(status_stat),
     .status_stat_sel(status_stat_sel)
   );
+
+  // Epsilon bound. A pop that hits and meets no wait lands in the lanes four
+  // cycles on, its update is offered on the fifth and taken at once, and the
+  // bank pushes the improved destination three cycles after taking it. The
+  // pop's age is carried along and checked at the push.
+  logic [3:0]         offer_valid;
+  logic [STATE_W-1:0] offer_dest [4];
+  logic [3:0]         offer_age [4];
+  logic [BANKS-1:0]   taken_valid [4];
+  logic [STATE_W-1:0] taken_dest [BANKS][4];
+  logic [3:0]         taken_age [BANKS][4];
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      offer_valid <= '0;
+      for (int s = 0; s < 4; s++) begin
+        taken_valid[s] <= '0;
+      end
+    end else begin
+      for (int l = 0; l < 4; l++) begin
+        offer_valid[l] <= eps_fast_send & eps_valid[l] & ~upd_valid[l];
+        offer_dest[l] <= eps_arc[l].dest;
+        offer_age[l] <= eps_fast_age + 4'd1;
+      end
+      taken_valid[0] <= '0;
+      for (int l = 0; l < 4; l++) begin
+        if (offer_valid[l] & upd_valid[l] & upd_ready[l] & (upd[l].dest == offer_dest[l])) begin
+          taken_valid[0][upd[l].slot[2:0]] <= 1'b1;
+          taken_dest[upd[l].slot[2:0]][0] <= offer_dest[l];
+          taken_age[upd[l].slot[2:0]][0] <= offer_age[l];
+        end
+      end
+      for (int s = 1; s < 4; s++) begin
+        taken_valid[s] <= taken_valid[s - 1];
+        for (int b = 0; b < BANKS; b++) begin
+          taken_dest[b][s] <= taken_dest[b][s - 1];
+          taken_age[b][s] <= taken_age[b][s - 1] + 4'd1;
+        end
+      end
+    end
+  end
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_eps_bound
+    property epsilon_pop_to_push;
+      @(posedge core_clk) disable iff (!rst_n)
+      (taken_valid[2][b] & push_valid[b] & (push_state[b] == taken_dest[b][2])) |-> ((taken_age[b][2] + 4'd1) <= 4'd8);
+    endproperty
+    assert property (epsilon_pop_to_push);
+  end
 
 endmodule

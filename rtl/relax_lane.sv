@@ -48,12 +48,27 @@ module relax_lane
 
   typedef struct packed {
     logic [STATE_W-1:0] src_state;
+    logic [15:0]        weight;
     logic [COST_W-1:0]  part;
     logic [STATE_W-1:0] dest;
     logic               dest_eps;
     logic               word_end;
     logic [15:0]        olabel;
   } flight_t;
+
+  // cost plus a 16-bit weight or score, saturating, with the upper half chosen by the
+  // carry of the lower half so that no carry ripples through all 24 bits
+  function automatic logic [COST_W-1:0] add_weight(input logic [COST_W-1:0] cost, input logic [15:0] weight);
+    logic [12:0] low;
+    logic [12:0] high_plain;
+    logic [12:0] high_carry;
+    logic [12:0] high;
+    low = {1'b0, cost[11:0]} + {1'b0, weight[11:0]};
+    high_plain = {1'b0, cost[23:12]} + {9'd0, weight[15:12]};
+    high_carry = {1'b0, cost[23:12]} + {9'd0, weight[15:12]} + 13'd1;
+    high = low[12] ? high_carry : high_plain;
+    add_weight = high[12] ? COST_MAX : {high[11:0], low[11:0]};
+  endfunction
 
   // input fifo, two entries
   entry_t      in_first;
@@ -68,24 +83,35 @@ module relax_lane
   logic [2:0]  stage_valid;
   flight_t     stage [3];
   logic [SCORE_W-1:0] score_q;
+  logic [COST_W-1:0]  margin;
+  logic               margin_fit;
+  logic               beam_open;
 
   // update queue
-  update_t     out_entry [OUT_DEPTH];
+  update_t     out_entry [OUT_DEPTH-1];
   logic [2:0]  out_count;
-  logic [2:0]  out_rd_ptr;
-  logic [2:0]  out_wr_ptr;
+  logic [2:0]  spare_count;
+  logic [1:0]  out_rd_ptr;
+  logic [1:0]  out_wr_ptr;
   logic        out_take;
   logic        out_wr;
+  logic        out_try;
+  logic        head_load;
+  logic        head_takes;
+  logic        head_from_new;
+  logic        spare_wr;
+  logic        spare_rd;
+  logic        head_clk;
+  update_t     head_update;
   update_t     out_new;
 
   logic [1:0]  in_load;
   logic [1:0]  in_clk;
   logic        stage_clk;
-  logic [OUT_DEPTH-1:0] out_clk;
+  logic [OUT_DEPTH-2:0] out_clk;
   logic [2:0]  in_flight;
   logic        room;
   logic        emit_go;
-  logic [COST_W-1:0] head_part;
   logic [COST_W-1:0] emit_cost;
   logic        emit_pass;
   logic [COST_W-1:0] eps_cost;
@@ -104,24 +130,39 @@ module relax_lane
   assign out_take = upd_valid & upd_ready;
 
   // room in the update queue for everything already past the score request,
-  // registered from next cycle's counts to keep the request early
+  // registered from next cycle's counts to keep the request early, and
+  // counting a candidate before its beam test
   assign in_flight = {2'b00, emit_go} + {2'b00, stage_valid[0]} + {2'b00, stage_valid[1]};
 
-  assign head_part = add_sat(head.src_cost, {8'h00, head.weight});
-
-  // emitting arcs wait for their score
+  // emitting arcs wait for their score, and the source cost and weight are
+  // added while the score is read
   assign score_req_valid = in_valid[0] & room;
   assign score_req_index = head.ilabel;
   assign emit_go = score_req_valid & score_grant;
   assign in_rd = emit_go;
   assign in_wr = arc_valid;
 
-  // epsilon arcs add and test in the cycle they arrive; the scheduler sends
-  // one only while eps_room is high, which also keeps the score stages empty
+  // Epsilon arcs add and test in the cycle they arrive. The scheduler sends
+  // one only while eps_room is high, which also keeps the score stages empty.
   assign eps_room = (in_valid == 2'b00) & (stage_valid == 3'b000) & (out_count < 3'(OUT_DEPTH));
   assign eps_slack = (in_valid == 2'b00) & (stage_valid == 3'b000) & (out_count < 3'(OUT_DEPTH - 2));
-  assign eps_cost = add_sat(eps_src_cost, {8'h00, eps_arc.weight});
-  assign eps_pass = eps_cost <= beam;
+  assign eps_cost = add_weight(eps_src_cost, eps_arc.weight);
+
+  // cost + weight <= beam holds when cost + weight + ~beam has no carry out
+  // of 24 bits. It is found in two halves beside the sum itself, the upper
+  // half tested for each carry the lower half can give. A full beam passes
+  // everything, saturated or not.
+  always_comb begin
+    logic [13:0] low;
+    logic [13:0] high;
+    logic [2:0]  fits;
+    low = {2'b00, eps_src_cost[11:0]} + {2'b00, eps_arc.weight[11:0]} + {2'b00, ~beam[11:0]};
+    high = {2'b00, eps_src_cost[23:12]} + {10'd0, eps_arc.weight[15:12]} + {2'b00, ~beam[23:12]};
+    fits[0] = high[13:12] == 2'b00;
+    fits[1] = fits[0] & (high[11:0] != 12'hFFF);
+    fits[2] = fits[1] & (high[11:0] != 12'hFFE);
+    eps_pass = (beam == COST_MAX) | fits[low[13:12]];
+  end
 
   // input fifo
   always_ff @(posedge clk) begin
@@ -192,19 +233,27 @@ module relax_lane
 
   always_ff @(posedge stage_clk) begin
     stage[0].src_state <= head.src_state;
-    stage[0].part <= head_part;
+    stage[0].weight <= head.weight;
+    stage[0].part <= head.src_cost;
     stage[0].dest <= head.dest;
     stage[0].dest_eps <= head.dest_eps;
     stage[0].word_end <= head.word_end;
     stage[0].olabel <= head.olabel;
     stage[1] <= stage[0];
+    stage[1].part <= add_weight(stage[0].part, stage[0].weight);
     stage[2] <= stage[1];
     score_q <= score_in;
+    {margin_fit, margin} <= {1'b1, beam} - {1'b0, stage[1].part};
+    beam_open <= beam == COST_MAX;
   end
 
-  // sum and beam test of an emitting arc, one cycle after its score
-  assign emit_cost = add_sat(stage[2].part, {8'h00, score_q});
-  assign emit_pass = emit_cost <= beam;
+  // The beam test of an emitting arc compares its score with what the beam
+  // leaves over the partial sum, found a cycle earlier, so the test runs
+  // beside the add instead of after it.
+  assign emit_cost = add_weight(stage[2].part, score_q);
+  assign emit_pass = beam_open | (margin_fit & (margin >= {8'h00, score_q}));
+
+  assign out_try = stage_valid[2] | eps_valid;
 
   always_comb begin
     out_wr = 1'b0;
@@ -229,35 +278,59 @@ module relax_lane
     end
   end
 
-  // update queue
+  // The head of the update queue is a register of its own, so the store sees
+  // the update straight from a flip-flop. The gates open for every candidate,
+  // which keeps the beam test off their enables.
+  assign head_load = ~upd_valid | out_take;
+  assign spare_rd = head_load & (spare_count != '0);
+  assign head_from_new = head_load & (spare_count == '0) & out_wr;
+  assign spare_wr = out_wr & ~head_from_new;
+  assign head_takes = head_load & (spare_count == '0);
+  assign out_count = {2'b00, upd_valid} + spare_count;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      out_count <= '0;
+      upd_valid <= 1'b0;
+      spare_count <= '0;
       out_rd_ptr <= '0;
       out_wr_ptr <= '0;
       relax <= 1'b0;
       room <= 1'b1;
     end else begin
-      room <= ({1'b0, in_flight} + {1'b0, out_count} + {3'b000, out_wr} - {3'b000, out_take}) < 4'(OUT_DEPTH);
+      room <= ({1'b0, in_flight} + {1'b0, out_count} + {3'b000, out_try} - {3'b000, out_take}) < 4'(OUT_DEPTH);
       relax <= stage_valid[2] | eps_valid;
-      out_count <= out_count + {2'b00, out_wr} - {2'b00, out_take};
-      if (out_wr) begin
-        out_wr_ptr <= (out_wr_ptr == 3'(OUT_DEPTH - 1)) ? '0 : out_wr_ptr + 3'd1;
+      if (head_load) begin
+        upd_valid <= spare_rd | head_from_new;
       end
-      if (out_take) begin
-        out_rd_ptr <= (out_rd_ptr == 3'(OUT_DEPTH - 1)) ? '0 : out_rd_ptr + 3'd1;
+      spare_count <= spare_count + {2'b00, spare_wr} - {2'b00, spare_rd};
+      if (spare_wr) begin
+        out_wr_ptr <= out_wr_ptr + 2'd1;
+      end
+      if (spare_rd) begin
+        out_rd_ptr <= out_rd_ptr + 2'd1;
       end
     end
   end
 
-  for (genvar e = 0; e < OUT_DEPTH; e++) begin : g_out
+  clock_gate u_head_gate (
+    .clk(clk),
+    .enable(spare_rd | (head_takes & out_try) | ~rst_n),
+    .test_enable(scan_en),
+    .gclk(head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    head_update <= spare_rd ? out_entry[out_rd_ptr] : out_new;
+  end
+
+  for (genvar e = 0; e < OUT_DEPTH - 1; e++) begin : g_out
     update_t entry_q;
 
     assign out_entry[e] = entry_q;
 
     clock_gate u_gate (
       .clk(clk),
-      .enable((out_wr & (out_wr_ptr == 3'(e))) | ~rst_n),
+      .enable((out_try & ~head_takes & (out_wr_ptr == 2'(e))) | ~rst_n),
       .test_enable(scan_en),
       .gclk(out_clk[e])
     );
@@ -267,8 +340,7 @@ module relax_lane
     end
   end
 
-  assign upd_valid = out_count != '0;
-  assign upd = out_entry[out_rd_ptr];
+  assign upd = head_update;
   assign busy = (in_valid != 2'b00) | (stage_valid != 3'b000) | (out_count != '0);
 
   // epsilon arcs only into an idle lane with room

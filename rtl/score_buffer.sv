@@ -95,8 +95,8 @@ module score_buffer
     end
   endfunction
 
-  // round robin per bank; every lane on the winner's bank and row is
-  // granted too, found by comparing the lanes pairwise beside the pick
+  // Round robin per bank. Every lane on the winner's bank and row is
+  // granted too, found by comparing the lanes pairwise beside the pick.
   always_comb begin
     logic [LANES-1:0] winners;
     winners = '0;

@@ -138,24 +138,20 @@ module token_scheduler
     end
   endfunction
 
-  // lanes that a pair of count arcs starting at lane ptr reaches in a round
-  function automatic logic [LANES-1:0] lanes_of(input logic [LANE_W-1:0] ptr, input logic [3:0] count,
-                                                input logic late);
-    for (int l = 0; l < LANES; l++) begin
-      logic [LANE_W:0] offset;
-      offset = (LANE_W + 1)'(l) + (LANE_W + 1)'(LANES) - {1'b0, ptr};
-      if (offset >= (LANE_W + 1)'(LANES)) begin
-        offset = offset - (LANE_W + 1)'(LANES);
-      end
-      if (late) begin
-        lanes_of[l] = (5'(offset) + 5'(LANES)) < {1'b0, count};
-      end else begin
-        lanes_of[l] = 5'(offset) < {1'b0, count};
-      end
-    end
+  // saturating sum with the upper half chosen by the carry of the lower half
+  function automatic logic [COST_W-1:0] add_split(input logic [COST_W-1:0] a, input logic [COST_W-1:0] b);
+    logic [12:0] low;
+    logic [12:0] high_plain;
+    logic [12:0] high_carry;
+    logic [12:0] high;
+    low = {1'b0, a[11:0]} + {1'b0, b[11:0]};
+    high_plain = {1'b0, a[23:12]} + {1'b0, b[23:12]};
+    high_carry = {1'b0, a[23:12]} + {1'b0, b[23:12]} + 13'd1;
+    high = low[12] ? high_carry : high_plain;
+    add_split = high[12] ? COST_MAX : {high[11:0], low[11:0]};
   endfunction
 
-  // cost over the frame's best; the borrow of the one subtraction clamps it
+  // cost over the frame's best, clamped by the borrow of the subtraction
   function automatic logic [COST_W-1:0] relative(input logic [COST_W-1:0] cost, input logic [COST_W-1:0] base);
     logic [COST_W:0] diff;
     diff = {1'b0, cost} - {1'b0, base};
@@ -204,12 +200,20 @@ module token_scheduler
   logic [BANKS-1:0]   cf_pick;
   logic [BANKS-1:0]   cf_mask;
   logic [BANKS-1:0]   cf_any;
+  logic               cf_load;
+  logic               cf_take;
 
   // lookups
   logic [BANKS-1:0]   lk_want;
+  logic [BANKS-1:0]   lk_avail;
   logic [BANKS-1:0]   lk_pick;
   logic [BANKS-1:0]   lk_mask;
   logic               lk_take;
+  logic               lk_load;
+  logic               lk_cand_valid;
+  logic [2:0]         lk_cand_fifo;
+  logic [2:0]         lk_cand_idx;
+  logic [STATE_W-1:0] lk_cand_state;
   logic [2:0]         lk_fifo_d1;
   logic [2:0]         lk_idx_d1;
   logic               lk_valid_d1;
@@ -221,6 +225,7 @@ module token_scheduler
   logic [1:0]         cand_valid;
   logic [2:0]         cand_fifo [2];
   logic [LINE_W-1:0]  cand_line [2];
+  logic [2:0]         cand_start [2];
   logic [BANKS-1:0]   cand_mask [2];
   logic [BANKS-1:0]   presented;
   logic               issue_ok;
@@ -262,9 +267,7 @@ module token_scheduler
   logic [LANES-1:0]   x_has;
   logic               x_send;
   logic               a_done;
-  logic [LANES-1:0]   a_lanes [2];
   logic [LANE_W-1:0]  a_ptr_next;
-  logic [3:0]         a_count_next;
   logic [7:0]         a_sent;
   logic [1:0]         credit [LANES];
   logic [1:0]         q_count;
@@ -464,7 +467,7 @@ module token_scheduler
       kept <= '0;
       conf_limit <= '0;
     end else begin
-      conf_limit <= add_sat(best, lookahead);
+      conf_limit <= add_split(best, lookahead);
       if (start_emit | start_final) begin
         kept <= '0;
       end else if (({1'b0, kept} + {7'd0, kept_add}) > 11'd1023) begin
@@ -530,26 +533,33 @@ module token_scheduler
     end
   end
 
-  // one lookup per cycle, round robin over the fifos
-  assign lk_pick = rr_pick(lk_want, lk_mask);
-  assign emit_valid = lk_want != '0;
-  assign lk_take = emit_valid & emit_ready;
-
+  // One lookup per cycle, round robin over the fifos. The state is chosen a
+  // cycle ahead from the fifos other than the one being presented.
   always_comb begin
-    emit_state = '0;
-    for (int b = 0; b < BANKS; b++) begin
-      emit_state = emit_state | ({STATE_W{lk_pick[b]}} & la_next_state[b]);
+    lk_avail = lk_want;
+    if (lk_cand_valid) begin
+      lk_avail[lk_cand_fifo] = 1'b0;
     end
   end
+
+  assign lk_pick = rr_pick(lk_avail, lk_mask);
+  assign emit_valid = lk_cand_valid;
+  assign emit_state = lk_cand_state;
+  assign lk_take = emit_valid & emit_ready;
+  assign lk_load = ~lk_cand_valid | lk_take;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lk_mask <= '1;
+      lk_cand_valid <= 1'b0;
       lk_valid_d1 <= 1'b0;
       lk_valid_d2 <= 1'b0;
     end else begin
-      if (lk_take) begin
-        lk_mask <= above_bank(lk_pick);
+      if (lk_load) begin
+        lk_cand_valid <= lk_avail != '0;
+        if (lk_avail != '0) begin
+          lk_mask <= above_bank(lk_pick);
+        end
       end
       lk_valid_d1 <= lk_take;
       lk_valid_d2 <= lk_valid_d1;
@@ -557,13 +567,19 @@ module token_scheduler
   end
 
   always_ff @(posedge clk) begin
-    lk_fifo_d1 <= bank_index(lk_pick);
-    lk_idx_d1 <= '0;
-    for (int b = 0; b < BANKS; b++) begin
-      if (lk_pick[b]) begin
-        lk_idx_d1 <= la_lk[b][2:0];
+    if (lk_load) begin
+      lk_cand_fifo <= bank_index(lk_pick);
+      lk_cand_idx <= '0;
+      lk_cand_state <= '0;
+      for (int b = 0; b < BANKS; b++) begin
+        if (lk_pick[b]) begin
+          lk_cand_idx <= la_lk[b][2:0];
+          lk_cand_state <= la_next_state[b];
+        end
       end
     end
+    lk_fifo_d1 <= lk_cand_fifo;
+    lk_idx_d1 <= lk_cand_idx;
     lk_fifo_d2 <= lk_fifo_d1;
     lk_idx_d2 <= lk_idx_d1;
   end
@@ -582,7 +598,7 @@ module token_scheduler
           la_wr[b] <= la_wr[b] + 4'd1;
           la_looked[b][la_wr[b][2:0]] <= 1'b0;
         end
-        if (lk_take & lk_pick[b]) begin
+        if (lk_take & (lk_cand_fifo == 3'(b))) begin
           la_lk[b] <= la_lk[b] + 4'd1;
         end
         if (la_pop[b]) begin
@@ -598,39 +614,50 @@ module token_scheduler
   // confirmations, one per cycle to the record buffer
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      cf_count[b] = cf_wr[b] - cf_rd[b];
       cf_any[b] = cf_count[b] != 3'd0;
     end
   end
 
+  // the confirmation leaves from a register of its own
   assign cf_pick = rr_pick(cf_any, cf_mask);
-  assign conf_valid = cf_any != '0;
+  assign cf_load = ~conf_valid | conf_ready;
+  assign cf_take = cf_load & (cf_any != '0);
 
-  always_comb begin
-    conf_idx = '0;
-    for (int b = 0; b < BANKS; b++) begin
-      conf_idx = conf_idx | ({REC_IDX_W{cf_pick[b]}} & cf_idx[b][cf_rd[b][1:0]]);
+  always_ff @(posedge clk) begin
+    if (cf_load) begin
+      conf_idx <= '0;
+      for (int b = 0; b < BANKS; b++) begin
+        if (cf_pick[b]) begin
+          conf_idx <= cf_idx[b][cf_rd[b][1:0]];
+        end
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      conf_valid <= 1'b0;
       cf_mask <= '1;
       for (int b = 0; b < BANKS; b++) begin
         cf_wr[b] <= '0;
         cf_rd[b] <= '0;
+        cf_count[b] <= '0;
       end
     end else begin
-      if (conf_valid & conf_ready) begin
+      if (cf_load) begin
+        conf_valid <= cf_any != '0;
+      end
+      if (cf_take) begin
         cf_mask <= above_bank(cf_pick);
       end
       for (int b = 0; b < BANKS; b++) begin
         if (w_confirm[b]) begin
           cf_wr[b] <= cf_wr[b] + 3'd1;
         end
-        if (conf_valid & conf_ready & cf_pick[b]) begin
+        if (cf_take & cf_pick[b]) begin
           cf_rd[b] <= cf_rd[b] + 3'd1;
         end
+        cf_count[b] <= cf_count[b] + {2'b00, w_confirm[b]} - {2'b00, cf_take & cf_pick[b]};
       end
     end
   end
@@ -674,27 +701,32 @@ module token_scheduler
     end
   end
 
+  // the search starts one bank further every cycle
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      for (int b = 0; b < BANKS; b++) begin
+        cand_mask[p][b] = 3'(b) >= cand_start[p];
+      end
+    end
+  end
+
   // every read is the only read of its line for this token
   assign rd_last = 2'b11;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cand_valid <= 2'b00;
-      cand_mask[0] <= '1;
-      cand_mask[1] <= '1;
+      cand_start[0] <= 3'd0;
+      cand_start[1] <= 3'd4;
     end else begin
       for (int p = 0; p < 2; p++) begin
         logic [BANKS-1:0] ready;
-        logic [BANKS-1:0] pick;
         for (int b = 0; b < BANKS; b++) begin
           ready[b] = (la_count[b] != 4'd0) & la_looked[b][la_rd[b][2:0]]
             & (la_head_line[b][0] == p[0]) & ~presented[b];
         end
-        pick = rr_pick(ready, cand_mask[p]);
         cand_valid[p] <= emitting & (ready != '0);
-        if (ready != '0) begin
-          cand_mask[p] <= above_bank(pick);
-        end
+        cand_start[p] <= cand_start[p] + 3'd1;
       end
     end
   end
@@ -738,8 +770,8 @@ module token_scheduler
   end
 
   // compaction: valid arc k of the pair goes to lane (ptr + prefix_k) mod
-  // LANES; the prefix counts come from the macro output, the pointer is
-  // added at the crossbar
+  // LANES. The prefix counts come from the macro output and the pointer is
+  // added at the crossbar.
   always_comb begin
     logic [1:0] pair01;
     logic [1:0] pair23;
@@ -796,14 +828,14 @@ module token_scheduler
     end
     x_send = 1'b1;
     for (int l = 0; l < LANES; l++) begin
-      if (a_lanes[a_round][l] & (credit[l] == 2'd0)) begin
+      if (x_has[l] & (credit[l] == 2'd0)) begin
         x_send = 1'b0;
       end
     end
     for (int k = 0; k < 8; k++) begin
       a_sent[k] = a_left[k] & (x_late[k] == a_round);
     end
-    a_done = a_valid & x_send & (a_round | (a_lanes[1] == '0));
+    a_done = a_valid & x_send & ((a_left & ~a_sent) == '0);
     for (int l = 0; l < LANES; l++) begin
       arc_valid[l] = x_has[l] & x_send;
       arc_word[l] = '0;
@@ -823,8 +855,6 @@ module token_scheduler
       a_left <= '0;
       s_left <= '0;
       a_ptr <= '0;
-      a_lanes[0] <= '0;
-      a_lanes[1] <= '0;
       for (int l = 0; l < LANES; l++) begin
         credit[l] <= 2'(LANE_CREDITS);
       end
@@ -835,8 +865,6 @@ module token_scheduler
 
       if (a_load) begin
         a_ptr <= a_ptr_next;
-        a_lanes[0] <= lanes_of(a_ptr_next, a_count_next, 1'b0);
-        a_lanes[1] <= lanes_of(a_ptr_next, a_count_next, 1'b1);
       end
 
       if (a_valid & x_send & ~a_done) begin
@@ -861,8 +889,7 @@ module token_scheduler
     end
   end
 
-  // the next pair starts on the lane after the last arc of this one; the
-  // lanes each round reaches are kept with it, so the credit test is short
+  // the next pair starts on the lane after the last arc of this one
   always_comb begin
     logic [LANE_W:0] sum;
     sum = {1'b0, a_ptr} + (LANE_W + 1)'(a_count);
@@ -870,7 +897,6 @@ module token_scheduler
       sum = sum - (LANE_W + 1)'(LANES);
     end
     a_ptr_next = a_valid ? sum[LANE_W-1:0] : a_ptr;
-    a_count_next = s_valid ? s_count : n_count;
   end
 
   // staging data: the head takes the spare or the new pair, the spare
@@ -933,10 +959,11 @@ module token_scheduler
   assign eq_pop_valid = pop_allowed;
   assign flight_new = eq_pop_valid ? eq_best_bucket : as_bucket[as_op_idx];
 
-  // store pop from the hold fifo first, else straight from the queue; the
-  // epsilon line read starts with every attempt and counts for the one taken
+  // Store pops come from the hold fifo first, else straight from the queue.
+  // The epsilon line read starts with every attempt and counts for the one
+  // taken.
   assign pop_from_hold = hold_count != 2'd0;
-  assign pop_valid = pop_from_hold | eq_pop_rsp_valid;
+  assign pop_valid = pop_from_hold | eq_pend;
   assign pop_slot = pop_from_hold ? hold_slot[hold_rd] : eq_pop_rsp_slot;
   assign pop_line = pop_from_hold ? hold_line[hold_rd] : eq_pop_rsp_line;
   assign pop_bucket = pop_from_hold ? hold_bucket[hold_rd] : eq_pop_rsp_bucket;
@@ -953,13 +980,13 @@ module token_scheduler
     end else begin
       eq_pend <= eq_pop_valid & eq_best_valid;
       tick <= tick + 4'd1;
-      if (eq_pop_rsp_valid & (pop_from_hold | ~pop_take)) begin
+      if (eq_pend & (pop_from_hold | ~pop_take)) begin
         hold_wr <= ~hold_wr;
       end
       if (pop_from_hold & pop_take) begin
         hold_rd <= ~hold_rd;
       end
-      case ({pop_from_hold & pop_take, eq_pop_rsp_valid & (pop_from_hold | ~pop_take)})
+      case ({pop_from_hold & pop_take, eq_pend & (pop_from_hold | ~pop_take)})
         2'b10: hold_count <= hold_count - 2'd1;
         2'b01: hold_count <= hold_count + 2'd1;
         default: begin
@@ -968,8 +995,8 @@ module token_scheduler
     end
   end
 
-  // the queue's answer is written every time; the pointer keeps it only if
-  // the store did not take it at once
+  // The queue's answer is written every time, and the pointer keeps it only
+  // if the store did not take it at once.
   always_ff @(posedge clk) begin
     if (eq_pop_rsp_valid) begin
       hold_slot[hold_wr] <= eq_pop_rsp_slot;
@@ -1166,8 +1193,8 @@ module token_scheduler
     end
   end
 
-  // relaxations in flight and their best bucket; an entry parked aside is
-  // not in flight until it is looked up or read again, so later pops go on
+  // Relaxations in flight and their best bucket. An entry parked aside is
+  // not in flight until it is looked up or read again, so later pops go on.
   assign closure_empty = ~eq_pend & (hold_count == 2'd0) & ~x1_valid & ~x2_valid & ~x3_valid
     & ~x4_valid & (as_valid == '0) & ~r1_valid & ~r2_valid;
   assign quiet = ~eq_pend & (hold_count == 2'd0) & ~x1_valid & ~x2_valid & ~x3_valid & ~x4_valid
@@ -1202,15 +1229,15 @@ module token_scheduler
     pass_end = 1'b0;
     case (pass_q)
       PASS_EMIT: begin
-        pass_end = ~walk_busy & (la_wr == la_rd) & ~lk_valid_d1 & ~lk_valid_d2
+        pass_end = ~walk_busy & (la_wr == la_rd) & ~lk_cand_valid & ~lk_valid_d1 & ~lk_valid_d2
           & (i1_valid == 2'b00) & (i2_valid == 2'b00) & ~a_valid & ~s_valid
-          & (lane_busy == '0) & ~store_busy & (cf_any == '0);
+          & (lane_busy == '0) & ~store_busy & (cf_any == '0) & ~conf_valid;
       end
       PASS_CLOSE: begin
         pass_end = quiet & (as_valid == '0) & eq_empty & ~eq_best_valid;
       end
       PASS_FINAL: begin
-        pass_end = ~walk_busy & (cf_any == '0);
+        pass_end = ~walk_busy & (cf_any == '0) & ~conf_valid;
       end
       default: begin
       end
@@ -1249,7 +1276,7 @@ module token_scheduler
     end
   end
 
-  assign idle = (pass_q == PASS_IDLE) & ~walk_busy & ~lk_valid_d1 & ~lk_valid_d2 & closure_empty
+  assign idle = (pass_q == PASS_IDLE) & ~walk_busy & ~lk_cand_valid & ~lk_valid_d1 & ~lk_valid_d2 & closure_empty
     & (i1_valid == 2'b00) & (i2_valid == 2'b00) & ~a_valid & ~s_valid;
 
   // worse bucket never popped while a better relaxation is in flight
@@ -1273,6 +1300,13 @@ module token_scheduler
   endproperty
   assert property (issue_from_ready_line);
 
+  // the queue answers every pop in the next cycle
+  property queue_answers;
+    @(posedge clk) disable iff (!rst_n)
+    eq_pend == eq_pop_rsp_valid;
+  endproperty
+  assert property (queue_answers);
+
   property lookup_answers;
     @(posedge clk) disable iff (!rst_n)
     lk_valid_d2 == emit_rsp_valid;
@@ -1286,13 +1320,6 @@ module token_scheduler
     endproperty
     assert property (credit_kept);
   end
-
-  // the lanes kept with the head are the lanes its arcs go to
-  property lanes_match;
-    @(posedge clk) disable iff (!rst_n)
-    a_valid |-> (x_has == a_lanes[a_round]);
-  endproperty
-  assert property (lanes_match);
 
   // a fresh hit lands four cycles after its pop
   property fast_pop_lands;
