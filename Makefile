@@ -11,7 +11,7 @@ include tools/tools.mk
 
 export FLOW_HOME THREADS LANES VT_LIST
 
-.PHONY: all synth floorplan macros pins fences tap pdn scan place timing image clean versions FORCE
+.PHONY: all synth floorplan macros pins fences tap pdn scan place cts route timing image clean versions FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -48,7 +48,9 @@ STAGE_INPUT_tap := $(BUILD)/fences.odb
 STAGE_INPUT_pdn := $(BUILD)/tap.odb
 STAGE_INPUT_scan := $(BUILD)/pdn.odb
 STAGE_INPUT_place := $(BUILD)/scan.odb
-STAGES := floorplan macros pins fences tap pdn scan place
+STAGE_INPUT_cts := $(BUILD)/place.odb
+STAGE_INPUT_route := $(BUILD)/cts.odb
+STAGES := floorplan macros pins fences tap pdn scan place cts route
 
 define stage_rules
 $(1): $(BUILD)/$(1).odb
@@ -61,6 +63,61 @@ $(BUILD)/$(1).odb: $(BUILD)/$(1).hash
 	  $$(call layout,flow/$(1).tcl,$(BUILD)/$(1).log) > /dev/null
 endef
 $(foreach stage,$(STAGES),$(eval $(call stage_rules,$(stage))))
+
+$(BUILD)/route.def: $(BUILD)/route.odb ;
+
+# hand-off views of the routed block: netlist, abstract, parasitics, timing
+# models and constraints, and the merged GDS
+
+VIEWS := $(BUILD)/views
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+SRAM_MASTERS := fakeram_256x64 fakeram_256x128 fakeram7_64x256 fakeregfile_128x64
+VT_TAG_LVT := L
+VT_TAG_RVT := R
+VT_TAG_SLVT := SL
+CORNER_slow := SS
+CORNER_fast := FF
+VIEW_FILES := $(addprefix $(VIEWS)/$(TOP),.v .lef _slow.spef _fast.spef _slow.lib _fast.lib _func.sdc _shift.sdc .gds)
+
+.PHONY: final views gds
+final: $(VIEWS)/$(TOP).v
+views: $(VIEW_FILES)
+gds: $(VIEWS)/$(TOP).gds
+
+$(VIEWS)/final.hash: $(BUILD)/route.odb flow/final.tcl $(FLOW_COMMON) FORCE
+	$(stamp)
+
+$(VIEWS)/$(TOP).v: $(VIEWS)/final.hash
+	IN_DB=$(BUILD)/route.odb VIEWS=$(VIEWS) \
+	  $(call layout,flow/final.tcl,$(VIEWS)/final.log) > /dev/null
+
+$(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP)_slow.spef $(VIEWS)/$(TOP)_fast.spef: $(VIEWS)/$(TOP).v ;
+
+# timing models come from constraints without the driving cell, which would
+# otherwise be counted into every arc of the model
+$(VIEWS)/model.sdc: $(SDC)
+	@mkdir -p $(@D)
+	grep -v set_driving_cell $< > $@
+
+$(VIEWS)/$(TOP)_%.lib: $(VIEWS)/$(TOP)_%.spef $(VIEWS)/model.sdc flow/views.tcl $(FLOW_COMMON)
+	IN_DB=$(BUILD)/route.odb CORNER=$(CORNER_$*) SDC=$(VIEWS)/model.sdc SPEF=$< LIBERTY=$@ \
+	  $(call layout,flow/views.tcl,$(VIEWS)/liberty_$*.log) > /dev/null
+
+$(VIEWS)/$(TOP)_%.sdc: $(VIEWS)/$(TOP)_slow.spef flow/views.tcl $(FLOW_COMMON)
+	IN_DB=$(BUILD)/route.odb CORNER=SS SDC=$(SDC) SIGNOFF_MODE=$* SPEF=$< SDC_OUT=$@ \
+	  $(call layout,flow/views.tcl,$(VIEWS)/sdc_$*.log) > /dev/null
+
+GDS_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,$(VT_LIST),$(PLATFORM)/lef/asap7sc7p5t_28_$(VT_TAG_$(vt))_1x_220121a.lef) \
+  $(foreach macro,$(SRAM_MASTERS),$(PLATFORM)/lef/$(macro).lef)
+GDS_CELLS := $(foreach vt,$(VT_LIST),$(PLATFORM)/gds/asap7sc7p5t_28_$(VT_TAG_$(vt))_220121a.gds)
+
+# the SRAM models have no layout in the kit and stay empty cells
+$(VIEWS)/$(TOP).gds: $(BUILD)/route.def flow/gds.py
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/gds.py -rd tech=$(PLATFORM)/KLayout/asap7.lyt \
+	  -rd lefs="$(GDS_LEFS)" -rd def_file=$< -rd gds_files="$(GDS_CELLS)" \
+	  -rd top=$(TOP) -rd empty='fake.*' -rd out=$@ > $(VIEWS)/gds.log 2>&1
 
 # reports
 
@@ -82,3 +139,228 @@ versions:
 
 clean:
 	rm -rf $(BUILD)
+
+# checks of CI and the project's own sign-off checks
+
+CHECKS ?= $(BUILD)/checks
+PLACED_DB ?= $(BUILD)/place.odb
+CTS_DB ?= $(BUILD)/cts.odb
+# the database whose netlist and cells the sign-off checks judge; the routed
+# one, $(BUILD)/route.odb, once routing is part of every build
+SIGNOFF_DB ?= $(PLACED_DB)
+KIT_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+KIT_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+MACRO_MODELS := $(sort $(wildcard rtl/macros/*.v))
+SLOW_LIBERTY := $(foreach vt,$(VT_LIST),$(KIT_LIB)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(KIT_LIB)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz $(KIT_LIB)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(KIT_LIB)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz $(KIT_LIB)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
+  $(foreach macro,fakeram_256x64 fakeram_256x128 fakeram7_64x256 fakeregfile_128x64,$(KIT_LIB)/$(macro).lib)
+
+.PHONY: ci-checks own-checks check-selftests check-placed check-placed-func check-placed-shift \
+  check-placed-selftest check-floorplan check-floorplan-selftest equiv equiv-selftest scan-shift scan-shift-selftest \
+  control-x control-x-rtl control-x-synth control-x-selftest \
+  check-vt check-vt-selftest check-clock-tree check-clock-tree-selftest
+
+ci-checks: check-placed equiv check-floorplan
+own-checks: scan-shift control-x check-vt check-floorplan check-clock-tree
+check-selftests: check-placed-selftest check-floorplan-selftest equiv-selftest scan-shift-selftest \
+  control-x-selftest check-vt-selftest check-clock-tree-selftest
+
+# A check passes when its command ends with 0, prints at least one PASS line
+# and no FAIL line, so a crash or a script that stops early fails.
+# $(1) name, $(2) command
+define run_check
+	@mkdir -p $(CHECKS)
+	@echo "check $(1)"
+	@( $(2) ) > $(CHECKS)/$(1).txt 2>&1; status=$$?; grep -E '^(PASS|FAIL) ' $(CHECKS)/$(1).txt; \
+	  if [ $$status -ne 0 ] || ! grep -q '^PASS ' $(CHECKS)/$(1).txt || grep -q '^FAIL ' $(CHECKS)/$(1).txt; then \
+	    echo "FAIL $(1) (exit $$status, log $(CHECKS)/$(1).txt)"; exit 1; fi
+endef
+
+# A self-test passes when the check fails on its damaged input, with a FAIL
+# line on each of the words given (a dot for a space).
+# $(1) name, $(2) command, $(3) words
+define expect_failure
+	@mkdir -p $(CHECKS)
+	@echo "self-test $(1)"
+	@( $(2) ) > $(CHECKS)/$(1).txt 2>&1; status=$$?; grep -E '^FAIL ' $(CHECKS)/$(1).txt; \
+	  if [ $$status -eq 0 ]; then echo "FAIL $(1): the check passed its damaged input"; exit 1; fi; \
+	  for words in $(3); do \
+	    if ! grep -q "^FAIL .*$$words" $(CHECKS)/$(1).txt; then echo "FAIL $(1): no FAIL line on $$words"; exit 1; fi; \
+	  done; \
+	  echo "PASS $(1): the check failed its damaged input (exit $$status)"
+endef
+
+# placed design: constraints in both modes, macros, supply
+
+check-placed: check-placed-func check-placed-shift
+
+check-placed-func check-placed-shift: check-placed-%: $(PLACED_DB) $(SDC) scripts/check_placed.tcl
+	$(call run_check,placed_$*,IN_DB=$(PLACED_DB) SDC=$(SDC) SIGNOFF_MODE=$* \
+	  $(call layout,scripts/check_placed.tcl,$(CHECKS)/placed_$*.log))
+
+# a macro moved onto another, a cut supply pin, the status output delays
+# dropped and a port that does not exist
+check-placed-selftest: $(PLACED_DB) $(SDC) scripts/check_placed.tcl scripts/damage_layout.tcl
+	@mkdir -p $(CHECKS)/damaged
+	IN_DB=$(PLACED_DB) OUT_DB=$(CHECKS)/damaged/placed DAMAGE="overlap_macro cut_supply" \
+	  $(call layout,scripts/damage_layout.tcl,$(CHECKS)/damaged/placed.log) > /dev/null
+	sed -e '/\$$status_outputs$$/d' $(SDC) > $(CHECKS)/damaged/placed.sdc
+	echo 'set_false_path -hold -from [get_ports {score_valid score_nothing}]' >> $(CHECKS)/damaged/placed.sdc
+	$(call expect_failure,placed_selftest,IN_DB=$(CHECKS)/damaged/placed.odb SDC=$(CHECKS)/damaged/placed.sdc \
+	  SIGNOFF_MODE=func $(call layout,scripts/check_placed.tcl,$(CHECKS)/placed_selftest.log),\
+	  "match.nothing" "unconstrained.endpoints" "macro.placement" "supply.pins")
+
+# floorplan and scan targets
+
+check-floorplan: $(PLACED_DB) $(SYNTH)/synth.v scripts/check_floorplan.tcl scripts/scan_trace.tcl flow/tap.tcl
+	$(call run_check,floorplan,IN_DB=$(PLACED_DB) SYNTH_NETLIST=$(SYNTH)/synth.v \
+	  $(call layout,scripts/check_floorplan.tcl,$(CHECKS)/floorplan.log))
+
+# a macro turned R180, score_valid on the south half of the east edge, a
+# cell inside a macro keep-out and a chain cut in the middle
+check-floorplan-selftest: $(PLACED_DB) $(SYNTH)/synth.v scripts/check_floorplan.tcl scripts/damage_layout.tcl
+	@mkdir -p $(CHECKS)/damaged
+	IN_DB=$(PLACED_DB) OUT_DB=$(CHECKS)/damaged/floorplan DAMAGE="rotate_macro move_pin crowd_macro cut_chain" \
+	  $(call layout,scripts/damage_layout.tcl,$(CHECKS)/damaged/floorplan.log) > /dev/null
+	$(call expect_failure,floorplan_selftest,IN_DB=$(CHECKS)/damaged/floorplan.odb SYNTH_NETLIST=$(SYNTH)/synth.v \
+	  $(call layout,scripts/check_floorplan.tcl,$(CHECKS)/floorplan_selftest.log),\
+	  "macro.orientation" "pin.sides" "macro.keep-outs" "scan.chains")
+
+# equivalence of the placed netlist with the RTL. The checker refuses paths
+# through a link and inputs in its own folder, so it runs in the real folder
+# with its inputs one below. The scan outputs, tied low in the RTL, are left
+# out of both sides, and scan_en is held low.
+
+EQUIV := $(CHECKS)/equiv
+EQUIV_DB ?= $(PLACED_DB)
+
+$(EQUIV)/in/ref.v: $(RTL_FILES) tools/tools.mk
+	@mkdir -p $(@D)
+	$(call equiv_reference,$@,$(SLOW_LIBERTY),scan_out,$(RTL_FILES),$(EQUIV)/in/ref.findings) \
+	  > $(EQUIV)/reference.log 2>&1
+
+$(EQUIV)/in/net.v: $(EQUIV_DB) scripts/write_netlist.tcl
+	@mkdir -p $(@D)
+	IN_DB=$(EQUIV_DB) NETLIST=$@ REMOVE_PORTS='scan_out*' REMOVE_PHYSICAL=1 \
+	  $(call layout,scripts/write_netlist.tcl,$(EQUIV)/netlist.log) > /dev/null
+
+$(EQUIV)/in/hints/ladder.txt: $(SYNTH)/synth.v
+	rm -rf $(EQUIV)/in/hints
+	@mkdir -p $(EQUIV)/in
+	cp -r $(SYNTH)/hints $(EQUIV)/in/hints
+
+# $(1) folder of the job, $(2) wall time budget in seconds
+define write_job
+cd "$$(realpath $(1))" && EQUIV_LIBERTY="$(realpath $(SLOW_LIBERTY))" EQUIV_CONSTANTS="scan_en=0" \
+  EQUIV_RESET_CYCLES=4 EQUIV_WALL_SECONDS=$(2) EQUIV_THREADS=$(THREADS) \
+  $(call equiv_job,job.yaml,$(CURDIR)/design.json,in,in/ref.findings)
+endef
+
+$(EQUIV)/job.yaml: $(EQUIV)/in/ref.v $(EQUIV)/in/net.v $(EQUIV)/in/hints/ladder.txt design.json tools/equiv_job.tcl
+	$(call write_job,$(EQUIV),900)
+
+# $(1) folder of the job, $(2) what is compared
+define prove_in
+cd "$$(realpath $(1))" && { $(call prove_equal,job.yaml) > run.log 2>&1; status=$$?; tail -n 3 run.log; \
+  if [ $$status -eq 0 ]; then echo "PASS equivalence of $(2) with the RTL"; \
+  else echo "FAIL equivalence of $(2) with the RTL (exit $$status)"; fi; exit $$status; }
+endef
+
+equiv: $(EQUIV)/job.yaml
+	$(call run_check,equiv,$(call prove_in,$(EQUIV),$(EQUIV_DB)))
+
+# the same inputs with one AND gate of the netlist turned into an OR. A fault
+# may end without an answer, which fails too, so the budget is shorter here.
+equiv-selftest: $(EQUIV)/job.yaml
+	rm -rf $(CHECKS)/equiv_selftest
+	@mkdir -p $(CHECKS)/equiv_selftest/in
+	cp $(EQUIV)/in/ref.v $(EQUIV)/in/ref.v.boxes $(EQUIV)/in/ref.findings $(CHECKS)/equiv_selftest/in
+	cp -rl $(EQUIV)/in/hints $(CHECKS)/equiv_selftest/in/hints
+	sed -e '0,/ AND2x2_ASAP7_75t_R /s// OR2x2_ASAP7_75t_R /' $(EQUIV)/in/net.v > $(CHECKS)/equiv_selftest/in/net.v
+	$(call write_job,$(CHECKS)/equiv_selftest,300)
+	$(call expect_failure,equiv_selftest,$(call prove_in,$(CHECKS)/equiv_selftest,a netlist with an AND made OR),\
+	  "equivalence.of")
+
+# scan shift through every chain at 100 MHz, on the netlist of SIGNOFF_DB
+
+SCAN_SHIFT := $(CHECKS)/scan_shift_$(basename $(notdir $(SIGNOFF_DB)))
+
+$(CHECKS)/cells.v: scripts/cell_models.tcl
+	@mkdir -p $(@D)
+	tclsh scripts/cell_models.tcl $(KIT_MODELS) $@
+
+$(SCAN_SHIFT)/netlist.v: $(SIGNOFF_DB) scripts/write_netlist.tcl
+	@mkdir -p $(@D)
+	IN_DB=$(SIGNOFF_DB) NETLIST=$@ REMOVE_PHYSICAL=1 \
+	  $(call layout,scripts/write_netlist.tcl,$(SCAN_SHIFT)/netlist.log) > /dev/null
+
+$(SCAN_SHIFT)/scan_chains.svh: $(SIGNOFF_DB) scripts/scan_table.tcl scripts/scan_trace.tcl
+	@mkdir -p $(@D)
+	IN_DB=$(SIGNOFF_DB) CHAIN_TABLE=$@ $(call layout,scripts/scan_table.tcl,$(SCAN_SHIFT)/table.log) > /dev/null
+
+$(SCAN_SHIFT)/files.f: $(SCAN_SHIFT)/netlist.v $(CHECKS)/cells.v $(MACRO_MODELS)
+	printf '%s\n' $(CURDIR)/scripts/scan_shift_tb.sv $(CURDIR)/$(SCAN_SHIFT)/netlist.v \
+	  $(CURDIR)/$(CHECKS)/cells.v $(addprefix $(CURDIR)/,$(MACRO_MODELS)) > $@
+
+scan-shift: $(SCAN_SHIFT)/files.f $(SCAN_SHIFT)/scan_chains.svh scripts/scan_shift_tb.sv
+	$(call run_check,scan_shift,cd $(SCAN_SHIFT) && $(call simulate_cells,files.f,scan_shift_tb,.))
+
+# the same netlist against a chain table in which chain 0 is one flop longer
+scan-shift-selftest: $(SCAN_SHIFT)/files.f $(SCAN_SHIFT)/scan_chains.svh scripts/scan_shift_tb.sv
+	@mkdir -p $(SCAN_SHIFT)/selftest
+	first=$$(sed -n "s/.*CHAIN_LENGTH.*'{\([0-9]*\),.*/\1/p" $(SCAN_SHIFT)/scan_chains.svh); \
+	  sed -e "/CHAIN_LENGTH/s/'{$$first,/'{$$((first + 1)),/" $(SCAN_SHIFT)/scan_chains.svh \
+	  > $(SCAN_SHIFT)/selftest/scan_chains.svh
+	$(call expect_failure,scan_shift_selftest,cd $(SCAN_SHIFT)/selftest && \
+	  $(call simulate_cells,../files.f,scan_shift_tb,.),"scan.chain.0:")
+
+# control outputs known after reset, in the RTL and the synthesized netlist
+
+CONTROL_X := $(CHECKS)/control_x
+
+$(CONTROL_X)/rtl/files.f: $(RTL_FILES) $(MACRO_MODELS) $(CHECKS)/cells.v
+	@mkdir -p $(@D)
+	printf '%s\n' $(CURDIR)/scripts/control_x_tb.sv $(addprefix $(CURDIR)/,$(RTL_FILES) $(MACRO_MODELS)) \
+	  $(CURDIR)/$(CHECKS)/cells.v > $@
+
+$(CONTROL_X)/synth/files.f: $(SYNTH)/synth.v $(MACRO_MODELS) $(CHECKS)/cells.v
+	@mkdir -p $(@D)
+	printf '%s\n' $(CURDIR)/scripts/control_x_tb.sv $(CURDIR)/$(SYNTH)/synth.v \
+	  $(addprefix $(CURDIR)/,$(MACRO_MODELS)) $(CURDIR)/$(CHECKS)/cells.v > $@
+
+control-x: control-x-rtl control-x-synth
+
+control-x-rtl control-x-synth: control-x-%: $(CONTROL_X)/%/files.f scripts/control_x_tb.sv
+	$(call run_check,control_x_$*,cd $(CONTROL_X)/$* && $(call simulate_cells,files.f,control_x_tb,.))
+
+# both resets unknown throughout
+control-x-selftest: $(CONTROL_X)/rtl/files.f $(CONTROL_X)/synth/files.f scripts/control_x_tb.sv
+	$(call expect_failure,control_x_rtl_selftest,cd $(CONTROL_X)/rtl && \
+	  $(call simulate_cells,files.f,control_x_tb,.,+unknown_reset),"score_ready.unknown")
+	$(call expect_failure,control_x_synth_selftest,cd $(CONTROL_X)/synth && \
+	  $(call simulate_cells,files.f,control_x_tb,.,+unknown_reset),"score_ready.unknown")
+
+# share of SLVT cells
+
+check-vt: $(SIGNOFF_DB) scripts/check_vt.tcl
+	$(call run_check,vt,IN_DB=$(SIGNOFF_DB) $(call layout,scripts/check_vt.tcl,$(CHECKS)/vt.log))
+
+# every RVT cell swapped to SLVT
+check-vt-selftest: $(SIGNOFF_DB) scripts/check_vt.tcl scripts/damage_layout.tcl
+	@mkdir -p $(CHECKS)/damaged
+	IN_DB=$(SIGNOFF_DB) OUT_DB=$(CHECKS)/damaged/vt DAMAGE=slvt \
+	  $(call layout,scripts/damage_layout.tcl,$(CHECKS)/damaged/vt.log) > /dev/null
+	$(call expect_failure,vt_selftest,IN_DB=$(CHECKS)/damaged/vt.odb \
+	  $(call layout,scripts/check_vt.tcl,$(CHECKS)/vt_selftest.log),"SLVT.share")
+
+# skew and insertion delay of both clock trees
+
+check-clock-tree: $(CTS_DB) $(SDC) scripts/check_clock_tree.tcl
+	$(call run_check,clock_tree,IN_DB=$(CTS_DB) SDC=$(SDC) SIGNOFF_MODE=func \
+	  $(call layout,scripts/check_clock_tree.tcl,$(CHECKS)/clock_tree.log))
+
+# the placed database, which has no tree yet
+check-clock-tree-selftest: $(PLACED_DB) $(SDC) scripts/check_clock_tree.tcl
+	$(call expect_failure,clock_tree_selftest,IN_DB=$(PLACED_DB) SDC=$(SDC) SIGNOFF_MODE=func \
+	  $(call layout,scripts/check_clock_tree.tcl,$(CHECKS)/clock_tree_selftest.log),"core_clk.tree" "ring_clk.tree")

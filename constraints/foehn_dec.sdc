@@ -112,6 +112,10 @@ if {$mode eq "func"} {
 
   # scan ports are idle here, where the scan multiplexers take their functional
   # inputs: they get no budget, only a bound on the wire and no hold check
+  set_input_delay {*}$core_edge 0 $core_scan_in
+  set_input_delay {*}$ring_edge 0 $ring_scan_in
+  set_output_delay {*}$core_edge 0 $core_scan_out
+  set_output_delay {*}$ring_edge 0 $ring_scan_out
   set_max_delay -ignore_clock_latency $core_period -from $core_scan_in
   set_false_path -hold -from $core_scan_in
   # scan inputs of the ring chains, as those of the core chains

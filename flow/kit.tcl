@@ -23,19 +23,81 @@ proc read_views {} {
   }
 }
 
-# corner SS or FF; macros have one typical view, which the constraints derate
-proc read_timing_views {corner} {
+# Liberty files of corner SS or FF, every threshold voltage in use and the
+# macros, whose one typical view the constraints derate
+proc timing_view_files {corner} {
   global lib_dir vt_list sram_masters
+  set files {}
   foreach vt $vt_list {
-    read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+    lappend files $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
+    lappend files $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
+    lappend files $lib_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
+    lappend files $lib_dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
+    lappend files $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
   }
   foreach macro $sram_masters {
-    read_liberty $lib_dir/$macro.lib
+    lappend files $lib_dir/$macro.lib
   }
+  return $files
+}
+
+# With a scene name the views go to that scene of a session of several.
+proc read_timing_views {corner {scene ""}} {
+  set to [expr {$scene eq "" ? {} : [list -corner $scene]}]
+  foreach file [timing_view_files $corner] {
+    read_liberty {*}$to $file
+  }
+}
+
+# both corners in one session, slow for setup and fast for hold
+proc read_corner_views {} {
+  define_corners slow fast
+  read_timing_views SS slow
+  read_timing_views FF fast
+}
+
+# The functional constraints in mode func, and beside them the shift mode at
+# both corners. The functional mode leaves the scan inputs without a hold
+# check, so only the shift mode sees hold from the scan ports. Read again,
+# the constraints replace those of their mode.
+proc read_both_modes {sdc} {
+  set_mode func
+  set ::env(SIGNOFF_MODE) func
+  read_sdc $sdc
+  set ::env(SIGNOFF_MODE) shift
+  read_sdc -mode shift $sdc
+  if {"shift_slow" ni [lmap scene [get_scenes] {get_full_name $scene}]} {
+    define_scene shift_slow -mode shift -liberty [timing_view_files SS]
+    define_scene shift_fast -mode shift -liberty [timing_view_files FF]
+  }
+  set ::env(SIGNOFF_MODE) func
+  set_mode func
+}
+
+# The cell on each port stays as placed: timing repair would otherwise merge
+# some of them into the logic behind, and every port needs a buffer of its
+# own. Clock ports, which meet many pins until the tree stands, are left out.
+proc keep_port_buffers {} {
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] != 1} {
+      continue
+    }
+    set inst [[lindex [$net getITerms] 0] getInst]
+    if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      $inst setDoNotTouch 1
+    }
+  }
+}
+
+# The timer takes no slew on nets that case analysis holds constant, so the
+# design-rule repair passes over the scan enable and test mode trees, which
+# sign-off holds to their limits all the same. They are repaired with the
+# case analysis lifted, and the constraints then set it again.
+proc repair_design_rules {sdc} {
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  repair_design
+  read_both_modes $sdc
 }
 
 proc read_stage_db {} {
@@ -45,6 +107,60 @@ proc read_stage_db {} {
 proc write_stage_db {} {
   write_db $::env(OUT_DB).odb
   write_def $::env(OUT_DB).def
+}
+
+# worst slack of one side (max or min) at one scene, over all path groups
+proc scene_slack {side scene} {
+  with_output_to_variable text {report_checks -path_delay $side -scenes $scene -group_path_count 1 -format end -digits 1}
+  set worst ""
+  foreach {match slack} [regexp -all -inline {(-?[0-9.]+) \((?:VIOLATED|MET)\)} $text] {
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+# cells by threshold voltage, taps and fillers aside, area and utilization,
+# and the worst slacks at both corners, appended to a stage's report
+proc report_stage_figures {file} {
+  set block [ord::get_db_block]
+  set mix [dict create L 0 R 0 SL 0]
+  set cell_area 0.0
+  set macro_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    if {[$master isBlock]} {
+      set macro_area [expr {$macro_area + $area}]
+      continue
+    }
+    if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+      continue
+    }
+    if {[regexp {_ASAP7_75t_(SL|L|R)$} [$master getName] -> vt]} {
+      dict incr mix $vt
+    }
+    set cell_area [expr {$cell_area + $area}]
+  }
+  set core [$block getCoreArea]
+  set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
+  set cells [expr {[dict get $mix L] + [dict get $mix R] + [dict get $mix SL]}]
+  set out [open $file a]
+  puts $out [format "cells %d" $cells]
+  dict for {vt count} $mix {
+    puts $out [format "cells_%s %d %.1f%%" $vt $count [expr {100.0 * $count / $cells}]]
+  }
+  puts $out [format "cell_area_um2 %.1f" $cell_area]
+  puts $out [format "utilization %.3f" [expr {($cell_area + $macro_area) / $core_area}]]
+  foreach scene {slow fast} {
+    puts $out [format "setup_wns_%s_ps %s" $scene [scene_slack max $scene]]
+    puts $out [format "hold_wns_%s_ps %s" $scene [scene_slack min $scene]]
+  }
+  foreach scene {shift_slow shift_fast} {
+    puts $out [format "hold_wns_%s_ps %s" $scene [scene_slack min $scene]]
+  }
+  close $out
 }
 
 proc dbu {microns} {

@@ -46,9 +46,25 @@ set eps_files [find_macros fakeregfile_128x64 {} 2]
 # place_pair returns the x where the pair ends.
 proc place_pair {west east x y channel} {
   set macro_width [microns [[$west getMaster] getWidth]]
-  place_macro -macro_name [$west getName] -location [list $x $y] -orientation MY
-  place_macro -macro_name [$east getName] -location [list [expr {$x + $macro_width + $channel}] $y] -orientation R0
-  return [expr {$x + 2 * $macro_width + $channel}]
+  set west_x [expr {[pin_edge_on_track [expr {$x + $macro_width}] 1] - $macro_width}]
+  set east_x [pin_edge_on_track [expr {$x + $macro_width + $channel}] -1]
+  place_macro -macro_name [$west getName] -location [list [format %.3f $west_x] $y] -orientation MY
+  place_macro -macro_name [$east getName] -location [list [format %.3f $east_x] $y] -orientation R0
+  return [expr {$east_x + $macro_width}]
+}
+
+# The pins are 24 nm squares on M4 at the edge, with supply pins 24 nm
+# behind them, and where the channel's M4 is full the router reaches them by
+# vias from M5. A pin edge is put 20 nm outside an M5 track, which then runs
+# through every pin 4 nm from its inner end. In another phase the vias met
+# the supply pins, and one register file in the center band did not route.
+# side is 1 for pins on the east edge (MY) and -1 for the west edge (R0).
+proc pin_edge_on_track {edge side} {
+  set tracks [[[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer M5]] getGridX]
+  set offset [microns [lindex $tracks 0]]
+  set pitch [expr {[microns [lindex $tracks 1]] - $offset}]
+  set k [expr {round(($edge - $offset - $side * 0.020) / $pitch)}]
+  return [expr {$offset + $k * $pitch + $side * 0.020}]
 }
 
 proc macro_width {inst} {

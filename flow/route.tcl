@@ -1,0 +1,110 @@
+source [file join [file dirname [info script]] kit.tcl]
+
+read_stage_db
+read_corner_views
+set ::clock_tree_built 1
+read_both_modes $::env(SDC)
+keep_port_buffers
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+set_dont_use {DFFHQx4_ASAP7_75t_* DFFLQ*_ASAP7_75t_* *x1p*_ASAP7_75t_* *xp*_ASAP7_75t_*}
+
+# signals on M2 to M7, clock trunks on M4 and up; M8 and M9 carry the supply
+# alone. M1 holds the cells' pins and rails.
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# The lanes, scheduler and token store cross the center band west to east,
+# where the epsilon queue's register files block M2 and M4, so the upper
+# layers carry that traffic. A quarter of M2 and M3 stays reserved for pin
+# access, a tenth of M4 to M7.
+set_global_routing_layer_adjustment M2-M3 0.25
+set_global_routing_layer_adjustment M4-M7 0.1
+
+# global route
+
+set congestion $::env(OUT_DB)_congestion.rpt
+global_route -congestion_report_file $congestion -congestion_iterations 100
+
+# repair on the global routes, both corners and both modes
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+global_route -start_incremental
+repair_design_rules $::env(SDC)
+repair_timing -setup
+repair_timing -hold -hold_margin 5
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion
+
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+set report $::env(OUT_DB).txt
+file delete $report
+report_stage_figures $report
+set out [open $report a]
+puts $out "figures above: global routes"
+close $out
+
+# ASAP7's technology LEF has no antenna rules, so this finds nothing; it
+# stays in the flow for kits that have them
+check_antennas
+
+# Every row is filled before the detailed route, so the router sees the M1
+# of the decap cells. Decaps take most of the room, as fillers alone would
+# need some 1.5 million instances; fillers of each threshold voltage close
+# the last sites, as a gap takes the implant of its neighbours.
+filler_placement {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_* DECAPx1_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+global_connect
+
+# detailed route
+
+proc router_violations {file} {
+  if {![file exists $file]} {
+    return 0
+  }
+  set channel [open $file]
+  set count [regexp -all {violation type:} [read $channel]]
+  close $channel
+  return $count
+}
+
+# A call that ends with a few knots left goes on from its own wires when it
+# is called again, so the route is called up to three times.
+set drc $::env(OUT_DB)_drc.rpt
+for {set call 0} {$call < 3} {incr call} {
+  detailed_route \
+    -bottom_routing_layer M2 \
+    -top_routing_layer M7 \
+    -output_drc $drc \
+    -verbose 1
+  set violations [router_violations $drc]
+  if {$violations == 0} {
+    break
+  }
+}
+
+check_placement
+
+set out [open $report a]
+puts $out "router_violations $violations"
+close $out
+
+write_stage_db
+
+# timing on extracted wires, after the database is written, as extraction
+# drops the router's patches
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+report_clock_skew -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1
+set out [open $report a]
+puts $out "figures below: extracted"
+close $out
+report_stage_figures $report
