@@ -3,6 +3,7 @@ module arc_cache
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic pin_rst_n,
   input  logic [39:0] wfst_base,
   input  logic frame_start,
   input  logic tag_clear,
@@ -36,7 +37,7 @@ module arc_cache
 
   output logic fill_done_valid,
   output logic [LINE_W-1:0] fill_done_line,
-  output logic [9:0] eps_miss_last,
+  output logic [9:0] eps_miss_count,
   output logic rd_error,
   output logic fetch_idle,
 
@@ -368,16 +369,12 @@ module arc_cache
     end
   end
 
-  // epsilon misses
-  logic [9:0] eps_miss_count;
-
+  // epsilon misses of the running frame
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       eps_miss_count <= '0;
-      eps_miss_last <= '0;
     end else if (frame_start) begin
       eps_miss_count <= '0;
-      eps_miss_last <= eps_miss_count;
     end else if (eps_miss && !eps_retry && eps_miss_count != 10'h3FF) begin
       eps_miss_count <= eps_miss_count + 10'd1;
     end
@@ -577,6 +574,7 @@ module arc_cache
   arc_fetch u_fetch (
     .clk(clk),
     .rst_n(rst_n),
+    .pin_rst_n(pin_rst_n),
     .wfst_base(wfst_base),
     .emit_req_valid(emit_req_valid),
     .emit_req_line(emit_req_line),
@@ -606,7 +604,7 @@ module arc_cache
   );
 
   // checks
-  assert property (@(posedge clk) disable iff (!rst_n) arc_axi_rvalid && arc_axi_rready |-> line_pending[arc_axi_rid]);
+  assert property (@(posedge clk) disable iff (!rst_n || !pin_rst_n) arc_axi_rvalid && arc_axi_rready |-> line_pending[arc_axi_rid]);
   assert property (@(posedge clk) disable iff (!rst_n) fill_ready |-> line_pending[fill_line]);
   assert property (@(posedge clk) disable iff (!rst_n) eps_replace |-> !eps_line_pinned[eps_index] && eps_line_waiting[eps_index] == 3'd0);
   assert property (@(posedge clk) disable iff (!rst_n) emit_replace |-> !emit_line_used[emit_index]);

@@ -3,6 +3,7 @@ module arc_fetch
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic pin_rst_n,
   input  logic [39:0] wfst_base,
 
   input  logic emit_req_valid,
@@ -107,7 +108,7 @@ module arc_fetch
 
   // AR port register
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!pin_rst_n) begin
       ar_valid_q <= 1'b0;
     end else if (ar_load) begin
       ar_valid_q <= take_eps || take_emit;
@@ -121,7 +122,7 @@ module arc_fetch
     end
   end
 
-  assign arc_axi_arvalid = ar_valid_q && rst_n;
+  assign arc_axi_arvalid = ar_valid_q;
   assign arc_axi_arid = ar_id_q;
   assign arc_axi_araddr = ar_addr_q;
   assign arc_axi_arlen = 8'd0;
@@ -149,12 +150,11 @@ module arc_fetch
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!pin_rst_n) begin
       r_count <= '0;
       r_head <= 1'b0;
       r_tail <= 1'b0;
       r_ready_q <= 1'b0;
-      rd_error <= 1'b0;
     end else begin
       r_count <= r_count_next;
       if (r_write)
@@ -162,11 +162,17 @@ module arc_fetch
       if (r_read)
         r_head <= !r_head;
       r_ready_q <= r_count_next <= 2'd1;
-      rd_error <= r_write && (arc_axi_rresp != 2'b00 || !arc_axi_rlast);
     end
   end
 
-  assign arc_axi_rready = r_ready_q && rst_n;
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      rd_error <= 1'b0;
+    else
+      rd_error <= r_write && (arc_axi_rresp != 2'b00 || !arc_axi_rlast);
+  end
+
+  assign arc_axi_rready = r_ready_q;
   assign fill_valid = r_count != 2'd0;
   assign fill_line = r_line[r_head];
   assign fill_data = r_data[r_head];
@@ -197,7 +203,7 @@ module arc_fetch
 
   // checks
   assert property (@(posedge clk) disable iff (!rst_n) outstanding <= 7'(MAX_READS));
-  assert property (@(posedge clk) disable iff (!rst_n) arc_axi_rvalid && arc_axi_rready |-> outstanding != 7'd0);
+  assert property (@(posedge clk) disable iff (!rst_n || !pin_rst_n) arc_axi_rvalid && arc_axi_rready |-> outstanding != 7'd0);
   assert property (@(posedge clk) disable iff (!rst_n) emit_req_valid |-> emit_count < 3'(QUEUE_DEPTH));
   assert property (@(posedge clk) disable iff (!rst_n) eps_req_valid |-> eps_count < 3'(QUEUE_DEPTH));
 

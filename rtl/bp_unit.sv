@@ -3,6 +3,7 @@ module bp_unit
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic pin_rst_n,
   input  logic frame_parity,
   input  logic utt_start,
   input  logic [39:0] bp_base,
@@ -296,10 +297,9 @@ module bp_unit
   logic b_ready_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!pin_rst_n) begin
       aw_valid_q <= 1'b0;
       w_valid_q <= 1'b0;
-      rows_left <= '0;
     end else begin
       if (aw_load)
         aw_valid_q <= 1'b1;
@@ -309,6 +309,13 @@ module bp_unit
         w_valid_q <= 1'b1;
       else if (bp_axi_wready)
         w_valid_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rows_left <= '0;
+    end else begin
       if (aw_load)
         rows_left <= plan_rows;
       else if (w_load)
@@ -331,9 +338,9 @@ module bp_unit
   end
 
   assign bp_axi_awlen[7:2] = '0;
-  assign bp_axi_awvalid = aw_valid_q && rst_n;
-  assign bp_axi_wvalid = w_valid_q && rst_n;
-  assign bp_axi_bready = b_ready_q && rst_n;
+  assign bp_axi_awvalid = aw_valid_q;
+  assign bp_axi_wvalid = w_valid_q;
+  assign bp_axi_bready = b_ready_q;
 
   // B responses
   logic b_accept;
@@ -341,12 +348,17 @@ module bp_unit
   assign b_accept = bp_axi_bvalid && bp_axi_bready;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!pin_rst_n)
       b_ready_q <= 1'b0;
+    else
+      b_ready_q <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       bursts_open <= '0;
       wr_error <= 1'b0;
     end else begin
-      b_ready_q <= 1'b1;
       bursts_open <= bursts_open + 4'(aw_load) - 4'(b_accept);
       wr_error <= b_accept && bp_axi_bresp != 2'b00;
     end
@@ -380,7 +392,7 @@ module bp_unit
   // checks
   assert property (@(posedge clk) disable iff (!rst_n) bursts_open <= 4'(MAX_BURSTS));
   assert property (@(posedge clk) disable iff (!rst_n) row_count <= 3'(ROWS));
-  assert property (@(posedge clk) disable iff (!rst_n) b_accept |-> bursts_open != 4'd0);
+  assert property (@(posedge clk) disable iff (!rst_n || !pin_rst_n) b_accept |-> bursts_open != 4'd0);
   assert property (@(posedge clk) disable iff (!rst_n) pipe_valid[1] |-> row_claim[pipe_row[1]][pipe_lane[1]]);
   assert property (@(posedge clk) disable iff (!rst_n) tail_open == (row_count != 3'd0 && !row_closed[row_tail]));
   assert property (@(posedge clk) disable iff (!rst_n) conf_accept && same_block |-> row_block[row_tail] == next_block);

@@ -179,7 +179,7 @@ module foehn_dec
   logic [1:0][255:0]     rd_data;
   logic                  fill_done_valid;
   logic [LINE_W-1:0]     fill_done_line;
-  logic [9:0]            eps_miss_last;
+  logic [9:0]            eps_miss_count;
   logic                  read_error;
   logic                  fetch_idle;
 
@@ -223,8 +223,8 @@ module foehn_dec
   );
 
   // the logic takes the synchronized reset one register later, so the
-  // synchronizer itself drives only this register and the port gates below,
-  // which still close at the asserting edge
+  // synchronizer itself drives only this register, the port gates below and
+  // the pin and status registers, which must follow the gates at both edges
   always_ff @(posedge core_clk) begin
     rst_n <= rst_sync_n;
   end
@@ -252,6 +252,7 @@ module foehn_dec
   score_ingress u_ingress (
     .clk(core_clk),
     .rst_n(rst_n),
+    .pin_rst_n(rst_sync_n),
     .scan_en(scan_en),
     .score_valid(score_valid),
     .score_data(score_data),
@@ -500,6 +501,7 @@ module foehn_dec
   arc_cache u_cache (
     .clk(core_clk),
     .rst_n(rst_n),
+    .pin_rst_n(rst_sync_n),
     .wfst_base(run_cfg.wfst_base),
     .frame_start(cache_frame_start),
     .tag_clear(cache_tag_clear),
@@ -528,7 +530,7 @@ module foehn_dec
     .rd_data(rd_data),
     .fill_done_valid(fill_done_valid),
     .fill_done_line(fill_done_line),
-    .eps_miss_last(eps_miss_last),
+    .eps_miss_count(eps_miss_count),
     .rd_error(read_error),
     .fetch_idle(fetch_idle),
     .arc_axi_arid(arc_axi_arid),
@@ -547,6 +549,7 @@ module foehn_dec
   bp_unit u_bp (
     .clk(core_clk),
     .rst_n(rst_n),
+    .pin_rst_n(rst_sync_n),
     .frame_parity(cur_half),
     .utt_start(utt_clear),
     .bp_base(run_cfg.bp_base),
@@ -579,6 +582,7 @@ module foehn_dec
   frame_ctrl u_frame (
     .clk(core_clk),
     .rst_n(rst_n),
+    .pin_rst_n(rst_sync_n),
     .set_full(set_full),
     .set_release(set_release),
     .read_set(read_set),
@@ -617,7 +621,7 @@ module foehn_dec
     .flush(flush),
     .drain_empty(drain_empty),
     .dropped_count(dropped_count),
-    .eps_misses(eps_miss_last),
+    .eps_misses(eps_miss_count),
     .read_error(read_error),
     .write_error(write_error),
     .status_idle(status_idle),

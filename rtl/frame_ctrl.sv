@@ -3,6 +3,7 @@ module frame_ctrl
 (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                pin_rst_n,
 
   // score sets
   input  logic [1:0]          set_full,
@@ -98,6 +99,8 @@ module frame_ctrl
   logic [1:0]  wait_count;
   logic [9:0]  kept_last;
   logic [9:0]  evictions_last;
+  logic [9:0]  eps_misses_last;
+  logic        utt_done;
   logic        release_now;
   logic        end_arrives;
 
@@ -133,7 +136,8 @@ module frame_ctrl
       wait_count <= '0;
       kept_last <= '0;
       evictions_last <= '0;
-      status_done <= 1'b0;
+      eps_misses_last <= '0;
+      utt_done <= 1'b0;
       set_release <= 2'b00;
       frame_start <= 1'b0;
       cache_frame_start <= 1'b0;
@@ -221,7 +225,7 @@ module frame_ctrl
           clear_start <= 1'b1;
           utt_clear <= 1'b1;
           cache_tag_clear <= 1'b1;
-          status_done <= 1'b0;
+          utt_done <= 1'b0;
           in_utt <= 1'b1;
           frames_done <= '0;
           base_known <= 1'b1;
@@ -290,6 +294,7 @@ module frame_ctrl
             cutoff <= cutoff_next;
             kept_last <= kept;
             evictions_last <= evictions;
+            eps_misses_last <= eps_misses;
             frame_number <= frame_number + 16'd1;
             frames_done <= frames_done + 8'd1;
             set_release[take_set] <= 1'b1;
@@ -325,7 +330,7 @@ module frame_ctrl
         end
 
         ST_DONE: begin
-          status_done <= 1'b1;
+          utt_done <= 1'b1;
           in_utt <= 1'b0;
           state <= ST_IDLE;
         end
@@ -339,15 +344,17 @@ module frame_ctrl
 
   // status port registers
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      status_idle <= 1'b0;
+    if (!pin_rst_n) begin
+      status_idle <= 1'b1;
+      status_done <= 1'b0;
       status_error <= 1'b0;
       status_dropped <= 1'b0;
       status_frame <= '0;
       status_stat <= '0;
       status_stat_sel <= '0;
     end else begin
-      status_idle <= ~in_utt & (state == ST_IDLE) & drain_empty;
+      status_idle <= ~in_utt & (state == ST_IDLE | state == ST_INIT | state == ST_INIT_WAIT) & drain_empty;
+      status_done <= utt_done;
       if (read_error | write_error) begin
         status_error <= 1'b1;
       end
@@ -357,7 +364,7 @@ module frame_ctrl
       case (status_stat_sel + 2'd1)
         2'd0: status_stat <= kept_last;
         2'd1: status_stat <= evictions_last;
-        2'd2: status_stat <= eps_misses;
+        2'd2: status_stat <= eps_misses_last;
         default: status_stat <= dropped_count;
       endcase
     end

@@ -3,6 +3,7 @@ module score_ingress
 (
   input  logic           clk,
   input  logic           rst_n,
+  input  logic           pin_rst_n,
   input  logic           scan_en,
 
   input  logic           score_valid,
@@ -83,7 +84,7 @@ module score_ingress
 
   // skid control
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!pin_rst_n) begin
       head_valid <= 1'b0;
       spare_valid <= 1'b0;
       ready_q <= 1'b0;
@@ -196,8 +197,6 @@ module score_ingress
         end
         if (head_data[6]) begin
           start_pending <= 1'b1;
-        end else if (head_data[7]) begin
-          start_pending <= 1'b0;
         end
       end
       if (score_take & (beat_count == 9'd0)) begin
