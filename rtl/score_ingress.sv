@@ -197,6 +197,8 @@ module score_ingress
         end
         if (head_data[6]) begin
           start_pending <= 1'b1;
+        end else if (head_data[7]) begin
+          start_pending <= 1'b0;
         end
       end
       if (score_take & (beat_count == 9'd0)) begin
