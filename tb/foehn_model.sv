@@ -320,8 +320,13 @@ package foehn_model;
         working.start_state = beat[175:160];
         pending_start = 1'b1;
       end
-      if (beat[7])
+
+      // an end without a start cancels a start still pending
+      if (beat[7]) begin
         end_utterance();
+        if (!beat[6])
+          pending_start = 1'b0;
+      end
     endfunction
 
     function void on_first_beat();
@@ -351,7 +356,7 @@ package foehn_model;
 
     function void end_utterance();
       if (!in_utterance) begin
-        if (pending_start || loading_active)
+        if (loading_active && loading.start)
           fail("utterance end before any complete frame of the utterance (case not used by the bench)");
         return;
       end

@@ -8,6 +8,7 @@ module foehn_tb;
   localparam bit [39:0] WFST_STEP = 40'h00_0100_0000;
   localparam bit [39:0] BP_BASE = 40'h80_0000_0000;
   localparam bit [39:0] BP_STEP = 40'h00_0010_0000;
+  localparam int STALL_LIMIT = 20000;
 
   // clocks and resets
   logic core_clk = 1'b0;
@@ -255,15 +256,31 @@ module foehn_tb;
 
   // clocks
 
+  // The high phase is rounded down to a whole picosecond and the low phase
+  // takes the rest, so that a period such as 0.909 ns stays exact.
   initial begin
+    real high;
     void'($value$plusargs("period_ns=%f", period_ns));
+    high = real'(int'(period_ns * 1000.0) / 2) / 1000.0;
     #0.2;
-    forever #(period_ns / 2.0) core_clk = ~core_clk;
+    forever begin
+      #(period_ns - high);
+      core_clk = 1'b1;
+      #(high);
+      core_clk = 1'b0;
+    end
   end
 
   initial begin
+    real high;
+    high = real'(int'(ring_period_ns * 1000.0) / 2) / 1000.0;
     #0.37;
-    forever #(ring_period_ns / 2.0) ring_clk = ~ring_clk;
+    forever begin
+      #(ring_period_ns - high);
+      ring_clk = 1'b1;
+      #(high);
+      ring_clk = 1'b0;
+    end
   end
 
   always @(posedge core_clk) begin
@@ -430,6 +447,17 @@ module foehn_tb;
         fail($sformatf("utterance %0d frame %0d: %0d evictions where no order of updates evicts",
                        sample.utterance, f, sample_values[1]));
       end
+    end else if (fr.kept >= 100) begin
+      // After an eviction the count depends on the order of updates. It is held
+      // to a band twice as wide as the spread seen over the workload's seeds,
+      // and to the cap where the model's first bin stays well under it.
+      if (sample_values[0] * 4 < fr.kept * 3 || sample_values[0] * 4 > fr.kept * 5)
+        fail($sformatf("utterance %0d frame %0d: tokens kept %0d, outside 25%% of the model's %0d", sample.utterance,
+                       f, sample_values[0], fr.kept));
+      if (f > 0 && u.frames[f - 1].bin0 * 2 < int'(u.frames[f - 1].settings.max_active) &&
+          sample_values[0] > int'(u.frames[f - 1].settings.max_active))
+        fail($sformatf("utterance %0d frame %0d: tokens kept %0d, over the maximum of %0d", sample.utterance, f,
+                       sample_values[0], u.frames[f - 1].settings.max_active));
     end
 
     if (sample_values[3] < drops_before)
@@ -564,6 +592,11 @@ module foehn_tb;
       fail($sformatf("utterance %0d done, but the model has no end for it", utterance_index));
     if (frame_index != u.frames.size())
       fail($sformatf("utterance %0d done after %0d frames, model %0d", utterance_index, frame_index, u.frames.size()));
+    // confirmed records after evictions, within a band of the model's count
+    if (!in_sync && u.records.size() >= 20 &&
+        (u_bp.written.size() * 2 < u.records.size() || u_bp.written.size() * 2 > u.records.size() * 3))
+      fail($sformatf("utterance %0d: %0d records written, model %0d", utterance_index, u_bp.written.size(),
+                     u.records.size()));
     check_records(u, 1'b1);
     sample.final_pass = 1'b1;
     sample.utterance = utterance_index;
@@ -708,8 +741,8 @@ module foehn_tb;
       end
     end
 
-    if (u_source.beats_taken != 0 && cycle - last_progress > 60000) begin
-      fail("no frame ended and no utterance finished for 60000 cycles");
+    if (cycle - last_progress > STALL_LIMIT) begin
+      fail($sformatf("no frame ended and no utterance finished for %0d cycles", STALL_LIMIT));
       show_state();
       finish_run();
     end
@@ -1053,12 +1086,16 @@ module foehn_tb;
     add_frames(s, random, 2, 0, 2500);
     s.idle(300);
 
-    // next start before this end
+    // next start in the packet that ends this one
     s.configure(8'h7F, make_settings(20000, 8000, 9, WFST_BASE + WFST_STEP, BP_BASE + 3 * BP_STEP, 300, members[0]));
     add_frames(s, random, 3, 0, 2500);
-    s.configure(8'h7F, make_settings(19000, 8000, 9, WFST_BASE + 2 * WFST_STEP, BP_BASE + 4 * BP_STEP, 300, members[0]));
-    s.configure(8'h80, none);
+    s.configure(8'hFF, make_settings(19000, 8000, 9, WFST_BASE + 2 * WFST_STEP, BP_BASE + 4 * BP_STEP, 300, members[0]));
     add_frames(s, random, 3, 0, 2500);
+
+    // a start right before the end, which the end cancels
+    s.configure(8'h7F, make_settings(21000, 8000, 9, WFST_BASE, BP_BASE + 5 * BP_STEP, 300, members[0]));
+    s.configure(8'h80, none);
+    add_frames(s, random, 2, 0, 2500);
     s.configure(8'h80, none);
     send(s);
     if (model.utterances.size() != 5)
@@ -1224,26 +1261,50 @@ module foehn_tb;
     core_reset_release(12);
     wait_cycles(20);
 
+    // about three times the cycles of a passing run, so that a slow run ends
+    // well inside the time of the whole bench
     case (test_name)
       "workload": begin
         deadline = 200000;
         run_workload();
       end
-      "backpressure": run_backpressure();
-      "core_reset": run_core_reset();
-      "ring_reset": run_ring_reset();
-      "epsilon": run_epsilon();
-      "config": run_config();
-      "collisions": run_collisions();
-      "records": run_records();
+      "backpressure": begin
+        deadline = 80000;
+        run_backpressure();
+      end
+      "core_reset": begin
+        deadline = 80000;
+        run_core_reset();
+      end
+      "ring_reset": begin
+        deadline = 60000;
+        run_ring_reset();
+      end
+      "epsilon": begin
+        deadline = 150000;
+        run_epsilon();
+      end
+      "config": begin
+        deadline = 150000;
+        run_config();
+      end
+      "collisions": begin
+        deadline = 50000;
+        run_collisions();
+      end
+      "records": begin
+        deadline = 40000;
+        run_records();
+      end
       "long": begin
-        deadline = 500000;
+        deadline = 250000;
         run_long();
       end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
-    wait_cycles(200);
+    // long enough for an utterance started against the model to show a frame
+    wait_cycles(1500);
     if (u_source.busy())
       fail("stream not fully taken");
     if (u_arc.outstanding.size() != 0)
@@ -1261,7 +1322,7 @@ module foehn_tb;
   end
 
   initial begin
-    #2000000;
+    #400000;
     fail("watchdog");
     finish_run();
   end
