@@ -13,4 +13,5 @@ set options {}
 foreach control {Layers/M1 Layers/M2 Layers/M3 Layers/M4 Layers/M5 Layers/M6 Layers/M7 Layers/M8 Layers/M9} {
   lappend options -display_option [list $control false]
 }
-save_image -width 2000 {*}$options $::env(IMAGE)
+set width [expr {[info exists ::env(IMAGE_WIDTH)] ? $::env(IMAGE_WIDTH) : 2000}]
+save_image -width $width {*}$options $::env(IMAGE)

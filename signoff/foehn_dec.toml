@@ -2,10 +2,13 @@ include = "signoff/foehn_dec.limits.toml"
 design = "design.json"
 patience = 3
 
+[vars]
+build = "build/foehn_dec"
+
 [files]
-synth = "build/foehn_dec/synth/synth.v"
-def = "build/foehn_dec/route.def"
-gds = "build/foehn_dec/views/foehn_dec.gds"
+synth = "$build/synth/synth.v"
+def = "$build/route.def"
+gds = "$build/views/foehn_dec.gds"
 
 [[mode]]
 name = "func"
