@@ -27,7 +27,7 @@ and are active in every run.
        addresses, four to a word, so the 1,024 entries hold every slot. A
        push to a full bucket goes to the nearest bucket with room, and a pop
        reads the current cost.
-     - ``eps_one_bucket`` (every next-frame token has epsilon arcs, all
+     - ``epsilon`` (every next-frame token has epsilon arcs, all
        costs in one bucket). Assertion that no push is lost.
    * - DR-2
      - A configuration packet for the next utterance passes the ingress while
@@ -37,7 +37,7 @@ and are active in every run.
      - Each frame captures a shadow set at its first beat and uses only that.
        A new WFST base clears the cache tags at the start of its frame, and
        each record drains at the base of the frame that confirms it.
-     - ``config_b2b``
+     - ``config``
    * - DR-3
      - States X (cost 40) and Y (cost 50) share a slot. Y reads the row
        before X writes it and writes 50 over 40 without counting an
@@ -45,7 +45,7 @@ and are active in every run.
      - high
      - The bank pipeline matches in-flight updates by row and forwards the
        whole resident token.
-     - ``slot_collide``. Assertion that a live slot's cost never rises
+     - ``collisions``. Assertion that a live slot's cost never rises
        within a frame.
    * - DR-4
      - Three winning updates reach one single-port bank within two cycles.
@@ -55,7 +55,7 @@ and are active in every run.
      - The bound runs from the bank grant to write-back, which takes 3
        cycles. Each bank has a queue, the write cycle is reserved at the
        grant, and queue time counts as a stall.
-     - Assertion on every update. ``slot_collide`` (all lanes on one bank).
+     - Assertion on every update. ``collisions`` (all lanes on one bank).
    * - DR-5
      - With lines of eight arcs the cache holds 256 states, and nearly every
        line of a 900-token frame misses. The read channel caps throughput at
@@ -75,7 +75,7 @@ and are active in every run.
      - high
      - Epsilon lines are pinned while their state is queued. A pop that
        misses waits aside with its read outstanding while later pops go on.
-     - ``workload``, with epsilon misses per frame. ``cache_fill`` (cache
+     - ``workload``, with epsilon misses per frame. ``epsilon`` (cache
        filled during the emitting pass).
    * - DR-7
      - At the asserting edge of a core reset the ready outputs are still
@@ -98,7 +98,7 @@ and are active in every run.
      - Every utterance starts by clearing the token store, the record buffer
        counters and the cache tags. Clock gates are open in reset. An
        utterance end runs a confirmation pass and drains before done.
-     - ``reset_random`` (reset in mid-frame, new utterance from random SRAM
+     - ``core_reset`` (reset in mid-frame, new utterance from random SRAM
        contents, last word of each utterance checked). The four-state reset
        simulation.
    * - DR-9
@@ -118,7 +118,7 @@ and are active in every run.
      - A pop from a worse bucket waits while a relaxation from a better
        bucket is in flight, at most 8 cycles at each bucket change.
      - Assertion that no pop comes from a worse bucket while a better one is
-       in flight. ``eps_one_bucket``, ``workload``.
+       in flight. ``epsilon``, ``workload``.
    * - DR-11
      - With the ``arc_axi`` registers in the north-east corner and the clock
        tree frozen, the late change's 645 ps output budget was estimated at
@@ -136,7 +136,7 @@ and are active in every run.
      - medium
      - Each bank owns a region of 32 records. A record that finds its region
        full is dropped and counted in the status outputs.
-     - ``records_full`` (more than 32 word-end records in one bank and more
+     - ``records`` (more than 32 word-end records in one bank and more
        than 256 in a frame).
    * - DR-13
      - Costs are never rebased. At 8,192 a frame every cost saturates after
@@ -145,7 +145,7 @@ and are active in every run.
      - high
      - Fixed in the specification. Costs are stored relative to the previous
        frame's best, and beams, buckets and bins are measured on that scale.
-     - ``long_utterance`` (more frames than unrebased costs would take to
+     - ``long`` (more frames than unrebased costs would take to
        saturate, past the wrap of the frame tags).
    * - DR-14
      - An utterance-end packet sent after the last frame's scores goes to the
@@ -154,14 +154,14 @@ and are active in every run.
      - high
      - The end applies to the last complete frame and acts when that frame
        is decoded, without further scores.
-     - ``utt_end_after``
+     - ``config``
    * - DR-15
      - With one slot for each state, about 900 states must hash into 1,024
        slots to leave 600 tokens, and about 300 are lost although they are
        inside the beam and slots are free.
      - high
      - An update probes up to four rows of the same bank before an eviction.
-     - ``slot_collide`` (five states in one probe window). ``workload``, with
+     - ``collisions`` (five states in one probe window). ``workload``, with
        evictions per frame.
    * - DR-16
      - A queued token is replaced by a state that also has epsilon arcs.
@@ -171,5 +171,5 @@ and are active in every run.
      - The in-queue bit belongs to the slot and survives replacement. A pop
        clears it in the bank pipeline and relaxes the resident token when it
        is live and has epsilon arcs.
-     - ``slot_collide`` (a queued token replaced at the fourth probe by a
+     - ``collisions`` (a queued token replaced at the fourth probe by a
        state with epsilon arcs).

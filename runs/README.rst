@@ -1,0 +1,82 @@
+Runs
+====
+
+One row for each layout run that decided something. Slacks are at the slow
+corner for setup and the fast corner for hold, in ps, from the flow's own
+reports (placed and tree figures with estimated wires, routed figures with
+extracted parasitics). Area is the standard-cell area without macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL, LANES
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - router DRC
+     - cells
+     - area (um2)
+     - record
+   * - first placement
+     - 2941a36, 8
+     - detailed placement
+     - -26.6 (func), shift met
+     - -42.1
+     - +24.1
+     - not routed
+     - not routed
+     - 121,348
+     - 19,000 (placed)
+     - 01-first-synthesis
+   * - first tree
+     - 2941a36, 8
+     - clock tree
+     - not recorded
+     - not recorded
+     - -198.7 before repair
+     - 
+     - 
+     - 
+     - 
+     - 02-cts-sram-clocks
+   * - first route
+     - 2941a36, 8
+     - detailed route, not closed
+     - -124.5 (global routes)
+     - not recorded
+     - +8.3
+     - 61 edges over adjusted capacity, free tracks
+     - 345
+     - 137,833
+     - 22,187
+     - 03-route-regfile-pins
+   * - base1
+     - working tree of 05:57, 8
+     - routed, GDS and views
+     - -72.2
+     - not recorded
+     - +3.6
+     - 27 edges over adjusted capacity, free tracks
+     - 0
+     - 137,129
+     - 22,065
+     - 05-base1-signoff
+   * - late-change trial on base1
+     - as base1
+     - timing only, scratch copy
+     - -298.9 (arc_axi_arready, pins moved)
+     - not recorded
+     - +2.4
+     - 
+     - 
+     - 
+     - 
+     - 04-late-trial
+
+The base1 database is the one that the whole sign-off run of record
+05-base1-signoff judged. Its netlist was synthesized from the RTL of the
+working tree at 05:57, between commits 2941a36 and 727613e, so the sign-off
+checks that compare the layout with the committed RTL cannot pass on it.
