@@ -102,7 +102,8 @@ if {$channel < $minimum_channel} {
 }
 set west_slack [expr {$first_fence - $x0 - 5 * $bank_width - 2 * $back_gap - $fence_width / 2 - 3 * $channel}]
 
-set row_y [expr {$y1 - $token_height}]
+# macro origins snap to a 48 nm grid: round down, so the row stays inside the core
+set row_y [expr {floor(($y1 - $token_height) / 0.048) * 0.048}]
 set x [place_pair {*}$record_buffers $x0 $row_y $channel]
 set x [place_pair [lindex $token_banks 0] [lindex $token_banks 1] [expr {$x + $back_gap + $west_slack}] $row_y $channel]
 set x [place_pair [lindex $token_banks 2] [lindex $token_banks 3] [expr {$x + $back_gap}] $row_y [expr {2 * $channel + $fence_width}]]
@@ -111,7 +112,7 @@ set middle_slack [expr {$second_fence - $fence_width / 2 - $clearance - $x - $ba
 set x [place_pair [lindex $token_banks 6] [lindex $token_banks 7] [expr {$x + $back_gap + $middle_slack}] $row_y $channel]
 
 # the arc cache hangs from the north edge east of the second fence, clear of the east column
-set arc_y [expr {$y1 - $arc_height}]
+set arc_y [expr {floor(($y1 - $arc_height) / 0.048) * 0.048}]
 set x [place_pair [lindex $arc_banks 0] [lindex $arc_banks 1] [expr {$second_fence + $fence_width / 2 + $clearance}] $arc_y $channel]
 set x [place_pair [lindex $arc_banks 2] [lindex $arc_banks 3] [expr {$x + $back_gap}] $arc_y $channel]
 set east_column [expr {$x1 - $x}]
