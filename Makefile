@@ -1,5 +1,5 @@
 TOP := foehn_dec
-LANES ?= 8
+LANES ?= 6
 THREADS ?= 8
 BUILD ?= build/$(TOP)
 VT_LIST ?= LVT RVT SLVT
@@ -136,6 +136,16 @@ $(BUILD)/place.png: $(BUILD)/place.odb flow/image.tcl
 
 versions:
 	@$(tool_versions)
+
+# whole sign-off: the level rebuilt from the sources to GDS, the sign-off
+# command and the project's own checks on the routed database. Both parts
+# always run, and either one failing fails the target.
+.PHONY: signoff
+signoff: views
+	@status=0; \
+	$(MAKE) -k own-checks SIGNOFF_DB=$(BUILD)/route.odb || status=1; \
+	signoff run signoff/$(TOP).toml --out build/signoff/$(TOP) || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)

@@ -57,21 +57,30 @@ module arc_fetch
   logic ar_load;
   logic take_eps;
   logic take_emit;
+  logic take;
+  logic skid_valid;
+  logic [8:0] skid_id;
+  logic [39:0] skid_addr;
+  logic [8:0] next_id;
   logic next_eps;
   logic bus_room;
   logic [6:0] outstanding;
   logic [STATE_W-1:0] next_state;
   logic [34:0] next_block;
 
-  // the AR register reloads when empty or when its beat leaves
+  // a request leaves the queues whenever the skid register is free, so that
+  // arready loads only the AR port register and the skid register
   assign bus_room = outstanding != 7'(MAX_READS);
-  assign ar_load = !ar_valid_q || arc_axi_arready;
-  assign take_eps = ar_load && bus_room && eps_count != 3'd0;
-  assign take_emit = ar_load && bus_room && eps_count == 3'd0 && emit_count != 3'd0;
-  // the address is formed ahead of arready, which only loads the register
+  assign take_eps = !skid_valid && bus_room && eps_count != 3'd0;
+  assign take_emit = !skid_valid && bus_room && eps_count == 3'd0 && emit_count != 3'd0;
+  assign take = take_eps || take_emit;
   assign next_eps = eps_count != 3'd0;
   assign next_state = next_eps ? eps_queue_state[eps_head] : emit_queue_state[emit_head];
   assign next_block = wfst_base[39:5] + ((next_eps ? EPS_TABLE_OFFSET[39:5] : 35'd0) | {19'd0, next_state});
+  assign next_id = next_eps ? eps_queue_line[eps_head] : emit_queue_line[emit_head];
+
+  // the AR port register reloads when empty or when its beat leaves
+  assign ar_load = !ar_valid_q || arc_axi_arready;
 
   always_ff @(posedge clk) begin
     if (emit_req_valid) begin
@@ -106,19 +115,29 @@ module arc_fetch
     end
   end
 
-  // AR port register
+  // AR port and skid registers
   always_ff @(posedge clk) begin
     if (!pin_rst_n) begin
       ar_valid_q <= 1'b0;
-    end else if (ar_load) begin
-      ar_valid_q <= take_eps || take_emit;
+      skid_valid <= 1'b0;
+    end else begin
+      if (ar_load)
+        ar_valid_q <= skid_valid || take;
+      skid_valid <= !ar_load && (skid_valid || take);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (take_eps || take_emit) begin
-      ar_id_q <= next_eps ? eps_queue_line[eps_head] : emit_queue_line[emit_head];
-      ar_addr_q <= {next_block, 5'd0};
+    if (take) begin
+      skid_id <= next_id;
+      skid_addr <= {next_block, 5'd0};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ar_load && (skid_valid || take)) begin
+      ar_id_q <= skid_valid ? skid_id : next_id;
+      ar_addr_q <= skid_valid ? skid_addr : {next_block, 5'd0};
     end
   end
 
@@ -177,7 +196,7 @@ module arc_fetch
   assign fill_line = r_line[r_head];
   assign fill_data = r_data[r_head];
 
-  // a read counts as outstanding from the AR load until its beat is written
+  // a read counts as outstanding from leaving its queue until its beat is written
   logic [2:0] emit_count_next;
   logic [2:0] eps_count_next;
 
@@ -193,11 +212,11 @@ module arc_fetch
       eps_room <= 1'b0;
       idle <= 1'b1;
     end else begin
-      outstanding <= outstanding + {6'd0, take_eps || take_emit} - {6'd0, r_read};
+      outstanding <= outstanding + {6'd0, take} - {6'd0, r_read};
       emit_room <= emit_count_next <= 3'd2;
       eps_room <= eps_count_next <= 3'd3;
       idle <= emit_count_next == 3'd0 && eps_count_next == 3'd0
-        && outstanding + {6'd0, take_eps || take_emit} - {6'd0, r_read} == 7'd0;
+        && outstanding + {6'd0, take} - {6'd0, r_read} == 7'd0;
     end
   end
 

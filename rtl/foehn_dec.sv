@@ -1,7 +1,7 @@
 module foehn_dec
   import foehn_pkg::*;
 #(
-  parameter int LANES = 8
+  parameter int LANES = 6
 ) (
   input  logic          core_clk,
   input  logic          ring_clk,
@@ -58,6 +58,9 @@ module foehn_dec
 );
 
   logic rst_sync_n;
+  logic score_rst_n;
+  logic arc_rst_n;
+  logic bp_rst_n;
   logic rst_n;
   logic ring_rst_sync_n;
   logic arc_arvalid_reg;
@@ -223,11 +226,36 @@ module foehn_dec
   );
 
   // the logic takes the synchronized reset one register later, so the
-  // synchronizer itself drives only this register, the port gates below and
-  // the pin and status registers, which must follow the gates at both edges
+  // synchronizer itself drives only this register and the status registers
   always_ff @(posedge core_clk) begin
     rst_n <= rst_sync_n;
   end
+
+  // each interface has its own synchronizer beside its pins, which drives
+  // only its port gates and pin registers, so that the asserting edge of
+  // core_rst_n reaches those ports through a short path. A port synchronizer
+  // that releases one cycle after the main one still releases no later than
+  // rst_n, so the pin registers are never behind the logic.
+  reset_sync u_score_rst_sync (
+    .clk(core_clk),
+    .rst_n_in(core_rst_n),
+    .test_mode(test_mode),
+    .rst_n_out(score_rst_n)
+  );
+
+  reset_sync u_arc_rst_sync (
+    .clk(core_clk),
+    .rst_n_in(core_rst_n),
+    .test_mode(test_mode),
+    .rst_n_out(arc_rst_n)
+  );
+
+  reset_sync u_bp_rst_sync (
+    .clk(core_clk),
+    .rst_n_in(core_rst_n),
+    .test_mode(test_mode),
+    .rst_n_out(bp_rst_n)
+  );
 
   reset_sync u_ring_rst_sync (
     .clk(ring_clk),
@@ -252,7 +280,7 @@ module foehn_dec
   score_ingress u_ingress (
     .clk(core_clk),
     .rst_n(rst_n),
-    .pin_rst_n(rst_sync_n),
+    .pin_rst_n(score_rst_n),
     .scan_en(scan_en),
     .score_valid(score_valid),
     .score_data(score_data),
@@ -274,12 +302,12 @@ module foehn_dec
   );
 
   // ready and valid ports are low from the asserting edge of the core reset
-  assign score_ready = ready_reg & rst_sync_n;
-  assign arc_axi_arvalid = arc_arvalid_reg & rst_sync_n;
-  assign arc_axi_rready = arc_rready_reg & rst_sync_n;
-  assign bp_axi_awvalid = bp_awvalid_reg & rst_sync_n;
-  assign bp_axi_wvalid = bp_wvalid_reg & rst_sync_n;
-  assign bp_axi_bready = bp_bready_reg & rst_sync_n;
+  assign score_ready = ready_reg & score_rst_n;
+  assign arc_axi_arvalid = arc_arvalid_reg & arc_rst_n;
+  assign arc_axi_rready = arc_rready_reg & arc_rst_n;
+  assign bp_axi_awvalid = bp_awvalid_reg & bp_rst_n;
+  assign bp_axi_wvalid = bp_wvalid_reg & bp_rst_n;
+  assign bp_axi_bready = bp_bready_reg & bp_rst_n;
 
   score_buffer #(
     .LANES(LANES)
@@ -501,7 +529,7 @@ module foehn_dec
   arc_cache u_cache (
     .clk(core_clk),
     .rst_n(rst_n),
-    .pin_rst_n(rst_sync_n),
+    .pin_rst_n(arc_rst_n),
     .wfst_base(run_cfg.wfst_base),
     .frame_start(cache_frame_start),
     .tag_clear(cache_tag_clear),
@@ -549,7 +577,7 @@ module foehn_dec
   bp_unit u_bp (
     .clk(core_clk),
     .rst_n(rst_n),
-    .pin_rst_n(rst_sync_n),
+    .pin_rst_n(bp_rst_n),
     .frame_parity(cur_half),
     .utt_start(utt_clear),
     .bp_base(run_cfg.bp_base),

@@ -74,22 +74,32 @@ module score_histogram
   logic running;
   logic finishing;
   logic [2:0] step;
-  logic [10:0] total;
+  logic [11:0] room;
   logic [4:0] keep_bin;
   logic [COST_W-1:0] best_beam;
   logic [COST_W:0] best_beam_sum;
-  logic [3:0][10:0] prefix;
+  logic [3:0][10:0] group_bins;
+  logic [3:0][12:0] prefix;
   logic [3:0] fits;
   logic [COST_W-1:0] cutoff_hist;
   logic [5:0] bins_kept;
 
-  assign prefix[0] = total + bin_count[0];
-  assign prefix[1] = total + bin_count[0] + bin_count[1];
-  assign prefix[2] = total + bin_count[0] + bin_count[1] + bin_count[2];
-  assign prefix[3] = total + bin_count[0] + bin_count[1] + bin_count[2] + bin_count[3];
+  // the sums of the next four bins are formed a cycle ahead: the bins that
+  // step k reads sit four places higher during step k - 1, and in the cycle
+  // before the first step no event changes them
+  assign group_bins = running ? bin_count[7:4] : bin_count[3:0];
 
+  always_ff @(posedge clk) begin
+    prefix[0] <= {2'd0, group_bins[0]};
+    prefix[1] <= {2'd0, group_bins[0]} + {2'd0, group_bins[1]};
+    prefix[2] <= {2'd0, group_bins[0]} + {2'd0, group_bins[1]} + {2'd0, group_bins[2]};
+    prefix[3] <= {2'd0, group_bins[0]} + {2'd0, group_bins[1]} + {2'd0, group_bins[2]} + {2'd0, group_bins[3]};
+  end
+
+  // room is what max_active leaves after the bins already scanned; its top
+  // bit marks a deficit, after which no later bin fits
   for (genvar j = 0; j < 4; j++) begin : limits
-    assign fits[j] = prefix[j] <= {1'b0, max_active};
+    assign fits[j] = !room[11] && prefix[j] <= {2'd0, room[10:0]};
   end
 
   always_ff @(posedge clk) begin
@@ -136,11 +146,11 @@ module score_histogram
   always_ff @(posedge clk) begin
     if (!running) begin
       step <= 3'd0;
-      total <= 11'd0;
+      room <= {2'd0, max_active};
       keep_bin <= 5'd0;
     end else begin
       step <= step + 3'd1;
-      total <= prefix[3];
+      room <= room[11] || prefix[3] > {2'd0, room[10:0]} ? 12'h800 : room - prefix[3][11:0];
       if (fits[3]) begin
         keep_bin <= {step, 2'd3};
       end else if (fits[2]) begin

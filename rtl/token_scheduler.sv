@@ -889,12 +889,15 @@ module token_scheduler
     end
   end
 
-  // the next pair starts on the lane after the last arc of this one
+  // The next pair starts on the lane after the last arc of this one. With
+  // fewer than eight lanes a pair of eight arcs can wrap the pointer twice.
   always_comb begin
-    logic [LANE_W:0] sum;
-    sum = {1'b0, a_ptr} + (LANE_W + 1)'(a_count);
-    if (sum >= (LANE_W + 1)'(LANES)) begin
-      sum = sum - (LANE_W + 1)'(LANES);
+    logic [LANE_W+1:0] sum;
+    sum = {2'b00, a_ptr} + (LANE_W + 2)'(a_count);
+    if (sum >= (LANE_W + 2)'(2 * LANES)) begin
+      sum = sum - (LANE_W + 2)'(2 * LANES);
+    end else if (sum >= (LANE_W + 2)'(LANES)) begin
+      sum = sum - (LANE_W + 2)'(LANES);
     end
     a_ptr_next = a_valid ? sum[LANE_W-1:0] : a_ptr;
   end
@@ -1312,6 +1315,13 @@ module token_scheduler
     lk_valid_d2 == emit_rsp_valid;
   endproperty
   assert property (lookup_answers);
+
+  // the crossbar rotation covers every lane only while the pointer is below LANES
+  property pointer_in_range;
+    @(posedge clk) disable iff (!rst_n)
+    {1'b0, a_ptr} < (LANE_W + 1)'(LANES);
+  endproperty
+  assert property (pointer_in_range);
 
   for (genvar l = 0; l < LANES; l++) begin : g_credit_check
     property credit_kept;

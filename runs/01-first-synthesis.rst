@@ -28,8 +28,10 @@ lookahead FIFOs (6,300), the eight token bank pipelines (5,800) and the
 lanes (about 880 each). Every flop also costs an enable gate or a clock gate.
 Lanes change the count by about 3,000 cells each, so no legal value reaches
 50,000. The sizing rule takes the legal value nearest 50,000, which is
-LANES = 6, and that value is the RTL default from commit 727613e onwards.
-The throughput goal is then measured at 6 lanes.
+LANES = 6. It became the RTL default at commit 727613e, went back to 8 when
+the ring_reset run failed at 6 lanes, and returned to 6 once that failure
+was traced to a lane pointer that wrapped only once (run record 06). The
+throughput goal is then measured at 6 lanes, and at 8 by a build of its own.
 
 The outline follows the netlist: the core is 435.3 x 218.2 um (area
 94,990 um2) for 16,754 um2 of cells, 2,236 um2 of scan growth and
