@@ -54,6 +54,7 @@
       "+test=config",
       "+test=collisions",
       "+test=records",
+      "+test=pressure",
       "+test=long"
     ]
   },

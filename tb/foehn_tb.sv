@@ -215,6 +215,7 @@ module foehn_tb;
   int dut_kept[int];
   int dut_evictions[int];
   int dut_misses[int];
+  int planned_misses[int][int];
   longint frame_end_at[int];
   longint arc_beats_at[int];
 
@@ -222,6 +223,7 @@ module foehn_tb;
   int workload_utterance = 0;
   decoder_model workload_model;
   longint workload_end_at[int];
+  longint closed_end_at[int];
   longint workload_beats_at[int];
   int workload_misses[int];
   int workload_kept[int];
@@ -295,6 +297,7 @@ module foehn_tb;
   function automatic void begin_segment(string name);
     model = new(image, name);
     utterance_index = 0;
+    planned_misses.delete();
     new_utterance_state();
   endfunction
 
@@ -433,6 +436,10 @@ module foehn_tb;
     dut_kept[f] = sample_values[0];
     dut_evictions[f] = sample_values[1];
     dut_misses[f] = sample_values[2];
+    if (planned_misses.exists(sample.utterance) && planned_misses[sample.utterance].exists(f) &&
+        sample_values[2] != planned_misses[sample.utterance][f])
+      fail($sformatf("utterance %0d frame %0d: %0d epsilon misses, %0d expected", sample.utterance, f,
+                     sample_values[2], planned_misses[sample.utterance][f]));
 
     if (in_sync) begin
       compared_kept++;
@@ -613,6 +620,7 @@ module foehn_tb;
     end
     $display("utterance %0d of %s done: %0d frames, %0d records, %0d tokens kept compared so far", utterance_index,
              model.name, frame_index, u.records.size(), compared_kept);
+    closed_end_at = frame_end_at;
     utterance_index++;
     new_utterance_state();
   endfunction
@@ -1027,6 +1035,30 @@ module foehn_tb;
     send(s);
     check_replacement(model.utterances[2], named);
     wait_done(3, 120000);
+
+    // epsilon lines fetched at the push, with a short read latency so that every fill lands
+    // before the closure; only B, whose line A holds pinned, misses
+    u_arc.latency = 8;
+    u_arc.latency_spread = 0;
+    named.delete();
+    g = prefetch_graph(64'(seed), WFST_BASE + 3 * WFST_STEP, start, named);
+    g.write(image);
+    s = new();
+    s.configure(8'h7F, make_settings(20000, 20000, 8, WFST_BASE + 3 * WFST_STEP, BP_BASE + 3 * BP_STEP, 1023,
+                                     start));
+    for (int f = 0; f < 6; f++) begin
+      random_scores(random, 0, 3000, scores);
+      scores[1] = 0;
+      scores[2] = 0;
+      scores[3] = (f < 2) ? 16'hFFFF : 16'd0;
+      s.frame(scores);
+      planned_misses[3][f] = (f < 2) ? 0 : 1;
+    end
+    s.configure(8'h80, make_settings(0, 0, 0, 0, 0, 0, 0));
+    send(s);
+    wait_done(4, 20000);
+    u_arc.latency = 60;
+    u_arc.latency_spread = 20;
   endtask
 
   function automatic void check_replacement(utterance_result u, int named[string]);
@@ -1187,6 +1219,51 @@ module foehn_tb;
     wait_done(1, 400000);
   endtask
 
+  // Every frame from 5 on repeats the last, and one resource carries all of its work: token
+  // bank 3, with the walk and two port cycles for each update at most, or one score column, with
+  // one read a cycle. A lane that waits on an unfair arbiter stalls the arcs sent to the others,
+  // so a frame that runs long past that figure points at the arbiter.
+  task automatic run_pressure();
+    graph g;
+    int members[$];
+    stream s;
+    bit [15:0] scores[];
+    for (int i = 0; i < 5; i++) begin
+      bit [39:0] base;
+      int bank;
+      bank = (i == 0) ? 3 : -1;
+      base = WFST_BASE + i * WFST_STEP;
+      g = pressure_graph(64'(seed) + i, base, bank, i - 1, bank >= 0 ? 100 : 128, members);
+      g.write(image);
+      begin_segment(bank >= 0 ? "token bank 3 pressure" : $sformatf("score column %0d pressure", i - 1));
+      s = new();
+      s.configure(8'h7F, make_settings(100000, 100000, 10, base, BP_BASE, 1023, members[0]));
+      scores = new[SCORES];
+      foreach (scores[j])
+        scores[j] = 16'd200;
+      for (int f = 0; f < 10; f++)
+        s.frame(scores);
+      s.configure(8'h80, make_settings(0, 0, 0, 0, 0, 0, 0));
+      send(s);
+      wait_done(done_count + 1, 40000);
+      // the final pass figures belong to this segment's model
+      while (samples.size() != 0)
+        @(negedge core_clk);
+      for (int f = 5; f < model.utterances[0].frames.size(); f++) begin
+        int relaxations;
+        int limit;
+        longint span;
+        relaxations = model.utterances[0].frames[f].relaxations();
+        limit = (bank >= 0) ? 2 * relaxations + ROWS + 96 : relaxations + 96;
+        span = closed_end_at[f] - closed_end_at[f - 1];
+        $display("%s frame %0d: %0d cycles for %0d relaxations, limit %0d", model.name, f, span, relaxations,
+                 limit);
+        if (span > limit)
+          fail($sformatf("%s frame %0d: %0d cycles, limit %0d", model.name, f, span, limit));
+      end
+    end
+  endtask
+
   // results
 
   function automatic void report();
@@ -1295,6 +1372,10 @@ module foehn_tb;
       "records": begin
         deadline = 40000;
         run_records();
+      end
+      "pressure": begin
+        deadline = 100000;
+        run_pressure();
       end
       "long": begin
         deadline = 250000;

@@ -593,6 +593,117 @@ package foehn_workload;
     return g;
   endfunction
 
+  // state on its own slot and emitting line, on the given bank (any with -1, any but 1 with -2),
+  // in rows low to high, and on epsilon line index when that is not -1
+  class state_picker;
+    bit slot_taken[int];
+    bit line_taken[int];
+    bit eps_taken[int];
+    rng random;
+
+    function new(bit [63:0] seed);
+      random = new(seed);
+    endfunction
+
+    function int pick(int bank, int row_low, int row_high, int index = -1, bit eps = 1'b0);
+      for (int attempt = 0; attempt < 1000000; attempt++) begin
+        int s;
+        int slot;
+        int line;
+        s = int'(random.below(65536));
+        if (index >= 0)
+          s = (s & 16'hFFC0) | index;
+        slot = int'(slot_hash(16'(s)));
+        line = ((s >> 7) % 3) * 128 + (s % 128);
+        if (slot_taken.exists(slot) || line_taken.exists(line))
+          continue;
+        if (bank >= 0 && slot % BANKS != bank || bank == -2 && slot % BANKS == 1)
+          continue;
+        if (slot / BANKS < row_low || slot / BANKS > row_high)
+          continue;
+        if (eps && index < 0 && eps_taken.exists(s % 64))
+          continue;
+        slot_taken[slot] = 1'b1;
+        line_taken[line] = 1'b1;
+        if (eps)
+          eps_taken[s % 64] = 1'b1;
+        return s;
+      end
+      $fatal(1, "no state fits bank %0d rows %0d to %0d", bank, row_low, row_high);
+      return 0;
+    endfunction
+  endclass
+
+  // Epsilon lines fetched at the push. From frame 2 on, P1 on row 0 queues A early in the walk,
+  // P3 on row 64 queues B later, and both share epsilon line 36, so A's line is pinned when B
+  // arrives and B is fetched at its pop. P2 queues C on bank 1 and D, whose lines stay cached.
+  // Score 3 prunes the arcs to A to D in frames 0 and 1, so that the lines of P1 to P3 are
+  // cached before the first push.
+  function automatic graph prefetch_graph(bit [63:0] seed, bit [39:0] base, ref int start_state,
+                                          ref int named[string]);
+    graph g;
+    state_picker picker;
+    string queued[$] = '{"A", "B", "C", "D"};
+    g = new(base, seed ^ 64'h29);
+    picker = new(seed);
+    named["S"] = picker.pick(-1, 16, 127);
+    named["P1"] = picker.pick(-1, 0, 0);
+    named["P2"] = picker.pick(-1, 1, 1);
+    named["P3"] = picker.pick(-1, 64, 64);
+    picker.eps_taken[36] = 1'b1;
+    named["A"] = picker.pick(-2, 8, 127, 36, 1'b1);
+    named["B"] = picker.pick(-2, 8, 127, 36, 1'b1);
+    named["C"] = picker.pick(1, 8, 127, -1, 1'b1);
+    named["D"] = picker.pick(-2, 8, 127, -1, 1'b1);
+    foreach (queued[i])
+      named[{"F", queued[i]}] = picker.pick(-1, 8, 127);
+    start_state = named["S"];
+    g.emitting(named["S"], named["P1"], 1, 0);
+    g.emitting(named["S"], named["P2"], 1, 0);
+    g.emitting(named["S"], named["P3"], 1, 0);
+    g.emitting(named["P1"], named["P1"], 2, 0);
+    g.emitting(named["P2"], named["P2"], 2, 0);
+    g.emitting(named["P3"], named["P3"], 2, 0);
+    g.emitting(named["P1"], named["A"], 3, 0);
+    g.emitting(named["P2"], named["C"], 3, 300);
+    g.emitting(named["P2"], named["D"], 3, 400);
+    g.emitting(named["P3"], named["B"], 3, 1500);
+    g.epsilon(named["A"], named["FA"], 0);
+    g.epsilon(named["B"], named["FB"], 0);
+    g.epsilon(named["C"], named["FC"], 50);
+    g.epsilon(named["D"], named["FD"], 50);
+    foreach (named[n])
+      g.state(named[n]);
+    return g;
+  endfunction
+
+  // Closed set of states, each with four arcs of weight 100 into the set, which reach all of it
+  // by frame 4, after which every frame repeats the last and every state gets four equal offers.
+  // With bank in 0 to 7 all states are on that token bank and the ilabels are random. With bank
+  // -1 the states are on all banks and every ilabel is in the given score column, on a random row.
+  function automatic graph pressure_graph(bit [63:0] seed, bit [39:0] base, int bank, int column, int count,
+                                          ref int members[$]);
+    graph g;
+    state_picker picker;
+    rng random;
+    g = new(base, seed ^ 64'h3C);
+    picker = new(seed ^ 64'h7);
+    random = new(seed);
+    members.delete();
+    for (int i = 0; i < count; i++)
+      members.push_back(picker.pick(bank, 0, ROWS - 1));
+    for (int i = 0; i < count; i++)
+      for (int k = 0; k < 4; k++) begin
+        int ilabel;
+        if (bank >= 0)
+          ilabel = int'(random.below(SCORES));
+        else
+          ilabel = int'(random.below(64)) * 64 + column * 16 + int'(random.below(16));
+        g.emitting(members[i], members[(4 * i + k + 1) % count], ilabel, 100);
+      end
+    return g;
+  endfunction
+
   // Large weights on a loop of A, B and C take absolute costs past 24 bits within 300 frames,
   // so that only rebasing keeps them apart. Q, R and the start state are reached once, and
   // their slots age until the scrub clears them.
