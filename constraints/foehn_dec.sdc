@@ -111,21 +111,24 @@ if {$mode eq "func"} {
   set_output_delay {*}$ring_edge -min 0 $ring_outputs
 
   # scan ports are idle here, where the scan multiplexers take their functional
-  # inputs: they get no budget, only a bound on the wire and no hold check
+  # inputs: they get no budget, only a bound on the wire and no hold check.
+  # The bounds keep the clock latency in, as the port delays count from the
+  # mean arrival: without it, a path after the tree would carry the latency at
+  # its start alone.
   set_input_delay {*}$core_edge 0 $core_scan_in
   set_input_delay {*}$ring_edge 0 $ring_scan_in
   set_output_delay {*}$core_edge 0 $core_scan_out
   set_output_delay {*}$ring_edge 0 $ring_scan_out
-  set_max_delay -ignore_clock_latency $core_period -from $core_scan_in
+  set_max_delay $core_period -from $core_scan_in
   set_false_path -hold -from $core_scan_in
   # scan inputs of the ring chains, as those of the core chains
-  set_max_delay -ignore_clock_latency $ring_period -from $ring_scan_in
+  set_max_delay $ring_period -from $ring_scan_in
   set_false_path -hold -from $ring_scan_in
   # scan outputs, whose chain ends are functional registers here
-  set_max_delay -ignore_clock_latency $core_period -to $core_scan_out
+  set_max_delay $core_period -to $core_scan_out
   set_false_path -hold -to $core_scan_out
   # scan outputs of the ring chains, as those of the core chains
-  set_max_delay -ignore_clock_latency $ring_period -to $ring_scan_out
+  set_max_delay $ring_period -to $ring_scan_out
   set_false_path -hold -to $ring_scan_out
 
   # resets, each on the clock of its synchronizer
@@ -133,11 +136,15 @@ if {$mode eq "func"} {
   set_input_delay {*}$ring_edge 0 [get_ports ring_rst_n]
 
   # the resets assert asynchronously and are released through their
-  # synchronizers: bound the paths from the port, and check no hold on them
-  set_max_delay -ignore_clock_latency $core_period -from [get_ports core_rst_n]
+  # synchronizers: bound the paths from the port to the registers, and check
+  # no hold on them. The valid and ready ports follow the asserting edge
+  # through their gates, which the testbench checks at that edge and in every
+  # cycle of a reset; those paths keep the port budgets, since a bound would
+  # count the latency at the input's reference pin and none at the output.
+  set_max_delay $core_period -from [get_ports core_rst_n] -to [all_registers]
   set_false_path -hold -from [get_ports core_rst_n]
   # the ring reset, as the core reset
-  set_max_delay -ignore_clock_latency $ring_period -from [get_ports ring_rst_n]
+  set_max_delay $ring_period -from [get_ports ring_rst_n] -to [all_registers]
   set_false_path -hold -from [get_ports ring_rst_n]
 
 } else {
