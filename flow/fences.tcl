@@ -36,4 +36,27 @@ set east_column [concat [ring_stage ring_w_in in] [ring_stage ring_e_out out]]
 make_fence ring_west_column [expr {$x0 + $width / 3.0}] $west_column
 make_fence ring_east_column [expr {$x0 + 2.0 * $width / 3.0}] $east_column
 
+# The arc read port's registers (AR port and skid, R skid buffer) and their
+# reset synchronizer sit against the east edge at mid height, within reach of
+# the north-east pins now and of the south half of the east edge, where the
+# late change moves them. The region is inclusive: other cells may share it.
+set port_pattern {^(u_cache\.u_fetch\.(ar_valid_q|ar_id_q|ar_addr_q|skid_|r_line|r_data|r_count|r_head|r_tail|r_ready_q)|u_arc_rst_sync\.)}
+set port_cells {}
+foreach inst [$block getInsts] {
+  if {[regexp $port_pattern [$inst getName]]} {
+    lappend port_cells $inst
+  }
+}
+set port_left [expr {round(($x1 - 30.0) / 0.054) * 0.054}]
+set port_bottom [expr {$y0 + round(($middle - 18.0 - $y0) / 0.27) * 0.27}]
+set port_top [expr {$y0 + round(($middle + 18.0 - $y0) / 0.27) * 0.27}]
+set region [odb::dbRegion_create $block arc_port]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [dbu $port_left] [dbu $port_bottom] [dbu $x1] [dbu $port_top]
+set group [odb::dbGroup_create $region arc_port]
+foreach inst $port_cells {
+  $group addInst $inst
+}
+puts [format "arc_port: %d cells in %.3f..%.3f x %.3f..%.3f" [llength $port_cells] $port_left $x1 $port_bottom $port_top]
+
 write_stage_db

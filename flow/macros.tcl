@@ -59,12 +59,32 @@ proc place_pair {west east x y channel} {
 # through every pin 4 nm from its inner end. In another phase the vias met
 # the supply pins, and one register file in the center band did not route.
 # side is 1 for pins on the east edge (MY) and -1 for the west edge (R0).
+#
+# Of the edges that meet this, one in three also has the pins' inner end in
+# the first third of an M3 pitch past an M3 track. Register files in the other
+# two phases left some hundred spacing faults on M4 at their pins in two
+# routes, and files in this phase routed clean, so the nearest such edge is
+# taken.
 proc pin_edge_on_track {edge side} {
-  set tracks [[[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer M5]] getGridX]
+  set block [ord::get_db_block]
+  set tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer M5]] getGridX]
   set offset [microns [lindex $tracks 0]]
   set pitch [expr {[microns [lindex $tracks 1]] - $offset}]
-  set k [expr {round(($edge - $offset - $side * 0.020) / $pitch)}]
-  return [expr {$offset + $k * $pitch + $side * 0.020}]
+  set m3_tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer M3]] getGridX]
+  set m3_offset [microns [lindex $m3_tracks 0]]
+  set m3_pitch [expr {[microns [lindex $m3_tracks 1]] - $m3_offset}]
+  set k0 [expr {round(($edge - $offset - $side * 0.020) / $pitch)}]
+  set best ""
+  foreach step {0 -1 1 -2 2 -3 3} {
+    set candidate [expr {$offset + ($k0 + $step) * $pitch + $side * 0.020}]
+    set inner [expr {$candidate - $side * 0.024}]
+    set phase [expr {($inner - $m3_offset) / $m3_pitch}]
+    set phase [expr {$phase - floor($phase)}]
+    if {$phase < 1.0 / 3.0 && ($best eq "" || abs($candidate - $edge) < abs($best - $edge))} {
+      set best $candidate
+    }
+  }
+  return $best
 }
 
 proc macro_width {inst} {
@@ -145,6 +165,25 @@ set score_height [macro_height [lindex $score_banks 0]]
 set band_middle [expr {($y0 + $score_height + $row_y) / 2.0}]
 set eps_x [expr {$x0 + $width / 2.0 - $file_width - $channel / 2.0}]
 place_pair {*}$eps_files $eps_x [expr {$band_middle - $file_height / 2.0}] $channel
+
+# The register files have about seven pins a micron along their pin edges,
+# and with cells packed against them the router left a few dozen spacing
+# faults in front of the upright file's pins. A strip free of cells in front
+# of each pin edge gives the router room there.
+set pin_strip 3.24
+foreach inst $eps_files {
+  set box [$inst getBBox]
+  if {[$inst getOrient] eq "MY"} {
+    set strip_left [$box xMax]
+    set strip_right [expr {[$box xMax] + [dbu $pin_strip]}]
+  } else {
+    set strip_left [expr {[$box xMin] - [dbu $pin_strip]}]
+    set strip_right [$box xMin]
+  }
+  set strip [odb::dbBlockage_create $block $strip_left [$box yMin] $strip_right [$box yMax]]
+  # soft, as the row-end cells beside the macro's halo lie in it
+  $strip setSoft
+}
 
 set macros {}
 foreach inst [$block getInsts] {
