@@ -1,12 +1,11 @@
 Foehn-DEC design review
 =======================
 
-The plan was reviewed before design work against the requirements by
-reviewers who had no part in it. They worked concrete cases through it and
-recomputed its budgets, and reported only faults that they could show. The
-plan was then fixed. DR-13 to DR-16 come from a second review of the plan.
-Every finding held except DR-11. Runs are testbench runs and trial flow
-runs, whose records are kept with the runs. The assertions are in the RTL
+The plan was reviewed by reading, against the requirements, before design
+work, and changed for every finding but DR-11. DR-13 to DR-16 come from a
+second review of the plan. Every finding held, DR-11 included, which the
+trial timing run showed. Runs are testbench runs and trial flow runs, whose
+records are kept with the runs. The assertions are in the RTL
 and are active in every run.
 
 .. list-table::
@@ -124,11 +123,15 @@ and are active in every run.
        tree frozen, the late change's 645 ps output budget was estimated at
        525 ps of path against 496 ps.
      - medium, as reported
-     - None needed. Budgets count from the mean clock arrival, so the
-       insertion delay cancels and about 466 ps remain for about 220 ps of
-       path. The registers are still placed against the east edge.
+     - The trial run showed the finding held: ``arc_axi_arready`` reached
+       the request queues and counters through logic, and the read port's
+       registers sat beside the arc cache. The AR channel now has a skid
+       register, so that ``arc_axi_arready`` loads only the AR port and
+       skid registers, and the read port's registers and their reset
+       synchronizer are placed in a region against the east edge at mid
+       height.
      - Record of the trial timing run with the late budgets and pin
-       positions, before RTL freeze.
+       positions, repeated on the layout with the skid register.
    * - DR-12
      - A graph dense in word ends fills a 256-record buffer. A record can
        neither wait, because confirmation needs the next frame, nor be lost

@@ -20,6 +20,14 @@ or frame. ``ring_rst_n`` belongs to the ring owner and is independent of
 ``core_rst_n``. Both clocks must run during reset, as the interface
 description, section 8, requires.
 
+Inside the block, ``core_rst_n`` feeds four synchronizers: one for the
+decoder and one beside the pins of each interface (score stream, arc read,
+backpointer write), which drives only that interface's valid and ready
+gates and port registers. The asserting edge thus reaches every port over a
+short path. The synchronizers can release one cycle apart, within the
+release times that the interface description gives, and no port releases
+later than the decoder behind it.
+
 2 Clocks and budgets
 --------------------
 

@@ -39,3 +39,20 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after the floorplan; scan_out is tied low in the RTL"
+
+[[allow]]
+what = "constant_output"
+names = ["arc_axi_arlen"]
+reason = "every arc read is one beat of one 256-bit line, so the burst length is always 0"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "each reset asserts asynchronously and is released through two-flop synchronizers of its own clock: core_rst_n through one for the decoder and one for each interface, ring_rst_n through one for the ring"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the synchronizers in shift mode, so the reset pins drive the registers' resets directly; the tester holds both resets static while it shifts"
