@@ -479,13 +479,14 @@ on it too.
      - 3
      - Write back
 
-A bank grants nothing in a cycle with a W, which reserves the write slot. An
-update that writes therefore takes two port cycles and one that does not
-takes one. C takes the whole resident token from the W stage or from the last
-written row when the row matches, so an update never acts on a row that an
-earlier update is about to write. The token update takes 3 cycles from grant
-to write-back, against a bound of 5 cycles. Time in the queue is a stall and
-is outside the bound.
+A bank grants nothing in the cycle after one with an update in C, which
+reserves the write slot at grant. Whether the update writes is decided in C,
+too late to steer that grant, so every update takes two port cycles, whether
+or not it writes. C takes the whole resident token from the W stage or from
+the last written row when the row matches, so an update never acts on a row
+that an earlier update is about to write. The token update takes 3 cycles
+from grant to write-back, against a bound of 5 cycles. Time in the queue is a
+stall and is outside the bound.
 
 5.2 Epsilon relaxation
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -517,8 +518,10 @@ is outside the bound.
 
 Pop to push takes 8 cycles when the line is in the cache and no bank waits,
 which is the bound. A pop whose line misses waits aside with its read
-outstanding while later pops go on, and counts as an epsilon miss. At most 4
-pops wait aside.
+outstanding while later pops go on, and counts as an epsilon miss. At most 16
+pops wait aside. They are served in turn, and an entry from a worse bucket
+waits like a pop. A line read for an entry aside lands without a room check,
+so it starts only when no other read or token answer is on its way.
 
 5.3 Other latencies
 ~~~~~~~~~~~~~~~~~~~
@@ -586,9 +589,9 @@ Estimated budget of a frame:
      - at most 16 cycles
 
 The three phases take at most about 690 of the 760 cycles. The token banks
-have 8 port cycles a cycle. An update that writes takes two, so the 8 banks
-carry at most 4 writing updates a cycle, against 2.5 needed. In a frame, the
-walk takes 1,024 port cycles, the updates at most 3,800 when every one writes,
+have 8 port cycles a cycle. An update takes two, so the 8 banks
+carry at most 4 updates a cycle, against 2.5 needed. In a frame, the
+walk takes 1,024 port cycles, the updates at most 3,800,
 and the pops 200, which is 5,024 of the 6,080 available in 760 cycles (83%).
 The remaining 1,056 cover probe retries and scrubs.
 
@@ -609,10 +612,17 @@ the read channel's busy share and the epsilon misses of each frame.
      - Size
      - Derivation
    * - Lookahead FIFOs
-     - 64 tokens
-     - 8 FIFOs of 8 tokens. At about 1.3 cycles a token (760 cycles for 600
-       tokens) the prefetch runs 80 cycles ahead, which covers the read
-       latency of 60 + 20 cycles.
+     - 128 tokens
+     - 8 FIFOs of 16 tokens. A token is issued only from the head of its
+       bank's FIFO, so each FIFO must hold its own bank's tokens for the read
+       latency of 60 + 20 cycles. At 760 cycles for 600 tokens a bank gives
+       a token about every 10 cycles, so 8 tokens cover the latency only when
+       a bank's tokens arrive evenly. The FIFOs hold twice that.
+   * - Epsilon pops aside
+     - 16
+     - On the workload 30 to 50 of the 80 to 110 pops of a frame miss, and
+       each waits 60 to 80 cycles for its line while the pops behind it go
+       on. 32 entries gained 3% of throughput for about 850 more flops.
    * - Reads outstanding
      - 64
      - A miss for every token in the 80-cycle window is about 62 reads.

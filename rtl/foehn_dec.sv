@@ -145,6 +145,7 @@ module foehn_dec
   logic [COST_W-1:0]           best_next;
   logic [9:0]                  evictions;
   logic                        store_busy;
+  logic                        banks_busy;
 
   // epsilon queue
   logic              eq_best_valid;
@@ -389,6 +390,7 @@ module foehn_dec
     .pop_rsp_token(pop_rsp_token),
     .pop_rsp_live(pop_rsp_live),
     .store_busy(store_busy),
+    .banks_busy(banks_busy),
     .eq_pop_valid(eq_pop_valid),
     .eq_best_valid(eq_best_valid),
     .eq_best_bucket(eq_best_bucket),
@@ -484,7 +486,8 @@ module foehn_dec
     .clear_busy(clear_busy),
     .best_next(best_next),
     .evictions(evictions),
-    .busy(store_busy)
+    .busy(store_busy),
+    .banks_busy(banks_busy)
   );
 
   eps_queue u_epsq (

@@ -34,6 +34,7 @@ module token_scheduler
   input  token_t                   pop_rsp_token,
   input  logic                     pop_rsp_live,
   input  logic                     store_busy,
+  input  logic                     banks_busy,
 
   // epsilon queue
   output logic                     eq_pop_valid,
@@ -92,12 +93,14 @@ module token_scheduler
   output logic [3:0]               eps_fast_age
 );
 
-  localparam int FIFO_DEPTH = 8;
+  localparam int FIFO_DEPTH = 16;
+  localparam int FIFO_W = $clog2(FIFO_DEPTH);
   localparam int CONF_DEPTH = 4;
-  localparam int ASIDE_DEPTH = 4;
+  localparam int ASIDE_DEPTH = 16;
   localparam int LANE_CREDITS = 2;
   localparam int LANE_W = $clog2(LANES);
   localparam int BUCKET_W = $clog2(BUCKETS);
+  localparam int ASIDE_W = $clog2(ASIDE_DEPTH);
 
   typedef enum logic [1:0] {
     PASS_IDLE,
@@ -186,10 +189,10 @@ module token_scheduler
   logic [LINE_W-1:0]  la_head_line [BANKS];
   logic [STATE_W-1:0] la_next_state [BANKS];
   logic [FIFO_DEPTH-1:0] la_looked [BANKS];
-  logic [3:0]         la_wr [BANKS];
-  logic [3:0]         la_lk [BANKS];
-  logic [3:0]         la_rd [BANKS];
-  logic [3:0]         la_count [BANKS];
+  logic [FIFO_W:0]    la_wr [BANKS];
+  logic [FIFO_W:0]    la_lk [BANKS];
+  logic [FIFO_W:0]    la_rd [BANKS];
+  logic [FIFO_W:0]    la_count [BANKS];
   logic [BANKS-1:0]   la_pop;
 
   // confirmation fifos
@@ -212,13 +215,13 @@ module token_scheduler
   logic               lk_load;
   logic               lk_cand_valid;
   logic [2:0]         lk_cand_fifo;
-  logic [2:0]         lk_cand_idx;
+  logic [FIFO_W-1:0]  lk_cand_idx;
   logic [STATE_W-1:0] lk_cand_state;
   logic [2:0]         lk_fifo_d1;
-  logic [2:0]         lk_idx_d1;
+  logic [FIFO_W-1:0]  lk_idx_d1;
   logic               lk_valid_d1;
   logic [2:0]         lk_fifo_d2;
-  logic [2:0]         lk_idx_d2;
+  logic [FIFO_W-1:0]  lk_idx_d2;
   logic               lk_valid_d2;
 
   // issue: a candidate head per macro pair, chosen a cycle ahead
@@ -265,7 +268,7 @@ module token_scheduler
   logic [LANE_W-1:0]  x_place [8];
   logic [7:0]         x_sel [LANES];
   logic [LANES-1:0]   x_has;
-  logic               x_send;
+  logic [LANES-1:0]   x_send;
   logic               a_done;
   logic [LANE_W-1:0]  a_ptr_next;
   logic [7:0]         a_sent;
@@ -296,13 +299,13 @@ module token_scheduler
   // both answer, x3 lands the arcs, x4 takes the cache's miss answer
   logic               x1_valid;
   logic               x1_fresh;
-  logic [1:0]         x1_aside;
+  logic [ASIDE_W-1:0] x1_aside;
   logic [BUCKET_W-1:0] x1_bucket;
   logic               x1_fast;
   logic [3:0]         x1_stamp;
   logic               x2_valid;
   logic               x2_fresh;
-  logic [1:0]         x2_aside;
+  logic [ASIDE_W-1:0] x2_aside;
   logic [BUCKET_W-1:0] x2_bucket;
   logic               x2_fast;
   logic [3:0]         x2_stamp;
@@ -311,7 +314,7 @@ module token_scheduler
   logic               x3_fresh;
   logic               x3_read;
   logic               x3_hit;
-  logic [1:0]         x3_aside;
+  logic [ASIDE_W-1:0] x3_aside;
   logic [STATE_W-1:0] x3_state;
   logic [COST_W-1:0]  x3_cost;
   logic [255:0]       x3_data;
@@ -323,7 +326,7 @@ module token_scheduler
   logic               x4_valid;
   logic               x4_fresh;
   logic               x4_hit;
-  logic [1:0]         x4_aside;
+  logic [ASIDE_W-1:0] x4_aside;
   logic [STATE_W-1:0] x4_state;
   logic [COST_W-1:0]  x4_cost;
   logic [BUCKET_W-1:0] x4_bucket;
@@ -336,18 +339,19 @@ module token_scheduler
   logic [COST_W-1:0]  as_cost [ASIDE_DEPTH];
   logic [BUCKET_W-1:0] as_bucket [ASIDE_DEPTH];
   logic [LINE_W-1:0]  as_line [ASIDE_DEPTH];
-  logic [1:0]         as_free_idx;
-  logic [1:0]         as_op_idx;
+  logic [ASIDE_W-1:0] as_free_idx;
+  logic [ASIDE_W-1:0] as_op_idx;
   logic               as_op;
   logic               as_op_read;
   logic               as_read_take;
   logic               as_lookup;
-  logic [2:0]         as_count;
+  logic [ASIDE_W:0]   as_count;
+  logic [ASIDE_DEPTH-1:0] as_mask;
   logic               r1_valid;
-  logic [1:0]         r1_aside;
+  logic [ASIDE_W-1:0] r1_aside;
   logic               r1_pair;
   logic               r2_valid;
-  logic [1:0]         r2_aside;
+  logic [ASIDE_W-1:0] r2_aside;
   logic               r2_pair;
 
   // landing and the in-flight rule
@@ -359,6 +363,7 @@ module token_scheduler
   logic [BUCKET_W-1:0] flight_bucket;
   logic [BUCKET_W-1:0] flight_new;
   logic               quiet;
+  logic               settled;
   logic [2:0]         quiet_count;
   logic               closure_empty;
   logic [1:0]         done_count;
@@ -375,7 +380,7 @@ module token_scheduler
       logic [4:0] pending;
       pending = {4'd0, acc_d1[b]} + {4'd0, acc_d2[b]} + {4'd0, walk_rsp_valid[b]} + {4'd0, w_valid[b]};
       walk_valid[b] = row_left[b]
-        & (({1'b0, la_count[b]} + pending) < 5'(FIFO_DEPTH))
+        & (({1'b0, la_count[b]} + (FIFO_W + 2)'(pending)) < (FIFO_W + 2)'(FIFO_DEPTH))
         & (({2'b00, cf_count[b]} + pending) < 5'(CONF_DEPTH));
       walk_row[b] = row_next[b];
     end
@@ -491,10 +496,10 @@ module token_scheduler
     logic [COST_W-1:0]  cost [FIFO_DEPTH];
     logic [LINE_W-1:0]  line [FIFO_DEPTH];
 
-    assign la_head_state[b] = state[la_rd[b][2:0]];
-    assign la_head_cost[b] = cost[la_rd[b][2:0]];
-    assign la_head_line[b] = line[la_rd[b][2:0]];
-    assign la_next_state[b] = state[la_lk[b][2:0]];
+    assign la_head_state[b] = state[la_rd[b][FIFO_W-1:0]];
+    assign la_head_cost[b] = cost[la_rd[b][FIFO_W-1:0]];
+    assign la_head_line[b] = line[la_rd[b][FIFO_W-1:0]];
+    assign la_next_state[b] = state[la_lk[b][FIFO_W-1:0]];
 
     // one gate per entry and field group, so no entry needs a hold mux
     for (genvar i = 0; i < FIFO_DEPTH; i++) begin : g_entry
@@ -510,7 +515,7 @@ module token_scheduler
 
       clock_gate u_token_gate (
         .clk(clk),
-        .enable((w_expand[b] & (la_wr[b][2:0] == i)) | ~rst_n),
+        .enable((w_expand[b] & (la_wr[b][FIFO_W-1:0] == i)) | ~rst_n),
         .test_enable(scan_en),
         .gclk(token_clk)
       );
@@ -573,7 +578,7 @@ module token_scheduler
       lk_cand_state <= '0;
       for (int b = 0; b < BANKS; b++) begin
         if (lk_pick[b]) begin
-          lk_cand_idx <= la_lk[b][2:0];
+          lk_cand_idx <= la_lk[b][FIFO_W-1:0];
           lk_cand_state <= la_next_state[b];
         end
       end
@@ -595,14 +600,14 @@ module token_scheduler
     end else begin
       for (int b = 0; b < BANKS; b++) begin
         if (w_expand[b]) begin
-          la_wr[b] <= la_wr[b] + 4'd1;
-          la_looked[b][la_wr[b][2:0]] <= 1'b0;
+          la_wr[b] <= la_wr[b] + 1'b1;
+          la_looked[b][la_wr[b][FIFO_W-1:0]] <= 1'b0;
         end
         if (lk_take & (lk_cand_fifo == 3'(b))) begin
-          la_lk[b] <= la_lk[b] + 4'd1;
+          la_lk[b] <= la_lk[b] + 1'b1;
         end
         if (la_pop[b]) begin
-          la_rd[b] <= la_rd[b] + 4'd1;
+          la_rd[b] <= la_rd[b] + 1'b1;
         end
         if (emit_rsp_valid & (lk_fifo_d2 == 3'(b))) begin
           la_looked[b][lk_idx_d2] <= 1'b1;
@@ -722,7 +727,7 @@ module token_scheduler
       for (int p = 0; p < 2; p++) begin
         logic [BANKS-1:0] ready;
         for (int b = 0; b < BANKS; b++) begin
-          ready[b] = (la_count[b] != 4'd0) & la_looked[b][la_rd[b][2:0]]
+          ready[b] = (la_count[b] != '0) & la_looked[b][la_rd[b][FIFO_W-1:0]]
             & (la_head_line[b][0] == p[0]) & ~presented[b];
         end
         cand_valid[p] <= emitting & (ready != '0);
@@ -736,7 +741,7 @@ module token_scheduler
       logic [BANKS-1:0] ready;
       logic [BANKS-1:0] pick;
       for (int b = 0; b < BANKS; b++) begin
-        ready[b] = (la_count[b] != 4'd0) & la_looked[b][la_rd[b][2:0]]
+        ready[b] = (la_count[b] != '0) & la_looked[b][la_rd[b][FIFO_W-1:0]]
           & (la_head_line[b][0] == p[0]) & ~presented[b];
       end
       pick = rr_pick(ready, cand_mask[p]);
@@ -826,18 +831,18 @@ module token_scheduler
       end
       x_has[l] = x_sel[l] != '0;
     end
-    x_send = 1'b1;
     for (int l = 0; l < LANES; l++) begin
-      if (x_has[l] & (credit[l] == 2'd0)) begin
-        x_send = 1'b0;
-      end
+      x_send[l] = x_has[l] & (credit[l] != 2'd0);
     end
     for (int k = 0; k < 8; k++) begin
-      a_sent[k] = a_left[k] & (x_late[k] == a_round);
+      a_sent[k] = 1'b0;
+      for (int l = 0; l < LANES; l++) begin
+        a_sent[k] = a_sent[k] | (x_sel[l][k] & x_send[l]);
+      end
     end
-    a_done = a_valid & x_send & ((a_left & ~a_sent) == '0);
+    a_done = a_valid & ((a_left & ~a_sent) == '0);
     for (int l = 0; l < LANES; l++) begin
-      arc_valid[l] = x_has[l] & x_send;
+      arc_valid[l] = x_send[l];
       arc_word[l] = '0;
       for (int k = 0; k < 8; k++) begin
         arc_word[l] = arc_word[l] | ({64{x_sel[l][k]}} & a_arc[k]);
@@ -867,9 +872,9 @@ module token_scheduler
         a_ptr <= a_ptr_next;
       end
 
-      if (a_valid & x_send & ~a_done) begin
+      if (a_valid & ~a_done) begin
         a_left <= a_left & ~a_sent;
-        a_round <= 1'b1;
+        a_round <= (a_left & ~a_sent & ~x_late) == '0;
       end
       if (a_load) begin
         a_round <= 1'b0;
@@ -955,7 +960,7 @@ module token_scheduler
 
   // worse buckets wait until the better relaxations have landed their pushes
   assign pop_allowed = closing & eq_best_valid
-    & ((inflight_pops + {1'b0, as_count}) < 4'(ASIDE_DEPTH))
+    & (((ASIDE_W + 2)'(inflight_pops) + (ASIDE_W + 2)'(as_count)) < (ASIDE_W + 2)'(ASIDE_DEPTH))
     & ((hold_count + {1'b0, eq_pend}) < 2'd2)
     & (~flight_any | (eq_best_bucket <= flight_bucket));
 
@@ -1019,21 +1024,33 @@ module token_scheduler
     found = 1'b0;
     for (int i = 0; i < ASIDE_DEPTH; i++) begin
       if (~as_valid[i] & ~found) begin
-        as_free_idx = 2'(i);
+        as_free_idx = ASIDE_W'(i);
         found = 1'b1;
       end
     end
-    ready = as_valid & ~as_busy;
+    // Entries take turns, so a read whose line is still being filled does not
+    // hold up the others. An entry from a worse bucket waits like a pop, or
+    // its relaxations would keep the closure from going quiet.
+    for (int i = 0; i < ASIDE_DEPTH; i++) begin
+      ready[i] = as_valid[i] & ~as_busy[i] & (~flight_any | (as_bucket[i] <= flight_bucket));
+    end
+    if ((ready & as_mask) != '0) begin
+      ready = ready & as_mask;
+    end
     as_op_idx = '0;
     found = 1'b0;
     for (int i = 0; i < ASIDE_DEPTH; i++) begin
       if (ready[i] & ~found) begin
-        as_op_idx = 2'(i);
+        as_op_idx = ASIDE_W'(i);
         found = 1'b1;
       end
     end
     as_op_read = as_read[as_op_idx];
-    as_op = closing & found & ~pop_valid & (~as_op_read | (eps_slack[3:0] == 4'hF));
+    // A read lands three cycles on without a room check. The slack of two
+    // lane entries covers one other landing, so a read waits while another
+    // read or a token answer is on its way.
+    as_op = closing & found & ~pop_valid
+      & (~as_op_read | ((eps_slack[3:0] == 4'hF) & ~r1_valid & ~r2_valid & ~x1_valid & ~x2_valid));
     as_lookup = as_op & ~as_op_read;
   end
 
@@ -1155,7 +1172,11 @@ module token_scheduler
       as_valid <= '0;
       as_busy <= '0;
       as_read <= '0;
+      as_mask <= '1;
     end else begin
+      if (as_op) begin
+        as_mask <= ~((ASIDE_DEPTH'(2) << as_op_idx) - ASIDE_DEPTH'(1));
+      end
       if (as_lookup | as_read_take) begin
         as_busy[as_op_idx] <= 1'b1;
       end
@@ -1192,7 +1213,7 @@ module token_scheduler
   always_comb begin
     as_count = '0;
     for (int i = 0; i < ASIDE_DEPTH; i++) begin
-      as_count = as_count + {2'd0, as_valid[i]};
+      as_count = as_count + {{ASIDE_W{1'b0}}, as_valid[i]};
     end
   end
 
@@ -1203,13 +1224,18 @@ module token_scheduler
   assign quiet = ~eq_pend & (hold_count == 2'd0) & ~x1_valid & ~x2_valid & ~x3_valid & ~x4_valid
     & ~r1_valid & ~r2_valid & (lane_busy == '0) & ~store_busy & eq_idle;
 
+  // The bucket rule needs only the updates and their pushes done, not the
+  // store's cost and eviction sums, so it does not wait for the store's tail.
+  assign settled = ~eq_pend & (hold_count == 2'd0) & ~x1_valid & ~x2_valid & ~x3_valid & ~x4_valid
+    & ~r1_valid & ~r2_valid & (lane_busy == '0) & ~banks_busy & eq_idle;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       flight_any <= 1'b0;
       flight_bucket <= '0;
       quiet_count <= '0;
     end else begin
-      if (quiet & ~eq_pop_valid & ~as_lookup & ~as_read_take) begin
+      if (settled & ~eq_pop_valid & ~as_lookup & ~as_read_take) begin
         quiet_count <= (quiet_count == 3'd7) ? quiet_count : quiet_count + 3'd1;
       end else begin
         quiet_count <= '0;

@@ -55,7 +55,8 @@ module token_store
   output logic                            clear_busy,
   output logic [COST_W-1:0]               best_next,
   output logic [9:0]                      evictions,
-  output logic                            busy
+  output logic                            busy,
+  output logic                            banks_busy
 );
 
   // lane requests, with the start token on lane 0
@@ -433,6 +434,7 @@ module token_store
   end
 
   assign busy = bank_busy != '0 || busy_tail != 4'd0 || rec_valid;
+  assign banks_busy = bank_busy != '0;
 
   // label slots are taken only when free and all come back once the banks are idle
   label_slot_free: assert property (@(posedge clk) disable iff (!rst_n)
