@@ -18,7 +18,23 @@ module reset_sync (
     end
   end
 
-  // scan shift drives resets straight from the pin
-  assign rst_n_out = test_mode ? rst_n_in : stage2;
+  // Scan shift drives resets straight from the pin. The bypass is built from
+  // kit cells: a multiplexer that synthesis shapes itself can keep a
+  // consensus term of the pin and stage2, which case analysis on test_mode
+  // does not remove, so the pin would seem to reach the logic in func mode.
+  logic functional;
+
+  INVx1_ASAP7_75t_R u_mode_inverter (
+    .A(test_mode),
+    .Y(functional)
+  );
+
+  AO22x1_ASAP7_75t_R u_bypass (
+    .A1(stage2),
+    .A2(functional),
+    .B1(rst_n_in),
+    .B2(test_mode),
+    .Y(rst_n_out)
+  );
 
 endmodule
