@@ -20,8 +20,12 @@ add_pdn_stripe -grid core -layer M8 -width $m8_strap_width -spacing [expr {$m8_s
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 9.2 -pitch 21.6 -offset 5.4
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-# cut pitches that keep the V6 and V8 arrays at the spacing the rules ask
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+# cut pitches that keep the V6 and V8 arrays at the spacing the rules ask.
+# A full array under a 1.6 um strap stood 1.54 um tall on M6, over the
+# 640 nm that M6 may run across its direction (M6.W.2), and its V7 rows
+# outnumbered the V6 rows, which left the end cuts bare on M7
+# (V7.M7.EN.1): eight rows keep the stack within both rules.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows 8
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 define_pdn_grid -name sram -macro -cells $sram_masters -voltage_domains Core -grid_over_pg_pins -halo {0.5 0.5 0.5 0.5}
