@@ -45,6 +45,11 @@ what = "constant_output"
 names = ["arc_axi_arlen"]
 reason = "every arc read is one beat of one 256-bit line, so the burst length is always 0"
 
+[[allow]]
+what = "constant_output"
+names = ["bp_axi_awlen[2]", "bp_axi_awlen[3]", "bp_axi_awlen[4]", "bp_axi_awlen[5]", "bp_axi_awlen[6]", "bp_axi_awlen[7]"]
+reason = "a backpointer burst writes at most four beats, so the burst length is at most 3"
+
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "ring_rst_n"]
