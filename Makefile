@@ -364,6 +364,15 @@ check-vt-selftest: $(SIGNOFF_DB) scripts/check_vt.tcl scripts/damage_layout.tcl
 	$(call expect_failure,vt_selftest,IN_DB=$(CHECKS)/damaged/vt.odb \
 	  $(call layout,scripts/check_vt.tcl,$(CHECKS)/vt_selftest.log),"SLVT.share")
 
+# trial timing of the routed base against the late change's budgets and
+# pin positions, on a copy in memory; a report, not a pass or fail
+.PHONY: late-trial
+late-trial: $(BUILD)/route.odb scripts/late_trial.tcl
+	@mkdir -p $(CHECKS)
+	IN_DB=$(BUILD)/route.odb REPORT=$(CHECKS)/late_trial.txt \
+	  $(call layout,scripts/late_trial.tcl,$(CHECKS)/late_trial.log) > /dev/null
+	cat $(CHECKS)/late_trial.txt
+
 # skew and insertion delay of both clock trees
 
 check-clock-tree: $(CTS_DB) $(SDC) scripts/check_clock_tree.tcl
