@@ -139,13 +139,14 @@ if {$mode eq "func"} {
   # synchronizers: bound the paths from the port to the registers, and check
   # no hold on them. The valid and ready ports follow the asserting edge
   # through their gates, which the testbench checks at that edge and in every
-  # cycle of a reset; those paths keep the port budgets, since a bound would
-  # count the latency at the input's reference pin and none at the output.
+  # cycle of a reset; those paths keep the port budgets for setup and hold,
+  # since a bound would count the latency at the input's reference pin and
+  # none at the output.
   set_max_delay $core_period -from [get_ports core_rst_n] -to [all_registers]
-  set_false_path -hold -from [get_ports core_rst_n]
+  set_false_path -hold -from [get_ports core_rst_n] -to [all_registers]
   # the ring reset, as the core reset
   set_max_delay $ring_period -from [get_ports ring_rst_n] -to [all_registers]
-  set_false_path -hold -from [get_ports ring_rst_n]
+  set_false_path -hold -from [get_ports ring_rst_n] -to [all_registers]
 
 } else {
 

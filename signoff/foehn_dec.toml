@@ -61,3 +61,12 @@ scheme = "other"
 from = ["core_rst_n", "ring_rst_n"]
 modes = ["shift"]
 reason = "test_mode bypasses the synchronizers in shift mode, so the reset pins drive the registers' resets directly; the tester holds both resets static while it shifts"
+
+# core_rst_n asserts asynchronously; only its paths to the valid and ready
+# gates are timed against core_clk, from the mean clock arrival
+[[timing.port]]
+name = ["core_rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
