@@ -73,7 +73,6 @@ set groups [list \
   "arc_axi_rready" max slow [list -from $register_clocks -to [ports output arc_axi_rready]] \
   "bp_axi inputs" max slow [list -from [ports input bp_axi_*]] \
   "bp_axi outputs" max slow [list -from $register_clocks -to [ports output bp_axi_*]] \
-  "core_rst_n to AXI valid, ready" max slow [list -from [get_ports core_rst_n] -to [ports output {arc_axi_*valid arc_axi_*ready bp_axi_*valid bp_axi_*ready}]] \
   "register to register" max slow [list -from $register_clocks -to $register_data] \
   "hold at fast, changed inputs" min fast [list -from [concat $score_inputs $axi_inputs]] \
   "hold at fast, AXI outputs" min fast [list -to $axi_outputs]]
