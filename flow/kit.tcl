@@ -177,6 +177,13 @@ set m8_strap_width 1.6
 set m8_strap_step 10.8
 set m8_strap_offset 5.4
 
+# The alternating straps start with VSS, which leaves VDD without one in the
+# lowest 8 um or so and one net without one for up to 20 um at the top; the
+# north edge's cells then drew their current through M5 alone (6.5% drop on
+# VSS). One more strap of each missing net has its center this far inside
+# the core's edge.
+set m8_edge_inset 1.6
+
 proc is_flop {inst} {
   return [regexp {^(DFF|SDF)} [[$inst getMaster] getName]]
 }

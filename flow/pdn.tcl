@@ -18,6 +18,18 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 2.04 -pitch 4.32 -offse
 add_pdn_stripe -grid core -layer M8 -width $m8_strap_width -spacing [expr {$m8_strap_step - $m8_strap_width}] \
   -pitch [expr {2 * $m8_strap_step}] -offset $m8_strap_offset
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 9.2 -pitch 21.6 -offset 5.4
+
+# edge straps. The grid generator drops a single strap near the top given by
+# a strap count without a message, so that one has a pitch longer than the
+# core instead.
+set core_box [[ord::get_db_block] getCoreArea]
+set core_height [expr {[microns [$core_box yMax]] - [microns [$core_box yMin]]}]
+set strap_count [expr {int(($core_height - $m8_strap_offset - $m8_strap_width / 2) / $m8_strap_step) + 1}]
+set top_net [expr {$strap_count % 2 ? "VDD" : "VSS"}]
+add_pdn_stripe -grid core -layer M8 -width $m8_strap_width -nets VDD -number_of_straps 1 \
+  -pitch $m8_strap_step -offset $m8_edge_inset
+add_pdn_stripe -grid core -layer M8 -width $m8_strap_width -nets $top_net \
+  -pitch [expr {2 * $core_height}] -offset [expr {$core_height - $m8_edge_inset}]
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 # cut pitches that keep the V6 and V8 arrays at the spacing the rules ask.

@@ -80,12 +80,13 @@ set test [concat [bus scan_in 15] [bus scan_out 15] core_rst_n core_clk ring_clk
 put_pins $test west M4 [spread [tracks M4 y [expr {$middle - 8.0}] [expr {$middle - 0.5}]] [llength $test]]
 
 # ring, both sides of the north half. Bit i of each direction has the same
-# height on both sides, and the pins stay off the M8 straps, under which the
-# supply via stacks cut M6.
+# height on both sides, and the pins stay off the M8 straps, the edge strap
+# at the top included, under which the supply via stacks cut M6.
 set ring_places {}
 foreach place [tracks M6 y [expr {$middle + 0.5}] [expr {$y1 - 0.5}]] {
   set offset [expr {fmod($place - $y0 - $m8_strap_offset + $m8_strap_step, $m8_strap_step)}]
-  if {$offset > $m8_strap_width + 0.6 && $offset < $m8_strap_step - 0.6} {
+  set clear_of_edge_strap [expr {$place < $y1 - $m8_edge_inset - $m8_strap_width / 2 - 0.6}]
+  if {$offset > $m8_strap_width + 0.6 && $offset < $m8_strap_step - 0.6 && $clear_of_edge_strap} {
     lappend ring_places $place
   }
 }

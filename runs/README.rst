@@ -75,6 +75,39 @@ extracted parasitics). Area is the standard-cell area without macros.
      - 
      - 
      - 04-late-trial
+   * - base2
+     - a2bbbf5, 6
+     - routed, GDS and views, whole sign-off
+     - +52.4
+     - 0
+     - +3.0
+     - 66 edges over adjusted capacity, free tracks
+     - 0
+     - 122,588
+     - 20,241
+     - 06-base2-six-lanes
+   * - base3
+     - 1af97dd, 6
+     - routed, GDS and views, whole sign-off
+     - +42.9
+     - 0
+     - +5.9
+     - 2 edges over adjusted capacity, free tracks
+     - 0
+     - 138,068
+     - 22,975
+     - 09-base-signoff
+   * - late-change trial on base3
+     - as base3
+     - timing only, copy in memory
+     - -150.9 (AR outputs, pins moved and buffered)
+     - not recorded
+     - +11.2
+     -
+     -
+     -
+     -
+     - 08-late-trial-base3
 
 The base1 database is the one that the whole sign-off run of record
 05-base1-signoff judged. Its netlist was synthesized from the RTL of the
