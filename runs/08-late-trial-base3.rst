@@ -73,6 +73,13 @@ buffers of the moved pins placed beside them (329 cells, 0.24%) and the AR
 pins ordered nearest the registers; ``bp_axi`` inputs keep 0.3 ps at the
 late budget.
 
+The same script on base4 (run record 09), whose placement differs, gave
+after buffering -46.2 ps on the R inputs, -42.5 ps on ``arc_axi_arready``
+and -105.7 ps on the AR outputs, and read -2.5 ps of hold at the fast
+corner on a score stream input of the base as routed, by its own
+extraction. The closure of ``arc_axi_arready`` therefore rests on where
+the placer puts the arready logic within the region, and is not held.
+
 Not checked: the moved cases are neither detail-routed nor extracted, the
 shift mode is not timed, and the clock tree is held by keeping every
 existing cell fixed.
