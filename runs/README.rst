@@ -97,6 +97,17 @@ extracted parasitics). Area is the standard-cell area without macros.
      - 138,068
      - 22,975
      - 09-base-signoff
+   * - base4
+     - 1978cbb, 6
+     - routed, GDS and views, whole sign-off
+     - +64.5 (flow), +74.6 (sign-off)
+     - 0
+     - +0.3 (flow), +1.6 (sign-off)
+     - not recorded
+     - 0
+     - 138,898
+     - 23,156
+     - 09-base-signoff
    * - late-change trial on base3
      - as base3
      - timing only, copy in memory
