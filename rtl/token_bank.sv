@@ -134,11 +134,15 @@ module token_bank
   logic [1:0] c_index;
   logic [7:0] c_row;
   logic c_forward;
+  logic m_tentative;
+  logic m_lost;
 
   // grant
   logic c_reserve;
   logic scrub_pending;
   logic blocked;
+  logic tentative;
+  logic update_open;
   logic lane_take;
   logic grant_retry;
   logic grant_pop;
@@ -206,12 +210,19 @@ module token_bank
   assign scrub_pending = scrub_count != 2'd0;
   assign blocked = clearing || c_reserve || scrub_pending;
 
-  assign grant_retry = !blocked && entry_retry != 4'd0;
+  // An update in C decides its write too late to steer the grant, so a retry or lane update may take
+  // its W cycle tentatively and goes back as a retry when C writes. Pops and walks answer at fixed
+  // times and never go tentatively.
+  assign tentative = is_update && !clearing && !scrub_pending;
+  assign update_open = !blocked || tentative;
+
+  assign grant_retry = update_open && entry_retry != 4'd0;
   assign pop_ready = !blocked && entry_retry == 4'd0;
   assign grant_pop = pop_valid && pop_ready;
   assign walk_ready = pop_ready && !pop_valid;
   assign grant_walk = walk_valid && walk_ready;
-  assign grant_lane = walk_ready && !walk_valid && (arrival_count != 3'd0 || lane_take);
+  assign grant_lane = update_open && entry_retry == 4'd0 && (tentative || (!pop_valid && !walk_valid))
+    && (arrival_count != 3'd0 || lane_take);
   assign grant_fire = grant_retry || grant_pop || grant_walk || grant_lane;
 
   assign bypass = grant_lane && arrival_count == 3'd0;
@@ -266,7 +277,7 @@ module token_bank
     end
   end
 
-  // macro port: clear, reserved write, scrub, then the new grant
+  // macro port: clear, write of C, scrub, then the new grant
   always_comb begin
     ram_ce_d = 1'b0;
     ram_we_d = 1'b0;
@@ -277,9 +288,9 @@ module token_bank
       ram_we_d = 1'b1;
       ram_addr_d = clear_row;
     end else if (c_reserve) begin
-      ram_ce_d = c_write;
+      ram_ce_d = c_write || grant_fire;
       ram_we_d = c_write;
-      ram_addr_d = c_row;
+      ram_addr_d = c_write ? c_row : grant_row;
       ram_wdata_d = c_wdata;
     end else if (scrub_pending) begin
       ram_ce_d = 1'b1;
@@ -323,8 +334,10 @@ module token_bank
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       m_valid <= 1'b0;
+      m_tentative <= 1'b0;
     end else begin
       m_valid <= grant_fire;
+      m_tentative <= grant_fire && c_reserve;
     end
   end
 
@@ -333,6 +346,8 @@ module token_bank
     m_index <= grant_index;
     m_row <= grant_row;
   end
+
+  assign m_lost = m_tentative && ram_we;
 
   // the row written in the next cycle, which stage c must take instead of the macro output
   assign forward_source = !clearing && (c_reserve || scrub_pending);
@@ -343,7 +358,7 @@ module token_bank
     if (!rst_n) begin
       c_valid <= 1'b0;
     end else begin
-      c_valid <= m_valid;
+      c_valid <= m_valid && !m_lost;
     end
   end
 
@@ -436,7 +451,8 @@ module token_bank
     end else begin
       for (int i = 0; i < 4; i++) begin
         entry_used[i] <= entry_take[i] || (entry_used[i] && !entry_done[i]);
-        entry_retry[i] <= (retry_now && c_index == 2'(i)) || (entry_retry[i] && !(grant_retry && retry_index == 2'(i)));
+        entry_retry[i] <= (retry_now && c_index == 2'(i)) || (m_lost && m_index == 2'(i))
+          || (entry_retry[i] && !(grant_retry && retry_index == 2'(i)));
         entry_push[i] <= (push_now && c_index == 2'(i)) || (entry_push[i] && !(push_leave && push_index == 2'(i)));
         entry_rec[i] <= (rec_take && c_index == 2'(i)) || (entry_rec[i] && !(rec_leave && rec_entry == 2'(i)));
       end
@@ -578,19 +594,26 @@ module token_bank
   assign busy = entry_used != 4'd0 || arrival_count != 3'd0 || scrub_pending || m_valid || c_valid || ram_ce
     || clearing || hist_inc_valid || hist_dec_valid || evict || rec_drop || label_free;
 
-  // grant to write-back is 3 cycles, and the write slot is free when it comes
+  // grant to write-back is 3 cycles for a grant that keeps the port, and the write slot is free when it comes
   logic grant_update;
 
   assign grant_update = grant_fire && grant_op == OP_UPDATE;
 
   update_reaches_compare: assert property (@(posedge clk) disable iff (!rst_n)
-    $past(grant_update, 2) |-> c_valid && c_op == OP_UPDATE && c_row == $past(grant_row, 2));
+    $past(grant_update, 2) && !$past(m_lost) |-> c_valid && c_op == OP_UPDATE && c_row == $past(grant_row, 2));
 
   grant_to_write: assert property (@(posedge clk) disable iff (!rst_n)
     $past(grant_update, 3) && hist_inc_valid |-> ram_we && ram_addr == $past(grant_row, 3));
 
   write_slot_free: assert property (@(posedge clk) disable iff (!rst_n)
-    c_reserve |-> !grant_fire);
+    c_reserve |-> !grant_fire || (tentative && grant_op == OP_UPDATE));
+
+  // a grant that loses the port never reads and comes back as a retry
+  lost_grant_kept: assert property (@(posedge clk) disable iff (!rst_n)
+    m_lost |-> m_op == OP_UPDATE && entry_used[m_index]);
+
+  lost_grant_retried: assert property (@(posedge clk) disable iff (!rst_n)
+    $past(m_lost) |-> entry_retry[$past(m_index)]);
 
   write_lands: assert property (@(posedge clk) disable iff (!rst_n)
     c_write && !clearing |=> ram_we && ram_addr == $past(c_row) && ram_wdata == $past(c_wdata));
