@@ -7,8 +7,8 @@ acoustic scores from the score stream, relaxes the arcs of the active tokens
 against them, closes the frame over epsilon arcs and writes confirmed word-end
 backpointers to memory. Relaxation lanes add token cost, arc weight and
 acoustic score, test the sum against the beam and min-merge it into the
-destination token. The number of lanes is the parameter ``LANES`` (8 by
-default, 6 to 10 legal). The decoder runs on ``core_clk`` at 850 MHz. A chip
+destination token. The number of lanes is the parameter ``LANES`` (6 to 10
+legal, and the design is built at 6). The decoder runs on ``core_clk`` at 850 MHz. A chip
 memory ring passes through the block on its own clock, ``ring_clk`` at
 1.1 GHz, and shares no logic with the decoder.
 
@@ -32,17 +32,20 @@ given in the Foehn-DEC interface description.
        A 16:1 score multiplexer beside each bank, so 16 bits leave a bank.
        Read combining for lanes that ask for the same bank row.
    * - ``arc_fetch``
-     - AXI4 read master for arc lines, running ahead of the walk.
+     - AXI4 read master for arc lines, running ahead of the walk. Requests
+       the first lines of the next walk before a frame ends.
    * - ``arc_cache``
      - 512 lines of four arcs, tags in flops. Emitting, stream and epsilon
        regions (section 2).
    * - ``token_scheduler``
      - Walks the current half of the token store, skips empty, stale and
        out-of-beam tokens, prefetches arc lines, hands arcs to the lanes,
-       runs the epsilon closure and the final pass of an utterance.
+       runs the epsilon closure alongside the walk and the final pass of an
+       utterance.
    * - ``relax_lane`` (``LANES`` copies)
-     - Score read, saturating add, beam test, update request to the token
-       store. Counts relaxations.
+     - Score read, saturating add, beam test, pruning against the running
+       histogram cutoff, update request to the token store. Counts
+       relaxations.
    * - ``token_store``, 8 ``token_bank``
      - Hash-addressed token store. Each bank has a request queue and its own
        read, compare and write pipeline with forwarding by row.
@@ -50,7 +53,8 @@ given in the Foehn-DEC interface description.
      - 16 buckets ordered by cost, one-cycle selection of the best nonempty
        bucket.
    * - ``score_histogram``
-     - Counts next-frame token costs in 32 bins and gives the next cutoff.
+     - Counts next-frame token costs in 32 bins, gives the running cutoff
+       during a frame and the next cutoff at its end.
    * - ``bp_unit``
      - Record buffers, confirmation, drain over the AXI4 write port.
    * - ``frame_ctrl``
@@ -317,10 +321,19 @@ best(f) and cutoff(f) are fixed at the start.
    ``new = sat(r + weight + score[ilabel])``. An arc with new > beam(f) is
    dropped, and any other becomes an update of its destination in the next
    half (section 4.4). The same walk confirms records (section 4.7).
-2. Epsilon closure (section 4.5), once the emitting pass and all its updates
-   are complete.
-3. End of frame (section 4.6). best(f+1) and cutoff(f+1) are computed, the
-   status figures of the frame are published and the parity flips.
+2. Epsilon closure (section 4.5). It runs alongside the emitting pass, from
+   the first push of the frame on.
+3. End of frame (section 4.6). The frame's work is done when the walk has
+   read its last slot, the epsilon queue is empty, no pop waits aside, and
+   no relaxation, update or push is in flight, the bank push FIFOs included.
+   best(f+1) and cutoff(f+1) are then computed, the status figures of the
+   frame are published and the parity flips.
+
+Before frame f ends, the arc lines of the first live tokens in each bank's
+walk order of the next half are requested, so that frame f+1 does not begin
+with a whole read latency. These tokens are read before cutoff(f+1) is known,
+so a line may be read for a token that frame f+1 does not expand. A line that
+the current walk still needs is never replaced for them.
 
 A walk read of a slot with valid = 1 and (f - tag) mod 256 >= 128 rewrites
 the slot as empty. This scrub prevents tag aliasing in long utterances and
@@ -328,6 +341,17 @@ never changes a result.
 
 4.4 Token update
 ~~~~~~~~~~~~~~~~
+
+An arc that passes the beam test is pruned, and makes no update, when its
+cost exceeds hist_cut. hist_cut is the formula for cutoff_hist in section 4.6
+applied to the next half's histogram at that moment, or to a registered copy
+of it taken some cycles earlier. During a frame a token is created, improved
+or replaced by a cheaper one, and never leaves, so every cumulative count of
+the histogram only rises. hist_cut therefore only falls and ends no lower than
+the final cutoff_hist, and a pruned arc's cost exceeds cutoff(f+1). A pruned
+token would not be expanded in frame f+1, its epsilon successors cost at least
+as much, and pruning changes neither cutoff(f+1) nor the kept tokens. Which
+arcs are pruned depends on the order of the updates.
 
 The probe 0 slot of state s is h = ``s[9:0] ^ {s[13:10], s[15:10]}``, which
 maps every aligned block of 1,024 states one to one onto the slots.
@@ -364,9 +388,11 @@ A push goes to bucket b = min(15, cost >> shift). When bucket b holds 64
 entries, the push goes to the nearest bucket with room, tried in the order
 b+1, b-1, b+2, b-2 and so on within 0 to 15. The inq bit allows one entry
 for each slot, so the 1,024 entries never overflow and a push is never
-refused. A pop takes the oldest entry of the lowest nonempty bucket. A pop
-from bucket b waits while a relaxation popped from a bucket below b is in
-flight, from its pop to the C stage of its last update, retries included.
+refused. A pop may take place whenever the queue holds an entry, during the
+walk as well as after it, and takes the oldest entry of the lowest nonempty
+bucket at that moment. A pop never waits for a relaxation in flight, so an
+entry of a worse bucket can be relaxed before the destinations that a better
+one is about to push.
 
 A pop reads the resident token of its slot in the next half and clears its
 inq bit in the same bank operation. When the resident is live and has
@@ -376,14 +402,17 @@ an update as in section 4.4, with dest_eps and word_end from the arc and the
 popped token's state as the source. A resident that is not live or has
 eps = 0 ends the pop. A token that replaced a queued token in its slot is
 therefore relaxed by that entry's pop, with its own cost at the time of the
-pop. The closure ends when the queue is empty and no relaxation or update is
-in flight.
+pop. A token that is improved after its pop has inq = 0, so it is pushed and
+relaxed again. Such a repeated pop adds work but changes no result of
+section 4.9.
 
 4.6 End of frame
 ~~~~~~~~~~~~~~~~
 
-best(f+1) is the lowest cost written to the next half during frame f, or
-0xFFFFFF when nothing was written. The histogram has 32 bins over the live
+best(f+1) is the lowest cost of every arc of frame f that passed the beam
+test, pruned or not, or 0xFFFFFF when none passed. Counting the pruned arcs
+keeps best(f+1) from rising when the lowest occupied bin alone holds more
+than M tokens and closes the running cutoff below the cheapest arc. The histogram has 32 bins over the live
 next-half tokens, bin = min(31, cost >> shift), kept exact as tokens are
 created, improved and replaced. A bin counts up to 1,024 tokens. Let M be the
 maximum number of active tokens and k the largest bin for which bins 0 to k
@@ -407,9 +436,11 @@ state} there. When the 32 entries of region b are used, the record is dropped
 and counted, and the written token has rec_valid = 0. The region counters of
 buffer f mod 2 are reset when frame f starts.
 
-During frame f's walk, a live token with rec_valid = 1 and
-cost <= sat(best(f) + lookahead(f)) confirms record rec_idx of buffer
-(f-1) mod 2, which is then queued for the drain. Records of that buffer that
+During frame f's walk, a live token with rec_valid = 1,
+cost <= sat(best(f) + lookahead(f)) and cost <= cutoff(f) confirms record
+rec_idx of buffer (f-1) mod 2, which is then queued for the drain. A token
+that is not expanded thus confirms no record, and a pruned word-end arc
+changes no confirmed record. Records of that buffer that
 frame f does not confirm are discarded without being counted. A record is
 drained at an address taken from the backpointer base of the frame that
 confirms it, as the interface description, section 6, gives.
@@ -421,7 +452,8 @@ An utterance-end packet applies to the last complete frame N of the
 utterance, the most recent frame whose score_last was accepted before the
 packet, whether or not frame N has started. After frame N is decoded, a final
 pass walks the frame N+1 tokens with cutoff(N+1) and lookahead(N). It
-confirms records and counts tokens kept, and reads no arcs. When the drain
+confirms records under the same two limits and counts tokens kept, and reads
+no arcs. When the drain
 has finished and every write response has been received, ``status_done`` is
 set and the utterance ends. When the utterance has no complete frame, it ends
 at once without a pass. Packets after the end packet never affect frame N or
@@ -444,8 +476,12 @@ compares them exactly with the reference model:
   reached by more than one update (a tie keeps the first arrival and its
   record). The reference model marks these destinations.
 
-Slot positions, eviction counts, epsilon misses, records dropped in a full
-region, the drain order of records and their addresses depend on the order.
+Slot positions, eviction counts, epsilon misses, the pruned arcs, the
+design's own relaxation and pop counts, records dropped in a full region, the
+drain order of records and their addresses depend on the order. Records
+dropped in a full region are compared only where no word-end arc costs more
+than the frame's final cutoff_hist, because such an arc is pruned in some
+orders and not in others.
 After a frame with an eviction, every later result of the utterance depends
 on it too.
 
@@ -479,14 +515,18 @@ on it too.
      - 3
      - Write back
 
-A bank grants nothing in the cycle after one with an update in C, which
-reserves the write slot at grant. Whether the update writes is decided in C,
-too late to steer that grant, so every update takes two port cycles, whether
-or not it writes. C takes the whole resident token from the W stage or from
-the last written row when the row matches, so an update never acts on a row
-that an earlier update is about to write. The token update takes 3 cycles
-from grant to write-back, against a bound of 5 cycles. Time in the queue is a
-stall and is outside the bound.
+An update that writes uses the port in its W cycle. Whether it writes is
+decided in C, too late to steer the grant of that cycle, so the bank may then
+grant a retry or a lane update tentatively. When the update in C writes, the
+write keeps the port and the tentative grant yields: it does not reach M and
+waits in the queue again as a retry. An update that does not write thus takes
+one port cycle, and one that writes takes two. Pops and walk reads answer at
+fixed times and are never granted tentatively. C takes the whole resident
+token from the W stage or from the last written row when the row matches, so
+an update never acts on a row that an earlier update is about to write. The
+token update takes 3 cycles from grant to write-back, against a bound of 5
+cycles. Time in the queue, a yielded grant included, is a stall and is
+outside the bound.
 
 5.2 Epsilon relaxation
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -519,8 +559,7 @@ stall and is outside the bound.
 Pop to push takes 8 cycles when the line is in the cache and no bank waits,
 which is the bound. A pop whose line misses waits aside with its read
 outstanding while later pops go on, and counts as an epsilon miss. At most 16
-pops wait aside. They are served in turn, and an entry from a worse bucket
-waits like a pop. A line read for an entry aside lands without a room check,
+pops wait aside, and they are served in turn. A line read for an entry aside lands without a room check,
 so it starts only when no other read or token answer is on its way.
 
 5.3 Other latencies
@@ -547,59 +586,90 @@ so it starts only when no other read or token answer is on its way.
 
 The RTL asserts, on every operation, that a token update writes back within
 5 cycles of its grant, that an epsilon relaxation with a hit and no bank wait
-pushes within 8 cycles of its pop, that a bucket pop takes 1 cycle, that no
-pop comes from a worse bucket while a better one is in flight, that a live
-slot's cost never rises within a frame, and that no push is lost. The
-testbench checks the ring latency at the ports.
+pushes within 8 cycles of its pop, that a bucket pop takes 1 cycle, that a
+live slot's cost never rises within a frame, and that no push is lost. The
+testbench checks the ring latency at the ports and, through the signals of
+the phase monitor, that every pruned arc's cost exceeds cutoff(f+1), that a
+slot never has two queue entries, and that every token update writes back
+within 5 cycles of its grant.
 
 6 Throughput
 ------------
 
-At ``LANES`` = 8 the slice sustains at least 2.5 arc relaxations per cycle on
-the workload. A relaxation is one arc whose cost a lane computed and tested,
-emitting or epsilon. The workload is an HMM-like WFST of about 8,000 states,
-each with a self-loop and one to three forward arcs. One state in ten has an
-epsilon arc and one arc in thirty is a word end. The maximum of 600 active
-tokens is reached in most frames, and the AXI read latency is 60 cycles plus
-up to 20 at random. The workload run prints ``FIGURE relax_per_cycle``,
-measured from the start of frame 2 to the end of the last frame over at least
-12 frames.
+The slice must sustain at least 2.5 arc relaxations per cycle on the
+workload, measured at the built ``LANES`` = 6. The workload is an HMM-like
+WFST of about 8,000 states, each with a self-loop and one to three forward
+arcs. One state in ten has an epsilon arc and one arc in thirty is a word
+end. The maximum of 600 active tokens is reached in most frames, and the AXI
+read latency is 60 cycles plus up to 20 at random.
 
-Estimated budget of a frame:
+A relaxation is one arc whose cost a lane computed and tested, emitting or
+epsilon. Because the closure overlaps the walk, the design may pop a token
+more than once, and such repeated work must not raise the figure. The
+workload run therefore counts the relaxations that the reference model makes
+for the measured frames (the arcs of every expanded token, and the epsilon
+arcs of every pop in the model's own bucket order) and divides them by the
+design's cycles for the same frames, from the end of frame 1 to the end of the
+last frame, over at least 12 frames. It prints:
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 50
+   :widths: 35 65
+
+   * - Line
+     - Value
+   * - ``FIGURE relax_per_cycle``
+     - Model relaxations over the design's cycles
+   * - ``FIGURE relax_design``
+     - Relaxations that the design's lanes made in the same frames
+   * - ``FIGURE repeated_pops``
+     - Pops of a slot already popped in the same frame
+   * - ``FIGURE arc_read_busy``
+     - Read data beats over the same cycles
+   * - ``FIGURE eps_misses``, ``FIGURE evictions``
+     - Totals over the same frames
+
+The testbench also holds a phase monitor, which prints for each frame its
+cycles in the walk alone, in the closure alone, in both, and from the end of
+both to the frame end, with the stall causes, score reads a cycle, token
+writes, probe retries, evictions, epsilon misses and repeated pops.
+
+Budget of a measured frame:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
 
    * - Item
-     - Estimate
-   * - Emitting relaxations, 600 tokens x about 3 arcs
-     - about 1,800
-   * - Epsilon relaxations, one pop each
-     - up to about 100
-   * - Relaxations in a frame
-     - about 1,900
-   * - Cycles allowed at 2.5 a cycle
-     - 760
-   * - Emitting pass at 4 score reads a cycle
-     - at least 450 cycles
-   * - Closure, 100 pops plus 8 cycles at each of at most 15 bucket changes
-     - at most 220 cycles
+     - Figure
+   * - Tokens kept, since the histogram keeps whole bins
+     - about 470
+   * - Relaxations
+     - about 1,410
+   * - Of these, emitting
+     - about 1,310
+   * - Cycles allowed at 2.5 a cycle, head and tail included
+     - about 565
    * - Cutoff computation
      - at most 16 cycles
+   * - Score reads a cycle needed during the walk
+     - close to 3
+   * - Score reads a cycle that 6 lanes find on 4 banks with random labels
+     - about 3.3
 
-The three phases take at most about 690 of the 760 cycles. The token banks
-have 8 port cycles a cycle. An update takes two, so the 8 banks
-carry at most 4 updates a cycle, against 2.5 needed. In a frame, the
-walk takes 1,024 port cycles, the updates at most 3,800,
-and the pops 200, which is 5,024 of the 6,080 available in 760 cycles (83%).
-The remaining 1,056 cover probe retries and scrubs.
+Score bank conflicts are the next limit after the token banks and the
+closure, and score reads may have to be issued from the arc lines ahead of
+the lanes if the phase monitor shows them as the main stall.
 
-At most 384 of a frame's 600 tokens find their emitting line in the cache,
-since the emitting region has 384 lines, so a frame reads at least 216 lines.
+The token banks have 8 port cycles a cycle. A walk read takes one, an update
+that does not write one and an update that writes two. The first full pass
+spent two port cycles on every update and carried about 1,100 updates and 500
+probe retries a frame into a next half about 90% full. Pruning at relaxation
+removes an estimated 7% of the writes, because in hash order the running
+cutoff closes late.
+
 With 64 reads outstanding against at most 80 cycles of latency the read
-channel sustains 0.8 lines a cycle, or 608 a frame. The workload run prints
-the read channel's busy share and the epsilon misses of each frame.
+channel sustains 0.8 lines a cycle, or about 450 in a frame of 565 cycles.
 
 7 Sizes and margins
 -------------------
@@ -615,7 +685,7 @@ the read channel's busy share and the epsilon misses of each frame.
      - 128 tokens
      - 8 FIFOs of 16 tokens. A token is issued only from the head of its
        bank's FIFO, so each FIFO must hold its own bank's tokens for the read
-       latency of 60 + 20 cycles. At 760 cycles for 600 tokens a bank gives
+       latency of 60 + 20 cycles. At 565 cycles for 470 tokens a bank gives
        a token about every 10 cycles, so 8 tokens cover the latency only when
        a bank's tokens arrive evenly. The FIFOs hold twice that.
    * - Epsilon pops aside
@@ -634,8 +704,8 @@ the read channel's busy share and the epsilon misses of each frame.
      - 16 buckets of 64. One entry for each slot, so it never overflows.
    * - Record regions
      - 32 per bank
-     - 256 records a frame. The workload has about 1,900 / 30 = 63 word-end
-       relaxations a frame, about 8 for each bank.
+     - 256 records a frame. The workload has about 1,410 / 30 = 47 word-end
+       relaxations a frame, about 6 for each bank.
    * - Token slots
      - 1,024 per half
      - 600 tokens kept is about 60% of the slots, and up to four probes
@@ -645,7 +715,7 @@ the read channel's busy share and the epsilon misses of each frame.
      - A bank stops granting while its push FIFO is full, so no push is lost.
    * - Score load
      - 256 cycles
-     - One beat a cycle, 34% of the 760-cycle frame.
+     - One beat a cycle, 45% of the 565-cycle frame.
    * - Histogram bin
      - 0 to 1,024
      - Every slot of a half can fall into one bin.

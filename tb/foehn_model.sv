@@ -197,6 +197,10 @@ package foehn_model;
     int next_live;
     bit [23:0] best_next;
     bit [23:0] cutoff_next;
+    bit [23:0] cutoff_hist;
+    int pruned;
+    bit [23:0] pruned_least;
+    bit [23:0] word_end_most;
     int bin0;
     bit evict_possible;
     int records_allocated;
@@ -208,6 +212,7 @@ package foehn_model;
     bit eps_dests[int];
     bit tie_dest[int];
     bit word_end_dest[int];
+    bit next_states[int];
     record_t candidates[$];
     record_t confirmed[$];
 
@@ -215,6 +220,7 @@ package foehn_model;
       this.index = index;
       this.settings = settings;
       all_confirmable = 1'b1;
+      pruned_least = COST_MAX;
     endfunction
 
     function int relaxations();
@@ -269,6 +275,7 @@ package foehn_model;
     frame_result now;
     bit [15:0] scores[SCORES];
     offer_t offers[int];
+    int running[BINS];
     bit [23:0] best_next;
     int frames_seen;
     bit deterministic_next;
@@ -403,6 +410,8 @@ package foehn_model;
       last_config = settings;
       offers.delete();
       best_next = COST_MAX;
+      foreach (running[i])
+        running[i] = 0;
       for (int b = 0; b < BANKS; b++)
         region_count[frame_number % 2][b] = 0;
 
@@ -410,7 +419,8 @@ package foehn_model;
       cur = frame_number % 2;
       lookahead_limit = sat_add(best_current, settings.lookahead);
       if (frame_number > 0)
-        note_confirmable(current.frames[frame_number - 1], cur, frame_number, lookahead_limit);
+        note_confirmable(current.frames[frame_number - 1], cur, frame_number,
+                         (cutoff_current < lookahead_limit) ? cutoff_current : lookahead_limit);
       for (int slot = 0; slot < SLOTS; slot++) begin
         token_t t;
         bit [23:0] relative;
@@ -418,7 +428,7 @@ package foehn_model;
         t = store[cur][slot];
         if (t.frame != frame_number)
           continue;
-        if (t.rec_valid && t.cost <= lookahead_limit)
+        if (t.rec_valid && t.cost <= lookahead_limit && t.cost <= cutoff_current)
           confirm(record_buffer[(frame_number + 1) % 2][t.rec_idx]);
         if (t.cost > cutoff_current)
           continue;
@@ -489,15 +499,57 @@ package foehn_model;
       end
     endfunction
 
-    // min-merge into the next half
+    function int bin_of(bit [23:0] cost, bit [3:0] shift);
+      bit [23:0] index;
+      index = cost >> shift;
+      return (index > 31) ? 31 : int'(index);
+    endfunction
+
+    // end-of-frame histogram formula over the given bins
+    function bit [23:0] histogram_cut(int counts[BINS], bit [3:0] shift, bit [9:0] max_active);
+      int sum;
+      int k;
+      sum = 0;
+      k = -1;
+      for (int i = 0; i < BINS; i++) begin
+        sum += counts[i];
+        if (sum <= int'(max_active))
+          k = i;
+        else
+          break;
+      end
+      if (k < 0)
+        return (24'd1 << shift) - 24'd1;
+      if (k == BINS - 1)
+        return COST_MAX;
+      return (24'(k + 1) << shift) - 24'd1;
+    endfunction
+
+    // min-merge into the next half, after the beam test
     function void update(bit [15:0] dest, bit [23:0] cost, bit dest_eps, bit word_end, bit [15:0] olabel,
                          bit [15:0] src);
       int half;
       int tag;
-      now.updates++;
-      note_offer(dest, cost, word_end, olabel, src);
+      bit [23:0] hist_cut;
+      now.next_states[int'(dest)] = 1'b1;
       if (dest_eps)
         now.eps_dests[int'(dest)] = 1'b1;
+      if (word_end && cost > now.word_end_most)
+        now.word_end_most = cost;
+      if (cost < best_next)
+        best_next = cost;
+      note_offer(dest, cost, word_end, olabel, src);
+
+      // pruned by the running histogram cutoff
+      hist_cut = histogram_cut(running, now.settings.shift, now.settings.max_active);
+      if (cost > hist_cut) begin
+        now.pruned++;
+        if (cost < now.pruned_least)
+          now.pruned_least = cost;
+        return;
+      end
+
+      now.updates++;
       half = (frame_number + 1) % 2;
       tag = frame_number + 1;
       for (int k = 0; k < PROBES; k++) begin
@@ -528,6 +580,9 @@ package foehn_model;
       token_t t;
       int parity;
       int bank;
+      if (store[half][slot].frame == frame_number + 1)
+        running[bin_of(store[half][slot].cost, now.settings.shift)]--;
+      running[bin_of(cost, now.settings.shift)]++;
       t = '0;
       t.frame = frame_number + 1;
       t.state = dest;
@@ -555,8 +610,6 @@ package foehn_model;
           current.drops++;
         end
       end
-      if (cost < best_next)
-        best_next = cost;
       if (dest_eps && !inq) begin
         push(slot, cost);
         t.inq = 1'b1;
@@ -628,8 +681,6 @@ package foehn_model;
       int half;
       int tag;
       int histogram[BINS];
-      int sum;
-      int k;
       bit [23:0] cutoff_hist;
       half = (frame_number + 1) % 2;
       tag = frame_number + 1;
@@ -645,21 +696,12 @@ package foehn_model;
         bin_index = t.cost >> settings.shift;
         histogram[(bin_index > 31) ? 31 : int'(bin_index)]++;
       end
-      sum = 0;
-      k = -1;
-      for (int i = 0; i < BINS; i++) begin
-        sum += histogram[i];
-        if (sum <= int'(settings.max_active))
-          k = i;
-        else
-          break;
-      end
-      if (k < 0)
-        cutoff_hist = (24'd1 << settings.shift) - 24'd1;
-      else if (k == BINS - 1)
-        cutoff_hist = COST_MAX;
-      else
-        cutoff_hist = (24'(k + 1) << settings.shift) - 24'd1;
+      cutoff_hist = histogram_cut(histogram, settings.shift, settings.max_active);
+      foreach (histogram[i])
+        if (histogram[i] != running[i])
+          fail($sformatf("frame %0d: running histogram bin %0d holds %0d, live tokens %0d", frame_number, i,
+                         running[i], histogram[i]));
+      now.cutoff_hist = cutoff_hist;
       now.bin0 = histogram[0];
       now.best_next = best_next;
       now.cutoff_next = sat_add(best_next, settings.beam);
@@ -671,7 +713,7 @@ package foehn_model;
       foreach (offers[d])
         if (offers[d].tie)
           now.tie_dest[d] = 1'b1;
-      now.alloc_exact = (now.relax_eps == 0);
+      now.alloc_exact = (now.relax_eps == 0) && now.word_end_most <= cutoff_hist;
       foreach (now.word_end_dest[d])
         if (offers[d].offers != 1)
           now.alloc_exact = 1'b0;
@@ -734,14 +776,15 @@ package foehn_model;
         t = store[cur][slot];
         if (t.frame != frame_number)
           continue;
-        if (t.rec_valid && t.cost <= lookahead_limit)
+        if (t.rec_valid && t.cost <= lookahead_limit && t.cost <= cutoff_current)
           confirm(record_buffer[(frame_number + 1) % 2][t.rec_idx]);
         if (t.cost <= cutoff_current)
           current.final_kept++;
       end
       if (current.frames.size() != 0) begin
         last = current.frames[current.frames.size() - 1];
-        note_confirmable(last, cur, frame_number, lookahead_limit);
+        note_confirmable(last, cur, frame_number,
+                         (cutoff_current < lookahead_limit) ? cutoff_current : lookahead_limit);
       end
       current.ended = 1'b1;
       in_utterance = 1'b0;
@@ -825,7 +868,6 @@ package foehn_model;
         t = store[half][slot];
         if (t.frame != tag)
           continue;
-        live++;
         if (t.inq)
           fail($sformatf("frame %0d: slot %0d still marked queued at frame end", frame_number, slot));
         if (seen.exists(int'(t.state)))
@@ -842,17 +884,42 @@ package foehn_model;
           if (!found)
             fail($sformatf("frame %0d: state %0d outside its probes", frame_number, t.state));
         end
+        if (t.cost <= now.cutoff_next)
+          live++;
+
+        // above the cutoff a token may hold a path that pruning cut short
         if (now.evictions == 0) begin
           if (!expect_cost.exists(int'(t.state)))
             fail($sformatf("frame %0d: state %0d live without a path", frame_number, t.state));
-          else if (expect_cost[int'(t.state)] != t.cost)
+          else if (expect_cost[int'(t.state)] > t.cost ||
+                   (expect_cost[int'(t.state)] != t.cost &&
+                    (t.cost <= now.cutoff_next || expect_cost[int'(t.state)] <= now.cutoff_next)))
             fail($sformatf("frame %0d: state %0d cost %0d, shortest path %0d", frame_number, t.state,
                            t.cost, expect_cost[int'(t.state)]));
         end
       end
-      if (now.evictions == 0 && live != expect_cost.size())
-        fail($sformatf("frame %0d: %0d live tokens, %0d reachable states", frame_number, live,
-                       expect_cost.size()));
+      if (now.evictions == 0) begin
+        int reachable;
+        reachable = 0;
+        foreach (expect_cost[d])
+          if (expect_cost[d] <= now.cutoff_next)
+            reachable++;
+        if (live != reachable)
+          fail($sformatf("frame %0d: %0d live tokens within the cutoff, %0d reachable states", frame_number, live,
+                         reachable));
+      end
+      begin
+        bit [23:0] least;
+        least = COST_MAX;
+        foreach (expect_cost[d])
+          if (expect_cost[d] < least)
+            least = expect_cost[d];
+        if (least != now.best_next)
+          fail($sformatf("frame %0d: best %0d, lowest path cost %0d", frame_number, now.best_next, least));
+      end
+      if (now.pruned != 0 && now.pruned_least <= now.cutoff_next)
+        fail($sformatf("frame %0d: an arc of cost %0d pruned, cutoff %0d", frame_number, now.pruned_least,
+                       now.cutoff_next));
       for (int b = 0; b < BUCKETS; b++)
         if (buckets[b].size() != 0)
           fail("epsilon queue not empty at frame end");

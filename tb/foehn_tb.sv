@@ -336,8 +336,8 @@ module foehn_tb;
         foreach (model.utterances[i].frames[f]) begin
           frame_result fr;
           fr = model.utterances[i].frames[f];
-          $display("model %s utterance %0d frame %0d: kept %0d next %0d relaxations %0d+%0d evictions %0d possible %0d records %0d dropped %0d confirmed %0d",
-                   model.name, i, f, fr.kept, fr.next_live, fr.relax_emit, fr.relax_eps, fr.evictions, fr.evict_possible,
+          $display("model %s utterance %0d frame %0d: kept %0d next %0d relaxations %0d+%0d pruned %0d evictions %0d possible %0d records %0d dropped %0d confirmed %0d",
+                   model.name, i, f, fr.kept, fr.next_live, fr.relax_emit, fr.relax_eps, fr.pruned, fr.evictions, fr.evict_possible,
                    fr.records_allocated, fr.records_dropped, fr.confirmed.size());
         end
   endfunction
@@ -356,7 +356,7 @@ module foehn_tb;
     return 1'b0;
   endfunction
 
-  // lines of states expanded or queued near this frame
+  // lines of states expanded, reached or queued near this frame
   function automatic void check_fetch(bit [39:0] address);
     utterance_result u;
     u = current_utterance();
@@ -378,7 +378,7 @@ module foehn_tb;
         continue;
       if (offset < EPS_OFFSET) begin
         state = int'(offset >> 5);
-        if (state < 65536 && fr.kept_states.exists(state))
+        if (state < 65536 && (fr.kept_states.exists(state) || fr.next_states.exists(state)))
           return;
       end else if (offset < 2 * EPS_OFFSET) begin
         state = int'((offset - EPS_OFFSET) >> 5);
