@@ -13,7 +13,6 @@ module eps_queue
   output logic [BANKS-1:0]              push_ready,
 
   output logic                          best_valid,
-  output logic [3:0]                    best_bucket,
   input  logic                          pop_valid,
   output logic                          pop_rsp_valid,
   output logic [SLOT_W-1:0]             pop_rsp_slot,
@@ -65,6 +64,7 @@ module eps_queue
   endfunction
 
   // bucket state
+  logic [3:0] best_bucket;
   logic [BUCKETS-1:0][6:0] fill;
   logic [BUCKETS-1:0][5:0] head;
   logic [BUCKETS-1:0][5:0] tail;

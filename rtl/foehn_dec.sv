@@ -145,11 +145,9 @@ module foehn_dec
   logic [COST_W-1:0]           best_next;
   logic [9:0]                  evictions;
   logic                        store_busy;
-  logic                        banks_busy;
 
   // epsilon queue
   logic              eq_best_valid;
-  logic [3:0]        eq_best_bucket;
   logic              eq_pop_valid;
   logic              eq_pop_rsp_valid;
   logic [SLOT_W-1:0] eq_pop_rsp_slot;
@@ -390,10 +388,8 @@ module foehn_dec
     .pop_rsp_token(pop_rsp_token),
     .pop_rsp_live(pop_rsp_live),
     .store_busy(store_busy),
-    .banks_busy(banks_busy),
     .eq_pop_valid(eq_pop_valid),
     .eq_best_valid(eq_best_valid),
-    .eq_best_bucket(eq_best_bucket),
     .eq_pop_rsp_valid(eq_pop_rsp_valid),
     .eq_pop_rsp_slot(eq_pop_rsp_slot),
     .eq_pop_rsp_line(eq_pop_rsp_line),
@@ -486,8 +482,7 @@ module foehn_dec
     .clear_busy(clear_busy),
     .best_next(best_next),
     .evictions(evictions),
-    .busy(store_busy),
-    .banks_busy(banks_busy)
+    .busy(store_busy)
   );
 
   eps_queue u_epsq (
@@ -501,7 +496,6 @@ module foehn_dec
     .push_state(push_state),
     .push_ready(push_ready),
     .best_valid(eq_best_valid),
-    .best_bucket(eq_best_bucket),
     .pop_valid(eq_pop_valid),
     .pop_rsp_valid(eq_pop_rsp_valid),
     .pop_rsp_slot(eq_pop_rsp_slot),

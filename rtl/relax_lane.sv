@@ -116,6 +116,12 @@ module relax_lane
   logic        emit_pass;
   logic [COST_W-1:0] eps_cost;
   logic        eps_pass;
+  logic [3:0]  reserved;
+  logic        hold_valid;
+  logic        hold_load;
+  logic        hold_clk;
+  update_t     hold_update;
+  update_t     eps_update;
 
   assign arriving.src_state = arc_src_state;
   assign arriving.src_cost = arc_src_cost;
@@ -142,10 +148,14 @@ module relax_lane
   assign in_rd = emit_go;
   assign in_wr = arc_valid;
 
-  // Epsilon arcs add and test in the cycle they arrive. The scheduler sends
-  // one only while eps_room is high, which also keeps the score stages empty.
-  assign eps_room = (in_valid == 2'b00) & (stage_valid == 3'b000) & (out_count < 3'(OUT_DEPTH));
-  assign eps_slack = (in_valid == 2'b00) & (stage_valid == 3'b000) & (out_count < 3'(OUT_DEPTH - 2));
+  // Epsilon arcs add and test in the cycle they arrive. One that meets an
+  // emitting arc at the queue input waits in the hold register, so the
+  // scheduler sends one only while the hold is free and the queue has room
+  // for it beside every emitting arc that may be past its score request.
+  assign reserved = {1'b0, out_count} + {3'd0, stage_valid[0]} + {3'd0, stage_valid[1]} + {3'd0, stage_valid[2]}
+    + {3'd0, in_valid[0] & room};
+  assign eps_room = ~hold_valid & (reserved < 4'(OUT_DEPTH));
+  assign eps_slack = ~hold_valid & (reserved < 4'(OUT_DEPTH - 2));
   assign eps_cost = add_weight(eps_src_cost, eps_arc.weight);
 
   // cost + weight <= beam holds when cost + weight + ~beam has no carry out
@@ -253,7 +263,15 @@ module relax_lane
   assign emit_cost = add_weight(stage[2].part, score_q);
   assign emit_pass = beam_open | (margin_fit & (margin >= {8'h00, score_q}));
 
-  assign out_try = stage_valid[2] | eps_valid;
+  assign out_try = stage_valid[2] | hold_valid | eps_valid;
+
+  assign eps_update.dest = eps_arc.dest;
+  assign eps_update.slot = slot_hash(eps_arc.dest);
+  assign eps_update.cost = eps_cost;
+  assign eps_update.dest_eps = eps_arc.dest_eps;
+  assign eps_update.word_end = eps_arc.word_end;
+  assign eps_update.olabel = eps_arc.olabel;
+  assign eps_update.src = eps_src_state;
 
   always_comb begin
     out_wr = 1'b0;
@@ -266,16 +284,37 @@ module relax_lane
     out_new.src = stage[2].src_state;
     if (stage_valid[2]) begin
       out_wr = emit_pass;
+    end else if (hold_valid) begin
+      out_wr = 1'b1;
+      out_new = hold_update;
     end else if (eps_valid) begin
       out_wr = eps_pass;
-      out_new.dest = eps_arc.dest;
-      out_new.slot = slot_hash(eps_arc.dest);
-      out_new.cost = eps_cost;
-      out_new.dest_eps = eps_arc.dest_eps;
-      out_new.word_end = eps_arc.word_end;
-      out_new.olabel = eps_arc.olabel;
-      out_new.src = eps_src_state;
+      out_new = eps_update;
     end
+  end
+
+  // epsilon hold, only for arcs that passed the beam
+  assign hold_load = eps_valid & stage_valid[2];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hold_valid <= 1'b0;
+    end else if (hold_load) begin
+      hold_valid <= eps_pass;
+    end else if (~stage_valid[2]) begin
+      hold_valid <= 1'b0;
+    end
+  end
+
+  clock_gate u_hold_gate (
+    .clk(clk),
+    .enable(hold_load | ~rst_n),
+    .test_enable(scan_en),
+    .gclk(hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    hold_update <= eps_update;
   end
 
   // The head of the update queue is a register of its own, so the store sees
@@ -297,7 +336,8 @@ module relax_lane
       relax <= 1'b0;
       room <= 1'b1;
     end else begin
-      room <= ({1'b0, in_flight} + {1'b0, out_count} + {3'b000, out_try} - {3'b000, out_take}) < 4'(OUT_DEPTH);
+      room <= ({1'b0, in_flight} + {1'b0, out_count} + {3'b000, stage_valid[2]} + {3'b000, hold_valid}
+        + {3'b000, eps_valid} - {3'b000, out_take}) < 4'(OUT_DEPTH);
       relax <= stage_valid[2] | eps_valid;
       if (head_load) begin
         upd_valid <= spare_rd | head_from_new;
@@ -341,7 +381,7 @@ module relax_lane
   end
 
   assign upd = head_update;
-  assign busy = (in_valid != 2'b00) | (stage_valid != 3'b000) | (out_count != '0);
+  assign busy = (in_valid != 2'b00) | (stage_valid != 3'b000) | (out_count != '0) | hold_valid;
 
   // epsilon arcs only into an idle lane with room
   property eps_into_room;

@@ -34,12 +34,10 @@ module token_scheduler
   input  token_t                   pop_rsp_token,
   input  logic                     pop_rsp_live,
   input  logic                     store_busy,
-  input  logic                     banks_busy,
 
   // epsilon queue
   output logic                     eq_pop_valid,
   input  logic                     eq_best_valid,
-  input  logic [$clog2(BUCKETS)-1:0] eq_best_bucket,
   input  logic                     eq_pop_rsp_valid,
   input  logic [SLOT_W-1:0]        eq_pop_rsp_slot,
   input  logic [5:0]               eq_pop_rsp_line,
@@ -165,6 +163,7 @@ module token_scheduler
   logic  pass_end;
   logic  emitting;
   logic  closing;
+  logic  popping;
 
   // walk
   logic [BANKS-1:0]   row_left;
@@ -312,7 +311,6 @@ module token_scheduler
   logic               x2_live;
   logic               x3_valid;
   logic               x3_fresh;
-  logic               x3_read;
   logic               x3_hit;
   logic [ASIDE_W-1:0] x3_aside;
   logic [STATE_W-1:0] x3_state;
@@ -354,22 +352,20 @@ module token_scheduler
   logic [ASIDE_W-1:0] r2_aside;
   logic               r2_pair;
 
-  // landing and the in-flight rule
+  // landing and the end of the closure
   logic               land;
   logic               land_ok;
+  logic [3:0]         land_arcs;
   logic [3:0]         inflight_pops;
   logic               pop_allowed;
-  logic               flight_any;
-  logic [BUCKET_W-1:0] flight_bucket;
-  logic [BUCKET_W-1:0] flight_new;
+  logic               pops_drained;
   logic               quiet;
-  logic               settled;
-  logic [2:0]         quiet_count;
   logic               closure_empty;
   logic [1:0]         done_count;
 
   assign emitting = pass_q == PASS_EMIT;
   assign closing = pass_q == PASS_CLOSE;
+  assign popping = emitting | closing;
 
   // walk requests: one per bank and cycle while the fifos have room for
   // every response on its way
@@ -690,7 +686,7 @@ module token_scheduler
 
   always_comb begin
     for (int p = 0; p < 2; p++) begin
-      rd_valid[p] = emitting & cand_valid[p] & issue_ok;
+      rd_valid[p] = emitting & cand_valid[p] & issue_ok & ~(as_op & as_op_read & (as_line[as_op_idx][0] == p[0]));
       rd_line[p] = cand_line[p];
       is_take[p] = rd_valid[p] & rd_ready[p];
     end
@@ -958,14 +954,12 @@ module token_scheduler
   assign inflight_pops = {3'd0, eq_pend} + {2'd0, hold_count} + {3'd0, x1_valid & x1_fresh}
     + {3'd0, x2_valid & x2_fresh} + {3'd0, x3_valid & x3_fresh} + {3'd0, x4_valid & x4_fresh};
 
-  // worse buckets wait until the better relaxations have landed their pushes
-  assign pop_allowed = closing & eq_best_valid
+  // pops run beside the walk, always from the best bucket at hand
+  assign pop_allowed = popping & eq_best_valid
     & (((ASIDE_W + 2)'(inflight_pops) + (ASIDE_W + 2)'(as_count)) < (ASIDE_W + 2)'(ASIDE_DEPTH))
-    & ((hold_count + {1'b0, eq_pend}) < 2'd2)
-    & (~flight_any | (eq_best_bucket <= flight_bucket));
+    & ((hold_count + {1'b0, eq_pend}) < 2'd2);
 
   assign eq_pop_valid = pop_allowed;
-  assign flight_new = eq_pop_valid ? eq_best_bucket : as_bucket[as_op_idx];
 
   // Store pops come from the hold fifo first, else straight from the queue.
   // The epsilon line read starts with every attempt and counts for the one
@@ -1028,11 +1022,10 @@ module token_scheduler
         found = 1'b1;
       end
     end
-    // Entries take turns, so a read whose line is still being filled does not
-    // hold up the others. An entry from a worse bucket waits like a pop, or
-    // its relaxations would keep the closure from going quiet.
+    // entries take turns, so a read whose line is still being filled does not
+    // hold up the others
     for (int i = 0; i < ASIDE_DEPTH; i++) begin
-      ready[i] = as_valid[i] & ~as_busy[i] & (~flight_any | (as_bucket[i] <= flight_bucket));
+      ready[i] = as_valid[i] & ~as_busy[i];
     end
     if ((ready & as_mask) != '0) begin
       ready = ready & as_mask;
@@ -1046,10 +1039,10 @@ module token_scheduler
       end
     end
     as_op_read = as_read[as_op_idx];
-    // A read lands three cycles on without a room check. The slack of two
-    // lane entries covers one other landing, so a read waits while another
+    // A read lands three cycles on, and goes back to a lookup when the lanes
+    // have no room then. It waits for two entries of slack and while another
     // read or a token answer is on its way.
-    as_op = closing & found & ~pop_valid
+    as_op = popping & found & ~pop_valid
       & (~as_op_read | ((eps_slack[3:0] == 4'hF) & ~r1_valid & ~r2_valid & ~x1_valid & ~x2_valid));
     as_lookup = as_op & ~as_op_read;
   end
@@ -1071,7 +1064,7 @@ module token_scheduler
       x1_valid <= pop_take | as_lookup;
       x2_valid <= x1_valid;
       x3_valid <= x2_live | r2_valid;
-      x4_valid <= x3_valid & ~x3_read & ~land;
+      x4_valid <= x3_valid & ~land;
       r1_valid <= as_read_take;
       r2_valid <= r1_valid;
     end
@@ -1112,7 +1105,6 @@ module token_scheduler
   always_ff @(posedge x3_clk) begin
     if (r2_valid) begin
       x3_fresh <= 1'b0;
-      x3_read <= 1'b1;
       x3_hit <= 1'b1;
       x3_aside <= r2_aside;
       x3_state <= as_state[r2_aside];
@@ -1123,7 +1115,6 @@ module token_scheduler
       x3_stamp <= tick;
     end else begin
       x3_fresh <= x2_fresh;
-      x3_read <= 1'b0;
       x3_hit <= cache_pop_hit;
       x3_aside <= x2_aside;
       x3_state <= x2_fresh ? pop_rsp_token.state : as_state[x2_aside];
@@ -1145,9 +1136,10 @@ module token_scheduler
   end
 
   // landing: the arcs of a hit, or of a line read for an entry aside
-  // arc j of a landing line goes to lane j
-  assign land_ok = eps_room[3:0] == 4'hF;
-  assign land = x3_valid & (x3_read | (x3_hit & land_ok));
+  // arc j of a landing line goes to lane j, which must have room for it
+  assign land_arcs = {x3_data[255], x3_data[191], x3_data[127], x3_data[63]};
+  assign land_ok = (eps_room[3:0] | ~land_arcs) == 4'hF;
+  assign land = x3_valid & x3_hit & land_ok;
 
   always_comb begin
     eps_src_state = x3_state;
@@ -1217,41 +1209,11 @@ module token_scheduler
     end
   end
 
-  // Relaxations in flight and their best bucket. An entry parked aside is
-  // not in flight until it is looked up or read again, so later pops go on.
-  assign closure_empty = ~eq_pend & (hold_count == 2'd0) & ~x1_valid & ~x2_valid & ~x3_valid
-    & ~x4_valid & (as_valid == '0) & ~r1_valid & ~r2_valid;
-  assign quiet = ~eq_pend & (hold_count == 2'd0) & ~x1_valid & ~x2_valid & ~x3_valid & ~x4_valid
-    & ~r1_valid & ~r2_valid & (lane_busy == '0) & ~store_busy & eq_idle;
-
-  // The bucket rule needs only the updates and their pushes done, not the
-  // store's cost and eviction sums, so it does not wait for the store's tail.
-  assign settled = ~eq_pend & (hold_count == 2'd0) & ~x1_valid & ~x2_valid & ~x3_valid & ~x4_valid
-    & ~r1_valid & ~r2_valid & (lane_busy == '0) & ~banks_busy & eq_idle;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      flight_any <= 1'b0;
-      flight_bucket <= '0;
-      quiet_count <= '0;
-    end else begin
-      if (settled & ~eq_pop_valid & ~as_lookup & ~as_read_take) begin
-        quiet_count <= (quiet_count == 3'd7) ? quiet_count : quiet_count + 3'd1;
-      end else begin
-        quiet_count <= '0;
-      end
-
-      // a push taken by the queue is poppable three cycles later
-      if (eq_pop_valid | as_lookup | as_read_take) begin
-        flight_any <= 1'b1;
-        if (~flight_any | (flight_new < flight_bucket)) begin
-          flight_bucket <= flight_new;
-        end
-      end else if (quiet_count >= 3'd3) begin
-        flight_any <= 1'b0;
-      end
-    end
-  end
+  // pops and aside reads in flight
+  assign pops_drained = ~eq_pend & (hold_count == 2'd0) & ~x1_valid & ~x2_valid & ~x3_valid & ~x4_valid
+    & ~r1_valid & ~r2_valid;
+  assign closure_empty = pops_drained & (as_valid == '0);
+  assign quiet = pops_drained & (lane_busy == '0) & ~store_busy & eq_idle;
 
   // pass control
   always_comb begin
@@ -1308,18 +1270,11 @@ module token_scheduler
   assign idle = (pass_q == PASS_IDLE) & ~walk_busy & ~lk_cand_valid & ~lk_valid_d1 & ~lk_valid_d2 & closure_empty
     & (i1_valid == 2'b00) & (i2_valid == 2'b00) & ~a_valid & ~s_valid;
 
-  // worse bucket never popped while a better relaxation is in flight
-  property worse_bucket_waits;
-    @(posedge clk) disable iff (!rst_n)
-    (eq_pop_valid & eq_best_valid & flight_any) |-> (eq_best_bucket <= flight_bucket);
-  endproperty
-  assert property (worse_bucket_waits);
-
   // only lines whose lookup answered are read, only when the cache holds
   // them ready, and only their granted data reaches the lanes
   property issue_after_lookup;
     @(posedge clk) disable iff (!rst_n)
-    (emitting & (rd_valid != 2'b00)) |-> (((cand_valid & rd_valid) == rd_valid));
+    (emitting & (is_take != 2'b00)) |-> (((cand_valid & is_take) == is_take));
   endproperty
   assert property (issue_after_lookup);
 

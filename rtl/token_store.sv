@@ -55,8 +55,7 @@ module token_store
   output logic                            clear_busy,
   output logic [COST_W-1:0]               best_next,
   output logic [9:0]                      evictions,
-  output logic                            busy,
-  output logic                            banks_busy
+  output logic                            busy
 );
 
   // lane requests, with the start token on lane 0
@@ -434,7 +433,6 @@ module token_store
   end
 
   assign busy = bank_busy != '0 || busy_tail != 4'd0 || rec_valid;
-  assign banks_busy = bank_busy != '0;
 
   // label slots are taken only when free and all come back once the banks are idle
   label_slot_free: assert property (@(posedge clk) disable iff (!rst_n)
