@@ -38,6 +38,7 @@
       "tb/foehn_arc_memory.sv",
       "tb/foehn_bp_memory.sv",
       "tb/foehn_ring_check.sv",
+      "tb/foehn_monitor.sv",
       "tb/foehn_tb.sv"
     ],
     "inc": [],

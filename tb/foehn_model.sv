@@ -213,6 +213,7 @@ package foehn_model;
     bit tie_dest[int];
     bit word_end_dest[int];
     bit next_states[int];
+    bit [23:0] kept_next[int];
     record_t candidates[$];
     record_t confirmed[$];
 
@@ -707,6 +708,9 @@ package foehn_model;
       now.cutoff_next = sat_add(best_next, settings.beam);
       if (cutoff_hist < now.cutoff_next)
         now.cutoff_next = cutoff_hist;
+      for (int s = 0; s < SLOTS; s++)
+        if (store[half][s].frame == tag && store[half][s].cost <= now.cutoff_next)
+          now.kept_next[int'(store[half][s].state)] = store[half][s].cost;
       best_current = now.best_next;
       cutoff_current = now.cutoff_next;
       now.drops_after = current.drops;

@@ -1,8 +1,11 @@
 `timescale 1ns / 1ps
 
-module foehn_tb;
+module foehn_tb #(
+  parameter int LANES = 6
+);
   import foehn_model::*;
   import foehn_workload::*;
+  import foehn_monitor::*;
 
   localparam bit [39:0] WFST_BASE = 40'h10_0000_0000;
   localparam bit [39:0] WFST_STEP = 40'h00_0100_0000;
@@ -60,7 +63,9 @@ module foehn_tb;
   logic [271:0] ring_w_in;
   logic [271:0] ring_w_out;
 
-  foehn_dec dut (
+  foehn_dec #(
+    .LANES(LANES)
+  ) dut (
     .core_clk,
     .ring_clk,
     .core_rst_n,
@@ -162,12 +167,91 @@ module foehn_tb;
     .ring_w_out
   );
 
+  // Design signals that the phase monitor and the store checks read. Every
+  // reference into the design's hierarchy is in this block.
+  probe_t probe;
+  logic [BANKS-1:0] probe_retry;
+  logic [BANKS-1:0] probe_grant;
+  logic [BANKS-1:0][7:0] probe_grant_row;
+  logic [BANKS-1:0] probe_yield;
+  logic [BANKS-1:0] probe_ram_write;
+  logic [BANKS-1:0][7:0] probe_ram_row;
+  logic [LANES-1:0] probe_pruned;
+  logic [LANES-1:0][23:0] probe_pruned_cost;
+
+  for (genvar b = 0; b < BANKS; b++) begin : bank_probe
+    assign probe_retry[b] = dut.u_store.banks[b].u_bank.retry_now;
+    assign probe_grant[b] = dut.u_store.banks[b].u_bank.grant_fire && dut.u_store.banks[b].u_bank.grant_op == 2'd0;
+    assign probe_grant_row[b] = dut.u_store.banks[b].u_bank.grant_row;
+    assign probe_yield[b] = dut.u_store.banks[b].u_bank.m_lost;
+    assign probe_ram_write[b] = dut.u_store.banks[b].u_bank.ram_we;
+    assign probe_ram_row[b] = dut.u_store.banks[b].u_bank.ram_addr;
+  end
+
+  for (genvar l = 0; l < LANES; l++) begin : lane_probe
+    assign probe_pruned[l] = 1'b0;
+    assign probe_pruned_cost[l] = 24'd0;
+  end
+
+  always_comb begin
+    probe = '0;
+    probe.walk = dut.u_sched.pass_q == 2'd1;
+    probe.closure = dut.u_sched.pass_q == 2'd2;
+    probe.pops_busy = dut.eq_pop_valid || !dut.u_sched.closure_empty;
+    probe.queue_busy = !dut.eq_empty;
+    probe.score_request = MAX_LANES'(dut.score_req_valid);
+    probe.score_grant = MAX_LANES'(dut.score_grant);
+    probe.relax = MAX_LANES'(dut.lane_relax);
+    probe.arc_valid = MAX_LANES'(dut.arc_valid);
+    probe.update_wait = MAX_LANES'(dut.upd_valid & ~dut.upd_ready);
+    probe.pruned = MAX_LANES'(probe_pruned);
+    for (int l = 0; l < LANES; l++)
+      probe.pruned_cost[l] = probe_pruned_cost[l];
+    probe.walk_wait = dut.walk_valid & ~dut.walk_ready;
+    probe.writes = dut.hist_inc_valid;
+    probe.retries = probe_retry;
+    probe.evictions = dut.u_store.bank_evict;
+    probe.update_grant = probe_grant;
+    probe.grant_row = probe_grant_row;
+    probe.yielded = probe_yield;
+    probe.ram_write = probe_ram_write;
+    probe.ram_row = probe_ram_row;
+    probe.push = dut.push_valid & dut.push_ready;
+    probe.push_slot = dut.push_slot;
+    probe.pop = dut.eq_pop_rsp_valid;
+    probe.pop_slot = dut.eq_pop_rsp_slot;
+    probe.eps_miss = dut.u_cache.eps_miss && !dut.u_cache.eps_retry;
+  end
+
+  // best(f+1) and cutoff(f+1) from the end of frame f until the next frame ends
+  function automatic bit [23:0] design_best();
+    return dut.best;
+  endfunction
+
+  function automatic bit [23:0] design_cutoff();
+    return dut.cutoff;
+  endfunction
+
+  function automatic bit [63:0] token_word(int bank, bit [7:0] row);
+    case (bank)
+      0: return dut.u_store.banks[0].u_bank.u_ram.u_macro.mem[row];
+      1: return dut.u_store.banks[1].u_bank.u_ram.u_macro.mem[row];
+      2: return dut.u_store.banks[2].u_bank.u_ram.u_macro.mem[row];
+      3: return dut.u_store.banks[3].u_bank.u_ram.u_macro.mem[row];
+      4: return dut.u_store.banks[4].u_bank.u_ram.u_macro.mem[row];
+      5: return dut.u_store.banks[5].u_bank.u_ram.u_macro.mem[row];
+      6: return dut.u_store.banks[6].u_bank.u_ram.u_macro.mem[row];
+      default: return dut.u_store.banks[7].u_bank.u_ram.u_macro.mem[row];
+    endcase
+  endfunction
+
   typedef struct {
     bit final_pass;
     int utterance;
     int frame;
     longint from;
     bit in_sync;
+    frame_record_t phases;
   } sample_t;
 
   string test_name;
@@ -177,6 +261,7 @@ module foehn_tb;
   longint deadline = 0;
   line_memory image;
   decoder_model model;
+  phase_monitor phases = new();
 
   // monitor state
   bit in_reset = '0;
@@ -229,6 +314,8 @@ module foehn_tb;
   int workload_kept[int];
   int workload_evictions[int];
   int compared_kept = 0;
+  int compared_stores = 0;
+  frame_record_t workload_phases[int];
   int compared_record_frames = 0;
   int compared_records = 0;
 
@@ -420,8 +507,62 @@ module foehn_tb;
     sample.frame = frame_index;
     sample.from = cycle + 4;
     sample.in_sync = in_sync;
+    sample.phases = phases.frame_end(utterance_index, frame_index, cycle);
     samples.push_back(sample);
     frame_index++;
+  endfunction
+
+  // best, cutoff, pruned arcs and the kept tokens of the next half, against the model
+  function automatic void check_next_frame(sample_t sample, frame_result fr);
+    bit exact;
+    bit [23:0] cutoff_now;
+    cutoff_now = design_cutoff();
+    if (sample.phases.pruned != 0 && sample.phases.pruned_least <= cutoff_now)
+      fail($sformatf("utterance %0d frame %0d: an arc of cost %0d pruned, cutoff %0d", sample.utterance, sample.frame,
+                     sample.phases.pruned_least, cutoff_now));
+    if (!in_sync)
+      return;
+    if (design_best() != fr.best_next)
+      fail($sformatf("utterance %0d frame %0d: best(f+1) %0d, model %0d", sample.utterance, sample.frame,
+                     design_best(), fr.best_next));
+    exact = sample_values[1] == 0 && fr.evictions == 0;
+    if (!exact)
+      return;
+    if (cutoff_now != fr.cutoff_next)
+      fail($sformatf("utterance %0d frame %0d: cutoff(f+1) %0d, model %0d", sample.utterance, sample.frame,
+                     cutoff_now, fr.cutoff_next));
+    begin
+      bit [23:0] found[int];
+      bit [7:0] tag;
+      int half;
+      tag = 8'(sample.frame + 1);
+      half = (sample.frame + 1) % 2;
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        bit [63:0] word;
+        bit [23:0] cost;
+        int state;
+        word = token_word(slot % 8, {1'(half), 7'(slot / 8)});
+        cost = word[23:0];
+        state = int'(word[39:24]);
+        if (!word[55] || word[63:56] != tag)
+          continue;
+        if (word[54])
+          fail($sformatf("utterance %0d frame %0d: slot %0d still queued after the frame", sample.utterance,
+                         sample.frame, slot));
+        if (cost <= fr.cutoff_next)
+          found[state] = cost;
+      end
+      foreach (found[state])
+        if ((!fr.kept_next.exists(state) || fr.kept_next[state] != found[state]))
+          fail($sformatf("utterance %0d frame %0d: state %0d kept at cost %0d, model %s", sample.utterance,
+                         sample.frame, state, found[state],
+                         fr.kept_next.exists(state) ? $sformatf("%0d", fr.kept_next[state]) : "none"));
+      foreach (fr.kept_next[state])
+        if (!found.exists(state))
+          fail($sformatf("utterance %0d frame %0d: state %0d at cost %0d missing from the store", sample.utterance,
+                         sample.frame, state, fr.kept_next[state]));
+      compared_stores++;
+    end
   endfunction
 
   function automatic void check_frame_figures(sample_t sample);
@@ -436,6 +577,9 @@ module foehn_tb;
     dut_kept[f] = sample_values[0];
     dut_evictions[f] = sample_values[1];
     dut_misses[f] = sample_values[2];
+    if (model == workload_model && sample.utterance == workload_utterance)
+      workload_phases[f] = sample.phases;
+    check_next_frame(sample, fr);
     if (planned_misses.exists(sample.utterance) && planned_misses[sample.utterance].exists(f) &&
         sample_values[2] != planned_misses[sample.utterance][f])
       fail($sformatf("utterance %0d frame %0d: %0d epsilon misses, %0d expected", sample.utterance, f,
@@ -632,6 +776,7 @@ module foehn_tb;
       check_records(u, 1'b0);
     u_bp.written.delete();
     u_arc.fetched.delete();
+    phases.reset();
     samples.delete();
     sample_have = '0;
     done_pending = 1'b0;
@@ -644,6 +789,8 @@ module foehn_tb;
 
   always @(negedge core_clk) begin
     cycle++;
+    if (core_rst_n && !in_reset)
+      phases.step(probe, cycle);
     if (!core_rst_n) begin
       if (!in_reset) begin
         in_reset = 1'b1;
@@ -1295,6 +1442,22 @@ module foehn_tb;
                u.frames[f].kept, workload_evictions[f], workload_misses[f],
                workload_beats_at[f] - workload_beats_at[f - 1]);
     end
+    begin
+      frame_record_t total;
+      longint repeated;
+      longint design_relaxations;
+      repeated = 0;
+      design_relaxations = 0;
+      for (int f = 2; f < frames; f++)
+        if (workload_phases.exists(f)) begin
+          repeated += workload_phases[f].repeated_pops;
+          design_relaxations += workload_phases[f].relaxations;
+        end
+      total = phases.report(workload_utterance, 2);
+      $display("FIGURE relax_design %0d", design_relaxations);
+      $display("FIGURE relax_model %0d", relaxations);
+      $display("FIGURE repeated_pops %0d", repeated);
+    end
     $display("FIGURE relax_per_cycle %0.3f", real'(relaxations) / real'(span));
     $display("FIGURE arc_read_busy %0.3f", real'(beats) / real'(span));
     $display("FIGURE eps_misses %0d", misses);
@@ -1302,11 +1465,11 @@ module foehn_tb;
   endfunction
 
   function automatic void finish_run();
-    errors += u_source.errors + u_arc.errors + u_bp.errors + u_ring.errors;
+    errors += u_source.errors + u_arc.errors + u_bp.errors + u_ring.errors + phases.errors;
     if (u_ring.checks == 0)
       fail("ring never checked");
-    $display("%0d cycles, %0d utterances done, %0d frames and %0d record frames (%0d records) compared exactly",
-             cycle, done_count, compared_kept, compared_record_frames, compared_records);
+    $display("%0d cycles, %0d utterances done, %0d frames and %0d record frames (%0d records) compared exactly, %0d next halves compared",
+             cycle, done_count, compared_kept, compared_record_frames, compared_records, compared_stores);
     $display("%0d lines read, at most %0d outstanding, %0d records written, %0d ring cycles checked", u_arc.reads,
              u_arc.most_outstanding, u_bp.records, u_ring.checks);
     $display("FIGURE cycles %0d", cycle);
