@@ -143,6 +143,8 @@ module foehn_dec
   logic                        clear_start;
   logic                        clear_busy;
   logic [COST_W-1:0]           best_next;
+  logic [COST_W-1:0]           hist_cut;
+  logic [COST_W-1:0]           lane_best [LANES];
   logic [9:0]                  evictions;
   logic                        store_busy;
 
@@ -352,12 +354,39 @@ module foehn_dec
       .score_grant(score_grant[l]),
       .score_in(score_out[l]),
       .beam(run_cfg.beam),
+      .hist_cut(hist_cut),
+      .frame_start(frame_start),
+      .best(lane_best[l]),
       .upd_valid(upd_valid[l]),
       .upd(upd[l]),
       .upd_ready(upd_ready[l]),
       .busy(lane_busy[l]),
       .relax(lane_relax[l])
     );
+  end
+
+  // lowest cost of the frame over the lanes, two lanes a stage
+  logic [COST_W-1:0] best_pair [(LANES + 1) / 2];
+
+  always_ff @(posedge core_clk) begin
+    for (int i = 0; i < (LANES + 1) / 2; i++) begin
+      if ((2 * i + 1 < LANES) && (lane_best[(2 * i + 1) % LANES] < lane_best[2 * i])) begin
+        best_pair[i] <= lane_best[(2 * i + 1) % LANES];
+      end else begin
+        best_pair[i] <= lane_best[2 * i];
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    logic [COST_W-1:0] low;
+    low = best_pair[0];
+    for (int i = 1; i < (LANES + 1) / 2; i++) begin
+      if (best_pair[i] < low) begin
+        low = best_pair[i];
+      end
+    end
+    best_next <= low;
   end
 
   token_scheduler #(
@@ -480,7 +509,6 @@ module foehn_dec
     .frame_start(frame_start),
     .clear_start(clear_start),
     .clear_busy(clear_busy),
-    .best_next(best_next),
     .evictions(evictions),
     .busy(store_busy)
   );
@@ -514,6 +542,7 @@ module foehn_dec
     .max_active(run_cfg.max_active),
     .beam(run_cfg.beam),
     .best_next(best_next),
+    .hist_cut(hist_cut),
     .inc_valid(hist_inc_valid),
     .inc_cost(hist_inc_cost),
     .dec_valid(hist_dec_valid),

@@ -24,6 +24,9 @@ module relax_lane
   input  logic [SCORE_W-1:0]     score_in,
 
   input  logic [COST_W-1:0]      beam,
+  input  logic [COST_W-1:0]      hist_cut,
+  input  logic                   frame_start,
+  output logic [COST_W-1:0]      best,
 
   output logic                   upd_valid,
   output update_t                upd,
@@ -86,6 +89,9 @@ module relax_lane
   logic [COST_W-1:0]  margin;
   logic               margin_fit;
   logic               beam_open;
+  logic [COST_W-1:0]  cut_margin;
+  logic               cut_fit;
+  logic               cut_open;
 
   // update queue
   update_t     out_entry [OUT_DEPTH-1];
@@ -116,6 +122,15 @@ module relax_lane
   logic        emit_pass;
   logic [COST_W-1:0] eps_cost;
   logic        eps_pass;
+  logic        emit_keep;
+  logic        eps_keep;
+  logic        pruned;
+  logic [COST_W-1:0] pruned_cost;
+  logic        emit_seen;
+  logic        eps_seen;
+  logic [COST_W-1:0] emit_seen_cost;
+  logic [COST_W-1:0] eps_seen_cost;
+  logic [COST_W-1:0] seen_low;
   logic [3:0]  reserved;
   logic        hold_valid;
   logic        hold_load;
@@ -172,6 +187,20 @@ module relax_lane
     fits[1] = fits[0] & (high[11:0] != 12'hFFF);
     fits[2] = fits[1] & (high[11:0] != 12'hFFE);
     eps_pass = (beam == COST_MAX) | fits[low[13:12]];
+  end
+
+  // the same test against the running cutoff, which prunes an arc that
+  // passed the beam
+  always_comb begin
+    logic [13:0] low;
+    logic [13:0] high;
+    logic [2:0]  fits;
+    low = {2'b00, eps_src_cost[11:0]} + {2'b00, eps_arc.weight[11:0]} + {2'b00, ~hist_cut[11:0]};
+    high = {2'b00, eps_src_cost[23:12]} + {10'd0, eps_arc.weight[15:12]} + {2'b00, ~hist_cut[23:12]};
+    fits[0] = high[13:12] == 2'b00;
+    fits[1] = fits[0] & (high[11:0] != 12'hFFF);
+    fits[2] = fits[1] & (high[11:0] != 12'hFFE);
+    eps_keep = (hist_cut == COST_MAX) | fits[low[13:12]];
   end
 
   // input fifo
@@ -255,6 +284,8 @@ module relax_lane
     score_q <= score_in;
     {margin_fit, margin} <= {1'b1, beam} - {1'b0, stage[1].part};
     beam_open <= beam == COST_MAX;
+    {cut_fit, cut_margin} <= {1'b1, hist_cut} - {1'b0, stage[1].part};
+    cut_open <= hist_cut == COST_MAX;
   end
 
   // The beam test of an emitting arc compares its score with what the beam
@@ -262,6 +293,7 @@ module relax_lane
   // beside the add instead of after it.
   assign emit_cost = add_weight(stage[2].part, score_q);
   assign emit_pass = beam_open | (margin_fit & (margin >= {8'h00, score_q}));
+  assign emit_keep = cut_open | (cut_fit & (cut_margin >= {8'h00, score_q}));
 
   assign out_try = stage_valid[2] | hold_valid | eps_valid;
 
@@ -283,13 +315,52 @@ module relax_lane
     out_new.olabel = stage[2].olabel;
     out_new.src = stage[2].src_state;
     if (stage_valid[2]) begin
-      out_wr = emit_pass;
+      out_wr = emit_pass & emit_keep;
     end else if (hold_valid) begin
       out_wr = 1'b1;
       out_new = hold_update;
     end else if (eps_valid) begin
-      out_wr = eps_pass;
+      out_wr = eps_pass & eps_keep;
       out_new = eps_update;
+    end
+  end
+
+  // arcs that passed the beam but not the running cutoff
+  assign pruned = (stage_valid[2] & emit_pass & ~emit_keep) | (eps_valid & eps_pass & ~eps_keep);
+  assign pruned_cost = (stage_valid[2] & emit_pass & ~emit_keep) ? emit_cost : eps_cost;
+
+  // lowest cost of every arc that passed the beam, pruned or not, taken a
+  // cycle late to keep the compare off the add
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      emit_seen <= 1'b0;
+      eps_seen <= 1'b0;
+    end else begin
+      emit_seen <= stage_valid[2] & emit_pass;
+      eps_seen <= eps_valid & eps_pass;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    emit_seen_cost <= emit_cost;
+    eps_seen_cost <= eps_cost;
+  end
+
+  always_comb begin
+    seen_low = best;
+    if (emit_seen && emit_seen_cost < seen_low) begin
+      seen_low = emit_seen_cost;
+    end
+    if (eps_seen && eps_seen_cost < seen_low) begin
+      seen_low = eps_seen_cost;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || frame_start) begin
+      best <= COST_MAX;
+    end else begin
+      best <= seen_low;
     end
   end
 
@@ -300,7 +371,7 @@ module relax_lane
     if (!rst_n) begin
       hold_valid <= 1'b0;
     end else if (hold_load) begin
-      hold_valid <= eps_pass;
+      hold_valid <= eps_pass & eps_keep;
     end else if (~stage_valid[2]) begin
       hold_valid <= 1'b0;
     end
@@ -395,6 +466,13 @@ module relax_lane
     arc_valid |-> ~in_valid[1];
   endproperty
   assert property (fifo_never_overrun);
+
+  // a pruned arc costs more than the running cutoff
+  property pruned_above_cut;
+    @(posedge clk) disable iff (!rst_n)
+    pruned |-> (pruned_cost > hist_cut);
+  endproperty
+  assert property (pruned_above_cut);
 
   property queue_never_overrun;
     @(posedge clk) disable iff (!rst_n)

@@ -16,6 +16,7 @@ module score_histogram
 
   input  logic                         compute_start,
   output logic [COST_W-1:0]            cutoff_next,
+  output logic [COST_W-1:0]            hist_cut,
   output logic                         done
 );
 
@@ -69,49 +70,77 @@ module score_histogram
 
   assign events_seen = inc_seen != '0 || dec_seen != '0;
 
-  // cutoff: four bins a cycle for 8 cycles, the bins shifting down by four
+  // The bins are scanned four a cycle, over and over, while the frame runs.
+  // A scan reads each bin at a different time, but a token only ever moves
+  // to a lower bin, so every sum it forms is at most the frame's final one
+  // and its cutoff is never below the final cutoff. The last scan starts
+  // once the events have drained and gives the next frame's cutoff.
   logic waiting;
-  logic running;
   logic finishing;
+  logic final_scan;
+  logic final_reading;
+  logic [2:0] read_step;
   logic [2:0] step;
+  logic scan_first;
+  logic scan_last;
+  logic [11:0] room_in;
   logic [11:0] room;
+  logic [4:0] keep_in;
   logic [4:0] keep_bin;
+  logic [4:0] keep_scan;
   logic [COST_W-1:0] best_beam;
   logic [COST_W:0] best_beam_sum;
   logic [3:0][10:0] group_bins;
   logic [3:0][12:0] prefix;
   logic [3:0] fits;
   logic [COST_W-1:0] cutoff_hist;
+  logic [COST_W-1:0] cutoff_scan;
   logic [5:0] bins_kept;
 
-  // the sums of the next four bins are formed a cycle ahead: the bins that
-  // step k reads sit four places higher during step k - 1, and in the cycle
-  // before the first step no event changes them
-  assign group_bins = running ? bin_count[7:4] : bin_count[3:0];
+  assign group_bins = bin_count[4 * read_step +: 4];
 
   always_ff @(posedge clk) begin
     prefix[0] <= {2'd0, group_bins[0]};
     prefix[1] <= {2'd0, group_bins[0]} + {2'd0, group_bins[1]};
     prefix[2] <= {2'd0, group_bins[0]} + {2'd0, group_bins[1]} + {2'd0, group_bins[2]};
     prefix[3] <= {2'd0, group_bins[0]} + {2'd0, group_bins[1]} + {2'd0, group_bins[2]} + {2'd0, group_bins[3]};
+    step <= read_step;
   end
 
   // room is what max_active leaves after the bins already scanned; its top
   // bit marks a deficit, after which no later bin fits
+  assign scan_first = step == 3'd0;
+  assign scan_last = step == 3'd7;
+  assign room_in = scan_first ? {2'd0, max_active} : room;
+  assign keep_in = scan_first ? 5'd0 : keep_bin;
+
   for (genvar j = 0; j < 4; j++) begin : limits
-    assign fits[j] = !room[11] && prefix[j] <= {2'd0, room[10:0]};
+    assign fits[j] = !room_in[11] && prefix[j] <= {2'd0, room_in[10:0]};
+  end
+
+  always_comb begin
+    keep_scan = keep_in;
+    if (fits[3]) begin
+      keep_scan = {step, 2'd3};
+    end else if (fits[2]) begin
+      keep_scan = {step, 2'd2};
+    end else if (fits[1]) begin
+      keep_scan = {step, 2'd1};
+    end else if (fits[0]) begin
+      keep_scan = {step, 2'd0};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    room <= room_in[11] || prefix[3] > {2'd0, room_in[10:0]} ? 12'h800 : room_in - prefix[3][11:0];
+    keep_bin <= keep_scan;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
       bin_count <= '0;
-    end else if (running) begin
-      for (int k = 0; k < BINS - 4; k++) begin
-        bin_count[k] <= bin_count[k + 4];
-      end
-      for (int k = BINS - 4; k < BINS; k++) begin
-        bin_count[k] <= 11'd0;
-      end
+    end else if (finishing) begin
+      bin_count <= '0;
     end else if (events_seen) begin
       for (int k = 0; k < BINS; k++) begin
         bin_count[k] <= bin_count[k] + {7'd0, ups[k]} - {7'd0, downs[k]};
@@ -119,46 +148,32 @@ module score_histogram
     end
   end
 
-  // the computation waits for the event pipeline to drain
+  // the last scan waits for the event pipeline to drain
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
       waiting <= 1'b0;
-      running <= 1'b0;
+      final_scan <= 1'b0;
+      final_reading <= 1'b0;
       finishing <= 1'b0;
       done <= 1'b0;
+      read_step <= 3'd0;
     end else begin
+      read_step <= read_step + 3'd1;
+      final_reading <= final_scan;
+      finishing <= 1'b0;
       if (compute_start) begin
         waiting <= 1'b1;
         done <= 1'b0;
       end else if (waiting && !events_seen) begin
         waiting <= 1'b0;
-        running <= 1'b1;
-      end else if (running && step == 3'd7) begin
-        running <= 1'b0;
+        final_scan <= 1'b1;
+        read_step <= 3'd0;
+      end else if (final_reading && scan_last) begin
+        final_scan <= 1'b0;
+        final_reading <= 1'b0;
         finishing <= 1'b1;
       end else if (finishing) begin
-        finishing <= 1'b0;
         done <= 1'b1;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!running) begin
-      step <= 3'd0;
-      room <= {2'd0, max_active};
-      keep_bin <= 5'd0;
-    end else begin
-      step <= step + 3'd1;
-      room <= room[11] || prefix[3] > {2'd0, room[10:0]} ? 12'h800 : room - prefix[3][11:0];
-      if (fits[3]) begin
-        keep_bin <= {step, 2'd3};
-      end else if (fits[2]) begin
-        keep_bin <= {step, 2'd2};
-      end else if (fits[1]) begin
-        keep_bin <= {step, 2'd1};
-      end else if (fits[0]) begin
-        keep_bin <= {step, 2'd0};
       end
     end
   end
@@ -168,6 +183,7 @@ module score_histogram
   // every bin under the limit: no histogram cut, so the catch-all bin keeps its tokens
   assign cutoff_hist = (keep_bin == 5'd31) ? COST_MAX : (COST_W'(bins_kept) << bucket_shift) - COST_W'(1);
   assign best_beam_sum = {1'b0, best_next} + {1'b0, beam};
+  assign cutoff_scan = ({1'b0, keep_scan} == 6'd31) ? COST_MAX : (COST_W'({1'b0, keep_scan} + 6'd1) << bucket_shift) - COST_W'(1);
 
   always_ff @(posedge clk) begin
     best_beam <= best_beam_sum[COST_W] ? COST_MAX : best_beam_sum[COST_W-1:0];
@@ -176,6 +192,15 @@ module score_histogram
   always_ff @(posedge clk) begin
     if (finishing) begin
       cutoff_next <= cutoff_hist < best_beam ? cutoff_hist : best_beam;
+    end
+  end
+
+  // running cutoff for pruning, lowered at the end of every scan
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear || finishing) begin
+      hist_cut <= COST_MAX;
+    end else if (scan_last && cutoff_scan < hist_cut) begin
+      hist_cut <= cutoff_scan;
     end
   end
 
@@ -190,9 +215,9 @@ module score_histogram
   end
 
   tokens_bounded: assert property (@(posedge clk) disable iff (!rst_n)
-    !running |-> token_total <= 16'd1024);
+    token_total <= 16'd1024);
 
   quiet_while_computing: assert property (@(posedge clk) disable iff (!rst_n)
-    waiting || running || finishing |-> inc_valid == '0 && dec_valid == '0);
+    waiting || final_scan || finishing |-> inc_valid == '0 && dec_valid == '0);
 
 endmodule

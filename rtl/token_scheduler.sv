@@ -427,7 +427,8 @@ module token_scheduler
         w_valid[b] <= walk_rsp_valid[b];
         w_beam[b] <= live & (walk_rsp_token[b].cost <= cutoff);
         w_expand[b] <= live & (walk_rsp_token[b].cost <= cutoff) & emitting;
-        w_confirm[b] <= live & walk_rsp_token[b].rec_valid & (walk_rsp_token[b].cost <= conf_limit);
+        w_confirm[b] <= live & walk_rsp_token[b].rec_valid & (walk_rsp_token[b].cost <= conf_limit)
+          & (walk_rsp_token[b].cost <= cutoff);
       end
     end
   end

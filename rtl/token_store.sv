@@ -53,7 +53,6 @@ module token_store
   input  logic                            frame_start,
   input  logic                            clear_start,
   output logic                            clear_busy,
-  output logic [COST_W-1:0]               best_next,
   output logic [9:0]                      evictions,
   output logic                            busy
 );
@@ -360,34 +359,6 @@ module token_store
     end
     if (rec_load && bank_rec_valid != '0) begin
       label_release[bank_rec_label[rec_pick_bank]] = 1'b1;
-    end
-  end
-
-  // lowest cost written into the next half, from the banks' creation events
-  logic [3:0][COST_W-1:0] best_pair;
-  logic [1:0][COST_W-1:0] best_quad;
-  logic [COST_W-1:0] best_all;
-  logic [BANKS-1:0][COST_W-1:0] written;
-
-  for (genvar b = 0; b < BANKS; b++) begin : events
-    assign written[b] = hist_inc_valid[b] ? hist_inc_cost[b] : COST_MAX;
-  end
-
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < 4; i++) begin
-      best_pair[i] <= written[2 * i] < written[2 * i + 1] ? written[2 * i] : written[2 * i + 1];
-    end
-    for (int i = 0; i < 2; i++) begin
-      best_quad[i] <= best_pair[2 * i] < best_pair[2 * i + 1] ? best_pair[2 * i] : best_pair[2 * i + 1];
-    end
-    best_all <= best_quad[0] < best_quad[1] ? best_quad[0] : best_quad[1];
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n || frame_start) begin
-      best_next <= COST_MAX;
-    end else if (best_all < best_next) begin
-      best_next <= best_all;
     end
   end
 
