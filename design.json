@@ -56,7 +56,9 @@
       "+test=collisions",
       "+test=records",
       "+test=pressure",
-      "+test=long"
+      "+test=long",
+      "+test=one_bin",
+      "+test=repush"
     ]
   },
   "spec": "doc/specification.rst",

@@ -54,6 +54,7 @@ package foehn_monitor;
     longint eps_misses;
     longint pops;
     longint repeated_pops;
+    longint walk_repushes;
     longint relaxations;
     longint pruned;
     bit [23:0] pruned_least;
@@ -143,6 +144,8 @@ package foehn_monitor;
           if (queued[p.push_slot[b]])
             fail(cycle, $sformatf("slot %0d pushed while it has a queue entry", p.push_slot[b]));
           queued[p.push_slot[b]] = 1'b1;
+          if (popped[p.push_slot[b]] && p.walk)
+            now.walk_repushes++;
         end
       if (p.pop) begin
         now.pops++;

@@ -1088,12 +1088,20 @@ module foehn_tb #(
     u_bp.response_delay = 10;
     c.bp_base = BP_BASE + 5 * BP_STEP;
     restart_after_reset(utterance_stream(c, random, 6, 0, 2500), "after third reset", 10);
+
+    // pops running beside the walk
+    c.bp_base = BP_BASE + 6 * BP_STEP;
+    send(utterance_stream(c, random, 10, 0, 2500));
+    wait_for_reset_point(4);
+    c.bp_base = BP_BASE + 7 * BP_STEP;
+    restart_after_reset(utterance_stream(c, random, 6, 0, 2500), "after fourth reset", 4);
   endtask
 
   function automatic bit reset_point(int kind);
     case (kind)
       1: return u_bp.mid_burst && u_arc.outstanding.size() != 0 && u_source.mid_frame;
       2: return frame_index >= 3 && u_arc.outstanding.size() >= 2 && u_source.mid_frame && u_bp.error_responses_taken != 0;
+      4: return frame_index >= 2 && probe.walk && probe.pops_busy && u_arc.outstanding.size() != 0 && u_source.mid_frame;
       default: return u_bp.responses_pending() && frame_index >= 2;
     endcase
   endfunction
@@ -1106,8 +1114,9 @@ module foehn_tb #(
     done_before = done_count;
     while (cycle < limit_cycle && done_count == done_before && !reset_point(kind))
       @(negedge core_clk);
-    $display("core reset %0d at frame %0d: burst half sent %0d, reads outstanding %0d, frame half loaded %0d, write responses pending %0d",
-             kind, frame_index, u_bp.mid_burst, u_arc.outstanding.size(), u_source.mid_frame, u_bp.responses_pending());
+    $display("core reset %0d at frame %0d: burst half sent %0d, reads outstanding %0d, frame half loaded %0d, write responses pending %0d, walk %0d, pops %0d",
+             kind, frame_index, u_bp.mid_burst, u_arc.outstanding.size(), u_source.mid_frame, u_bp.responses_pending(),
+             probe.walk, probe.pops_busy);
     if (!reset_point(kind))
       fail($sformatf("core reset %0d: the traffic to cut was not seen", kind));
     core_reset_assert();
@@ -1133,6 +1142,19 @@ module foehn_tb #(
     begin_segment("ring reset");
     random = new(64'(seed) + 3);
     send(utterance_stream(make_settings(20000, 8000, 9, WFST_BASE, BP_BASE, 350, members[0]), random, 12, 0, 2500));
+
+    // first while pops run beside the walk
+    begin
+      longint limit_cycle;
+      limit_cycle = cycle + 20000;
+      while (cycle < limit_cycle && !(frame_index >= 2 && probe.walk && probe.pops_busy))
+        @(negedge core_clk);
+      if (probe.walk && probe.pops_busy)
+        $display("ring reset at frame %0d with pops beside the walk", frame_index);
+      else
+        fail("ring reset: no cycle with pops beside the walk");
+      ring_reset(int'(random.range(2, 9)));
+    end
     for (int i = 0; i < 4; i++) begin
       wait_cycles(int'(random.range(600, 2000)));
       ring_reset(int'(random.range(2, 9)));
@@ -1183,8 +1205,9 @@ module foehn_tb #(
     check_replacement(model.utterances[2], named);
     wait_done(3, 120000);
 
-    // epsilon lines fetched at the push, with a short read latency so that every fill lands
-    // before the closure; only B, whose line A holds pinned, misses
+    // Epsilon lines fetched at the push and kept. Pops run beside the walk, so a pop in frame 2
+    // may come before its first fill lands, but from frame 3 on the four lines are held and A
+    // and B, on one direct-mapped index, must not evict each other.
     u_arc.latency = 8;
     u_arc.latency_spread = 0;
     named.delete();
@@ -1199,7 +1222,8 @@ module foehn_tb #(
       scores[2] = 0;
       scores[3] = (f < 2) ? 16'hFFFF : 16'd0;
       s.frame(scores);
-      planned_misses[3][f] = (f < 2) ? 0 : 1;
+      if (f != 2)
+        planned_misses[3][f] = 0;
     end
     s.configure(8'h80, make_settings(0, 0, 0, 0, 0, 0, 0));
     send(s);
@@ -1364,6 +1388,70 @@ module foehn_tb #(
     s.configure(8'h80, make_settings(0, 0, 0, 0, 0, 0, 0));
     send(s);
     wait_done(1, 400000);
+  endtask
+
+  // DR-19: the running cutoff closes at 79 before the cheapest arcs of frame 3 arrive, and
+  // best(4) must still be the cheapest arc, which the per-frame check compares.
+  task automatic run_one_bin();
+    graph g;
+    int start;
+    rng random;
+    stream s;
+    bit [15:0] scores[];
+    frame_result fr;
+    random = new(64'(seed) + 71);
+    g = one_bin_graph(64'(seed), WFST_BASE, start);
+    g.write(image);
+    begin_segment("one bin");
+    s = new();
+    s.configure(8'h7F, make_settings(100000, 100000, 4, WFST_BASE, BP_BASE, 100, start));
+    for (int f = 0; f < 6; f++) begin
+      random_scores(random, 0, 3000, scores);
+      scores[0] = 0;
+      s.frame(scores);
+    end
+    s.configure(8'h80, make_settings(0, 0, 0, 0, 0, 0, 0));
+    send(s);
+    fr = model.utterances[0].frames[3];
+    if (fr.best_next != 80 || fr.cutoff_next != 79 || fr.pruned < 64 || model.utterances[0].frames[4].kept != 0)
+      fail($sformatf("one-bin case: the model gives best %0d, cutoff %0d, %0d pruned, %0d kept", fr.best_next,
+                     fr.cutoff_next, fr.pruned, model.utterances[0].frames[4].kept));
+    wait_done(1, 30000);
+  endtask
+
+  // Re-pushes during the walk. The monitor checks one queue entry for each slot and an empty
+  // queue at every frame end, and the frame checks compare the kept tokens; the case itself must
+  // push a popped slot again during the walk in every frame from 3 on.
+  task automatic run_repush();
+    graph g;
+    int start;
+    int first;
+    rng random;
+    stream s;
+    bit [15:0] scores[];
+    random = new(64'(seed) + 81);
+    g = repush_graph(64'(seed), WFST_BASE, start);
+    g.write(image);
+    begin_segment("re-push");
+    first = phases.frames.size();
+    s = new();
+    s.configure(8'h7F, make_settings(100000, 100000, 6, WFST_BASE, BP_BASE, 1023, start));
+    for (int f = 0; f < 8; f++) begin
+      random_scores(random, 0, 3000, scores);
+      scores[0] = 0;
+      s.frame(scores);
+    end
+    s.configure(8'h80, make_settings(0, 0, 0, 0, 0, 0, 0));
+    send(s);
+    wait_done(1, 40000);
+    for (int i = first; i < phases.frames.size(); i++) begin
+      frame_record_t r;
+      r = phases.frames[i];
+      $display("re-push frame %0d: %0d cycles, %0d pops, %0d repeated, %0d pushed again during the walk", r.frame,
+               r.cycles, r.pops, r.repeated_pops, r.walk_repushes);
+      if (r.frame >= 3 && r.walk_repushes == 0)
+        fail($sformatf("re-push frame %0d: no slot pushed again during the walk after its pop", r.frame));
+    end
   endtask
 
   // Every frame from 5 on repeats the last, and one resource carries all of its work: token
@@ -1539,6 +1627,14 @@ module foehn_tb #(
       "pressure": begin
         deadline = 100000;
         run_pressure();
+      end
+      "one_bin": begin
+        deadline = 30000;
+        run_one_bin();
+      end
+      "repush": begin
+        deadline = 40000;
+        run_repush();
       end
       "long": begin
         deadline = 250000;

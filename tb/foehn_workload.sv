@@ -635,8 +635,8 @@ package foehn_workload;
   endclass
 
   // Epsilon lines fetched at the push. From frame 2 on, P1 on row 0 queues A early in the walk,
-  // P3 on row 64 queues B later, and both share epsilon line 36, so A's line is pinned when B
-  // arrives and B is fetched at its pop. P2 queues C on bank 1 and D, whose lines stay cached.
+  // P3 on row 64 queues B later, and both have index 36 of a direct-mapped table of 64 lines,
+  // so A's line is pinned when B arrives. P2 queues C on bank 1 and D.
   // Score 3 prunes the arcs to A to D in frames 0 and 1, so that the lines of P1 to P3 are
   // cached before the first push.
   function automatic graph prefetch_graph(bit [63:0] seed, bit [39:0] base, ref int start_state,
@@ -674,6 +674,69 @@ package foehn_workload;
     g.epsilon(named["D"], named["FD"], 50);
     foreach (named[n])
       g.state(named[n]);
+    return g;
+  endfunction
+
+  // Tree of ilabel 0 and weight 0 from S to 64 sources in frame 3, one on each of rows 0 to 7 of
+  // every bank, so that the walk reaches them row by row. sources[8 * row + bank].
+  function automatic void source_tree(graph g, ref int start_state, ref int sources[$]);
+    int first[$];
+    int second[$];
+    start_state = state_on_slot(900);
+    for (int i = 0; i < 4; i++)
+      first.push_back(state_on_slot(600 + i));
+    for (int i = 0; i < 16; i++)
+      second.push_back(state_on_slot(640 + i));
+    sources.delete();
+    for (int row = 0; row < 8; row++)
+      for (int bank = 0; bank < BANKS; bank++)
+        sources.push_back(state_on_slot(slot_of(bank, row)));
+    foreach (first[i])
+      g.emitting(start_state, first[i], 0, 0);
+    foreach (second[i])
+      g.emitting(first[i / 4], second[i], 0, 0);
+    foreach (sources[i])
+      g.emitting(second[i / 4], sources[i], 0, 0);
+  endfunction
+
+  // Every next cost of frame 3 in bin 5 at shift 4 (80 to 95), 256 states against a cap of 100.
+  // Rows 0 to 5 send 192 arcs of 84 to 95 and the last two rows of the walk send 64 arcs of 80
+  // to 83, so the running cutoff is 79 before the cheapest arcs arrive.
+  function automatic graph one_bin_graph(bit [63:0] seed, bit [39:0] base, ref int start_state);
+    graph g;
+    int sources[$];
+    g = new(base, seed ^ 64'h19);
+    source_tree(g, start_state, sources);
+    foreach (sources[i])
+      for (int k = 0; k < 4; k++) begin
+        int row;
+        int weight;
+        row = i / BANKS;
+        weight = (row >= 6) ? 80 + (i + k) % 4 : 84 + (i + k) % 12;
+        g.emitting(sources[i], state_on_slot(300 + 4 * i + k), 0, weight);
+      end
+    return g;
+  endfunction
+
+  // Heavy re-pushes while the walk runs. From frame 3 on, 64 sources on a self-loop send three
+  // arcs each to 16 epsilon states, cheaper the later the source is walked, so that each is
+  // improved again after its pop. Each of the 16 has epsilon arcs to three of 32 epsilon states,
+  // which have one epsilon arc each to a state without arcs.
+  function automatic graph repush_graph(bit [63:0] seed, bit [39:0] base, ref int start_state);
+    graph g;
+    int sources[$];
+    g = new(base, seed ^ 64'h3D);
+    source_tree(g, start_state, sources);
+    foreach (sources[i]) begin
+      g.emitting(sources[i], sources[i], 0, 0);
+      for (int k = 0; k < 3; k++)
+        g.emitting(sources[i], state_on_slot(700 + (i + 5 * k) % 16), 0, 900 - 12 * i - 3 * k);
+    end
+    for (int d = 0; d < 16; d++)
+      for (int k = 0; k < 3; k++)
+        g.epsilon(state_on_slot(700 + d), state_on_slot(740 + (2 * d + k) % 32), 20);
+    for (int e = 0; e < 32; e++)
+      g.epsilon(state_on_slot(740 + e), state_on_slot(800 + e), 20);
     return g;
   endfunction
 
