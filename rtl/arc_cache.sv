@@ -32,6 +32,7 @@ module arc_cache
   input  logic [1:0][LINE_W-1:0] rd_line,
   input  logic [1:0] rd_last,
   output logic [1:0] rd_ready,
+  output logic [1:0] rd_pending,
   output logic [1:0] rd_data_valid,
   output logic [1:0][255:0] rd_data,
 
@@ -396,7 +397,8 @@ module arc_cache
       read_line[p] = {rd_line[p][8:1], 1'(p)};
       pop_here[p] = pop_read_valid && pop_read_index[0] == 1'(p);
       fill_here[p] = fill_valid && fill_line[0] == 1'(p) && !pop_here[p];
-      rd_ready[p] = !pop_read_valid && !(fill_valid && fill_line[0] == 1'(p)) && !line_pending[read_line[p]];
+      rd_pending[p] = line_pending[read_line[p]];
+      rd_ready[p] = !pop_here[p] && !(fill_valid && fill_line[0] == 1'(p)) && !rd_pending[p];
       grant[p] = rd_valid[p] && rd_ready[p];
     end
   end

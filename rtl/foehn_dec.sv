@@ -179,6 +179,7 @@ module foehn_dec
   logic [1:0][LINE_W-1:0] rd_line;
   logic [1:0]            rd_last;
   logic [1:0]            rd_ready;
+  logic [1:0]            rd_pending;
   logic [1:0]            rd_data_valid;
   logic [1:0][255:0]     rd_data;
   logic                  fill_done_valid;
@@ -443,6 +444,9 @@ module foehn_dec
     .rd_line(rd_line),
     .rd_last(rd_last),
     .rd_ready(rd_ready),
+    .rd_pending(rd_pending),
+    .fill_done_valid(fill_done_valid),
+    .fill_done_line(fill_done_line),
     .rd_data_valid(rd_data_valid),
     .rd_data(rd_data),
     .conf_valid(conf_valid),
@@ -580,6 +584,7 @@ module foehn_dec
     .rd_line(rd_line),
     .rd_last(rd_last),
     .rd_ready(rd_ready),
+    .rd_pending(rd_pending),
     .rd_data_valid(rd_data_valid),
     .rd_data(rd_data),
     .fill_done_valid(fill_done_valid),

@@ -64,6 +64,9 @@ module token_scheduler
   output logic [1:0][LINE_W-1:0]   rd_line,
   output logic [1:0]               rd_last,
   input  logic [1:0]               rd_ready,
+  input  logic [1:0]               rd_pending,
+  input  logic                     fill_done_valid,
+  input  logic [LINE_W-1:0]        fill_done_line,
   input  logic [1:0]               rd_data_valid,
   input  logic [1:0][255:0]        rd_data,
 
@@ -230,6 +233,9 @@ module token_scheduler
   logic [2:0]         cand_start [2];
   logic [BANKS-1:0]   cand_mask [2];
   logic [BANKS-1:0]   presented;
+  logic [BANKS-1:0]   head_waits;
+  logic [BANKS-1:0]   head_tried;
+  logic [BANKS-1:0]   head_filled;
   logic               issue_ok;
   logic [1:0]         is_take;
   logic [1:0]         i1_valid;
@@ -703,6 +709,28 @@ module token_scheduler
     end
   end
 
+  // A head whose line was found still on its way is passed over, while
+  // other heads are ready, until the fill of that line is seen.
+  always_comb begin
+    head_tried = '0;
+    for (int p = 0; p < 2; p++) begin
+      if (cand_valid[p] & rd_pending[p] & ~(as_op & as_op_read & (as_line[as_op_idx][0] == p[0]))) begin
+        head_tried[cand_fifo[p]] = 1'b1;
+      end
+    end
+    for (int b = 0; b < BANKS; b++) begin
+      head_filled[b] = fill_done_valid & (fill_done_line == la_head_line[b]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_waits <= '0;
+    end else begin
+      head_waits <= (head_waits | head_tried) & ~head_filled & ~la_pop;
+    end
+  end
+
   // the search starts one bank further every cycle
   always_comb begin
     for (int p = 0; p < 2; p++) begin
@@ -740,6 +768,9 @@ module token_scheduler
       for (int b = 0; b < BANKS; b++) begin
         ready[b] = (la_count[b] != '0) & la_looked[b][la_rd[b][FIFO_W-1:0]]
           & (la_head_line[b][0] == p[0]) & ~presented[b];
+      end
+      if ((ready & ~head_waits) != '0) begin
+        ready = ready & ~head_waits;
       end
       pick = rr_pick(ready, cand_mask[p]);
       cand_fifo[p] <= bank_index(pick);
