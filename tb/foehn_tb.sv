@@ -189,8 +189,8 @@ module foehn_tb #(
   end
 
   for (genvar l = 0; l < LANES; l++) begin : lane_probe
-    assign probe_pruned[l] = 1'b0;
-    assign probe_pruned_cost[l] = 24'd0;
+    assign probe_pruned[l] = dut.g_lane[l].u_lane.pruned;
+    assign probe_pruned_cost[l] = dut.g_lane[l].u_lane.pruned_cost;
   end
 
   always_comb begin
@@ -1399,6 +1399,7 @@ module foehn_tb #(
     stream s;
     bit [15:0] scores[];
     frame_result fr;
+    int first;
     random = new(64'(seed) + 71);
     g = one_bin_graph(64'(seed), WFST_BASE, start);
     g.write(image);
@@ -1416,7 +1417,11 @@ module foehn_tb #(
     if (fr.best_next != 80 || fr.cutoff_next != 79 || fr.pruned < 64 || model.utterances[0].frames[4].kept != 0)
       fail($sformatf("one-bin case: the model gives best %0d, cutoff %0d, %0d pruned, %0d kept", fr.best_next,
                      fr.cutoff_next, fr.pruned, model.utterances[0].frames[4].kept));
+    first = phases.frames.size();
     wait_done(1, 30000);
+    for (int i = first; i < phases.frames.size(); i++)
+      $display("one bin frame %0d: %0d arcs pruned, the cheapest at %0d", phases.frames[i].frame,
+               phases.frames[i].pruned, phases.frames[i].pruned_least);
   endtask
 
   // Re-pushes during the walk. The monitor checks one queue entry for each slot and an empty

@@ -677,9 +677,9 @@ package foehn_workload;
     return g;
   endfunction
 
-  // Tree of ilabel 0 and weight 0 from S to 64 sources in frame 3, one on each of rows 0 to 7 of
-  // every bank, so that the walk reaches them row by row. sources[8 * row + bank].
-  function automatic void source_tree(graph g, ref int start_state, ref int sources[$]);
+  // Tree of ilabel 0 and weight 0 from S to 64 sources in frame 3, one on each of the eight rows
+  // of every bank, so that the walk reaches them row by row. sources[8 * i + bank] is on rows[i].
+  function automatic void source_tree(graph g, int rows[8], ref int start_state, ref int sources[$]);
     int first[$];
     int second[$];
     start_state = state_on_slot(900);
@@ -688,9 +688,9 @@ package foehn_workload;
     for (int i = 0; i < 16; i++)
       second.push_back(state_on_slot(640 + i));
     sources.delete();
-    for (int row = 0; row < 8; row++)
+    for (int i = 0; i < 8; i++)
       for (int bank = 0; bank < BANKS; bank++)
-        sources.push_back(state_on_slot(slot_of(bank, row)));
+        sources.push_back(state_on_slot(slot_of(bank, rows[i])));
     foreach (first[i])
       g.emitting(start_state, first[i], 0, 0);
     foreach (second[i])
@@ -700,19 +700,18 @@ package foehn_workload;
   endfunction
 
   // Every next cost of frame 3 in bin 5 at shift 4 (80 to 95), 256 states against a cap of 100.
-  // Rows 0 to 5 send 192 arcs of 84 to 95 and the last two rows of the walk send 64 arcs of 80
-  // to 83, so the running cutoff is 79 before the cheapest arcs arrive.
+  // Rows 0 to 5 send 192 arcs of 84 to 95 and rows 120 and 121, about 115 cycles later in the
+  // walk, send 64 arcs of 80 to 83, so the running cutoff is 79 before the cheapest arcs arrive.
   function automatic graph one_bin_graph(bit [63:0] seed, bit [39:0] base, ref int start_state);
     graph g;
     int sources[$];
+    int rows[8] = '{0, 1, 2, 3, 4, 5, 120, 121};
     g = new(base, seed ^ 64'h19);
-    source_tree(g, start_state, sources);
+    source_tree(g, rows, start_state, sources);
     foreach (sources[i])
       for (int k = 0; k < 4; k++) begin
-        int row;
         int weight;
-        row = i / BANKS;
-        weight = (row >= 6) ? 80 + (i + k) % 4 : 84 + (i + k) % 12;
+        weight = (i >= 6 * BANKS) ? 80 + (i + k) % 4 : 84 + (i + k) % 12;
         g.emitting(sources[i], state_on_slot(300 + 4 * i + k), 0, weight);
       end
     return g;
@@ -725,8 +724,9 @@ package foehn_workload;
   function automatic graph repush_graph(bit [63:0] seed, bit [39:0] base, ref int start_state);
     graph g;
     int sources[$];
+    int rows[8] = '{0, 1, 2, 3, 4, 5, 6, 7};
     g = new(base, seed ^ 64'h3D);
-    source_tree(g, start_state, sources);
+    source_tree(g, rows, start_state, sources);
     foreach (sources[i]) begin
       g.emitting(sources[i], sources[i], 0, 0);
       for (int k = 0; k < 3; k++)
