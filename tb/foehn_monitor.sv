@@ -32,6 +32,17 @@ package foehn_monitor;
     bit pop;
     bit [9:0] pop_slot;
     bit eps_miss;
+    bit [BANKS-1:0][MAX_LANES-1:0] lane_request;
+    bit [BANKS-1:0][MAX_LANES-1:0] lane_grant;
+    bit [BANKS-1:0] lane_take;
+    bit [1:0] line_read;
+    bit [1:0] line_ready;
+    bit [1:0] line_pop;
+    bit [1:0] line_pending;
+    bit fill;
+    bit fill_parity;
+    bit seed;
+    bit store_busy;
   } probe_t;
 
   typedef struct {
@@ -72,6 +83,8 @@ package foehn_monitor;
     bit popped[SLOTS];
     grant_t grants[BANKS][$];
     bit previous_grant[BANKS];
+    int last_lane[BANKS];
+    bit previous_seed;
     int errors;
 
     function new();
@@ -99,10 +112,48 @@ package foehn_monitor;
       foreach (grants[b]) begin
         grants[b].delete();
         previous_grant[b] = 1'b0;
+        last_lane[b] = -1;
+      end
+      previous_seed = 1'b0;
+    endfunction
+
+    // lane updates into a bank in round robin, from lane 0 after a reset
+    function void check_lane_order(probe_t p, longint cycle);
+      for (int b = 0; b < BANKS; b++) begin
+        int next_lane;
+        if (!p.lane_take[b])
+          continue;
+        next_lane = -1;
+        for (int i = 1; i <= MAX_LANES && next_lane < 0; i++)
+          if (p.lane_request[b][(last_lane[b] + i + MAX_LANES) % MAX_LANES])
+            next_lane = (last_lane[b] + i + MAX_LANES) % MAX_LANES;
+        if (next_lane < 0 || p.lane_grant[b] != (MAX_LANES'(1) << next_lane))
+          fail(cycle, $sformatf("bank %0d: lanes %b requesting after lane %0d, grant %b", b, p.lane_request[b],
+                                last_lane[b], p.lane_grant[b]));
+        for (int l = 0; l < MAX_LANES; l++)
+          if (p.lane_grant[b][l])
+            last_lane[b] = l;
       end
     endfunction
 
+    function void step_checks(probe_t p, longint cycle);
+      check_lane_order(p, cycle);
+
+      // A line read of the walk waits only for a fill or a pop read of its own macro pair, or for
+      // its line still on its way, since a fill writes one pair.
+      for (int q = 0; q < 2; q++)
+        if (p.line_read[q] && !p.line_ready[q] && !p.line_pop[q] && !(p.fill && p.fill_parity == 1'(q)) &&
+            !p.line_pending[q])
+          fail(cycle, $sformatf("line read on macro pair %0d held back with the pair free", q));
+
+      // the start token goes in once the cleared store is idle
+      if (p.seed && !previous_seed && p.store_busy)
+        fail(cycle, "start token offered while the store is busy");
+      previous_seed = p.seed;
+    endfunction
+
     function void step(probe_t p, longint cycle);
+      step_checks(p, cycle);
       now.cycles++;
 
       // phase of the cycle

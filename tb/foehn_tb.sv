@@ -221,6 +221,19 @@ module foehn_tb #(
     probe.pop = dut.eq_pop_rsp_valid;
     probe.pop_slot = dut.eq_pop_rsp_slot;
     probe.eps_miss = dut.u_cache.eps_miss && !dut.u_cache.eps_retry;
+    for (int b = 0; b < BANKS; b++) begin
+      probe.lane_request[b] = MAX_LANES'(dut.u_store.bank_request[b]);
+      probe.lane_grant[b] = MAX_LANES'(dut.u_store.bank_grant[b]);
+    end
+    probe.lane_take = dut.u_store.bank_lane_valid & dut.u_store.bank_lane_room;
+    probe.line_read = dut.rd_valid;
+    probe.line_ready = dut.rd_ready;
+    probe.line_pop = dut.u_cache.pop_here;
+    probe.line_pending = dut.u_cache.rd_pending;
+    probe.fill = dut.u_cache.fill_valid;
+    probe.fill_parity = dut.u_cache.fill_line[0];
+    probe.seed = dut.seed_valid;
+    probe.store_busy = dut.store_busy;
   end
 
   // best(f+1) and cutoff(f+1) from the end of frame f until the next frame ends
@@ -510,6 +523,17 @@ module foehn_tb #(
     sample.phases = phases.frame_end(utterance_index, frame_index, cycle);
     samples.push_back(sample);
     frame_index++;
+  endfunction
+
+  function automatic void check_store_clear();
+    int left;
+    left = 0;
+    for (int b = 0; b < BANKS; b++)
+      for (int row = 0; row < 256; row++)
+        if (token_word(b, 8'(row)) != '0)
+          left++;
+    if (left != 0)
+      fail($sformatf("%0d token words not cleared after a core reset", left));
   endfunction
 
   // best, cutoff, pruned arcs and the kept tokens of the next half, against the model
@@ -1088,6 +1112,12 @@ module foehn_tb #(
     u_bp.response_delay = 10;
     c.bp_base = BP_BASE + 5 * BP_STEP;
     restart_after_reset(utterance_stream(c, random, 6, 0, 2500), "after third reset", 10);
+
+    // alone, with nothing after it: both halves of the store are cleared all the same
+    core_reset_assert();
+    core_reset_release(5);
+    wait_cycles(400);
+    check_store_clear();
 
     // pops running beside the walk
     c.bp_base = BP_BASE + 6 * BP_STEP;
