@@ -3,7 +3,8 @@ Foehn-DEC design review
 
 The plan was reviewed by reading, against the requirements, before design
 work, and changed for every finding but DR-11. DR-13 to DR-16 come from a
-second review of the plan. Every finding held, DR-11 included, which the
+second review of the plan, and DR-17 to DR-20 from the review of the
+revision after the first full pass. Every finding held, DR-11 included, which the
 trial timing run showed. Runs are testbench runs and trial flow runs, whose
 records are kept with the runs. The assertions are in the RTL
 and are active in every run.
@@ -52,9 +53,13 @@ and are active in every run.
        includes arbitration.
      - high
      - The bound runs from the bank grant to write-back, which takes 3
-       cycles. Each bank has a queue, the write cycle is reserved at the
-       grant, and queue time counts as a stall.
-     - Assertion on every update. ``collisions`` (all lanes on one bank).
+       cycles. Each bank has a queue, and queue time counts as a stall. The
+       revision replaced the write cycle reserved at the grant: an update
+       that does not write gives its write cycle back to a tentative grant,
+       which yields when the update writes.
+     - Assertion on every update. The testbench's check that every update
+       write lands within 5 cycles of a grant of its row that did not
+       yield, in every run. ``collisions`` (all lanes on one bank).
    * - DR-5
      - With lines of eight arcs the cache holds 256 states, and nearly every
        line of a 900-token frame misses. The read channel caps throughput at
@@ -114,10 +119,15 @@ and are active in every run.
        flight. A pushes C into bucket 2, so B is relaxed at a worse cost and
        pushed again.
      - medium
-     - A pop from a worse bucket waits while a relaxation from a better
-       bucket is in flight, at most 8 cycles at each bucket change.
-     - Assertion that no pop comes from a worse bucket while a better one is
-       in flight. ``epsilon``, ``workload``.
+     - A pop from a worse bucket waited while a relaxation from a better
+       bucket was in flight. The revision drops the wait and its assertion,
+       because the closure now runs beside the walk and the wait cost about
+       20 cycles at each of about 11 bucket changes a frame. A token improved
+       after its pop is pushed and relaxed again, which changes the work but
+       not the results.
+     - ``repush`` (slots pushed again after their pops during the walk,
+       one queue entry for each slot, an empty queue at every frame end).
+       ``workload``, with the repeated pops printed beside the throughput.
    * - DR-11
      - With the ``arc_axi`` registers in the north-east corner and the clock
        tree frozen, the late change's 645 ps output budget was estimated at
@@ -176,3 +186,45 @@ and are active in every run.
        is live and has epsilon arcs.
      - ``collisions`` (a queued token replaced at the fourth probe by a
        state with epsilon arcs).
+   * - DR-17
+     - The measured frames hold about 1,410 relaxations, so 2.5 a cycle
+       needs a frame of about 565 cycles, not 760. With the cutoff, a cold
+       first read and the epsilon tail, the walk needs close to 3 score
+       reads a cycle, while 6 lanes on 4 score banks find about 3.3.
+     - high
+     - Budgets restated from the measured frames. The first lines of each
+       walk are requested before the previous frame ends. Score bank
+       conflicts are named as the next limit.
+     - ``workload`` with the phase monitor, seeds 1 to 6: cycles a frame in
+       the walk, overlap, closure and tail, score reads a cycle and stall
+       causes, before and after each change.
+   * - DR-18
+     - Costs are relative to best(f), so the best_next term of the first
+       pruning rule could never drop an arc that the beam test keeps, and the
+       histogram term stays open until the cap is passed.
+     - medium
+     - Pruning uses the running histogram cutoff only, with its expected
+       gain of about 7% of the writes.
+     - The testbench's check in every run that each pruned arc costs more
+       than the frame's final cutoff(f+1), and its comparison of the kept
+       tokens of every frame without evictions with the model. ``workload``
+       with writes, probe retries and evictions per frame.
+   * - DR-19
+     - Shift 4, cap 600, every next cost at least 80. Bin 5 passes the cap,
+       the running cutoff becomes 79 and an arc of 81 is pruned, so a best
+       taken from the writes reads 84 where the model gives 81.
+     - low
+     - best(f+1) is the lowest cost of every arc that passes the beam test,
+       pruned or not.
+     - ``one_bin`` (all next costs in bin 5, 256 states against a cap of
+       100, the cheapest arcs late in the walk), with best(f+1) compared
+       with the model after every frame in every run.
+   * - DR-20
+     - The ring pins were given at y 93 to 186 um, and on the fixed outline
+       about 113 east ring pins would fall into the south half of the east
+       edge, which is kept for the moved read port.
+     - low
+     - Restated on the fixed outline (y about 113 to 222 um, 32% of 1,721
+       M6 tracks). The pin script places them from the middle up.
+     - The floorplan check's pin-side rule, which allows no pin in the south
+       half of the east edge.
