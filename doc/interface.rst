@@ -616,8 +616,9 @@ section 5.
    * - Updates to one token bank
      - They wait in the bank's queue, 4 deep. Retries go first, then pops,
        the walk and the lanes in round robin. A lane holds its update until
-       the bank takes it. The order is free for the results of
-       section 10.
+       the bank takes it. An update granted in the write cycle of an update
+       that writes yields and waits again as a retry. The order is free for
+       the results of section 10.
    * - Updates to one slot in consecutive cycles
      - The later update takes the earlier one's token by forwarding, so no
        update acts on a stale row.
@@ -633,8 +634,9 @@ section 5.
    * - Pushes from several banks in one cycle
      - At most two enter the queue a cycle, one for each register file. The
        order among them is free, and a bucket keeps arrival order.
-   * - A pop while a relaxation from a better bucket is in flight
-     - The pop waits.
+   * - A pop while the walk or other relaxations are in flight
+     - The pop goes on, from the best nonempty bucket at that moment. A token
+       improved after its pop is pushed and relaxed again.
    * - A pop of a slot whose token was replaced
      - The resident is relaxed when it is live and has epsilon arcs, and the
        pop ends otherwise. The slot never holds two entries.
