@@ -370,13 +370,14 @@ module arc_cache
     end
   end
 
-  // epsilon misses of the running frame
+  // Epsilon misses of the running frame. A pop that meets the read that its
+  // push started is not a miss, as its line was asked for in time.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       eps_miss_count <= '0;
     end else if (frame_start) begin
       eps_miss_count <= '0;
-    end else if (eps_miss && !eps_retry && eps_miss_count != 10'h3FF) begin
+    end else if (eps_miss && !eps_retry && !eps_wait && eps_miss_count != 10'h3FF) begin
       eps_miss_count <= eps_miss_count + 10'd1;
     end
   end
