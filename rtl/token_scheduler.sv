@@ -1081,7 +1081,10 @@ module token_scheduler
 
   assign as_read_take = as_op & as_op_read & rd_ready[as_line[as_op_idx][0]];
 
-  assign cache_pop_read_valid = pop_valid | as_lookup;
+  // A pop straight from the queue reads its line with every attempt, as its
+  // slot comes late from the register file. One from the hold fifo reads it
+  // only when the bank takes it, so a waiting pop leaves the pair to the walk.
+  assign cache_pop_read_valid = (pop_from_hold ? pop_take : eq_pend) | as_lookup;
   assign cache_pop_read_index = pop_valid ? pop_line : as_state[as_op_idx][5:0];
 
   always_ff @(posedge clk) begin
