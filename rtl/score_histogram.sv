@@ -83,6 +83,7 @@ module score_histogram
   logic [2:0] step;
   logic scan_first;
   logic scan_last;
+  logic scan_done;
   logic [11:0] room_in;
   logic [11:0] room;
   logic [4:0] keep_in;
@@ -94,7 +95,6 @@ module score_histogram
   logic [3:0][12:0] prefix;
   logic [3:0] fits;
   logic [COST_W-1:0] cutoff_hist;
-  logic [COST_W-1:0] cutoff_scan;
   logic [5:0] bins_kept;
 
   assign group_bins = bin_count[4 * read_step +: 4];
@@ -183,7 +183,6 @@ module score_histogram
   // every bin under the limit: no histogram cut, so the catch-all bin keeps its tokens
   assign cutoff_hist = (keep_bin == 5'd31) ? COST_MAX : (COST_W'(bins_kept) << bucket_shift) - COST_W'(1);
   assign best_beam_sum = {1'b0, best_next} + {1'b0, beam};
-  assign cutoff_scan = ({1'b0, keep_scan} == 6'd31) ? COST_MAX : (COST_W'({1'b0, keep_scan} + 6'd1) << bucket_shift) - COST_W'(1);
 
   always_ff @(posedge clk) begin
     best_beam <= best_beam_sum[COST_W] ? COST_MAX : best_beam_sum[COST_W-1:0];
@@ -195,12 +194,20 @@ module score_histogram
     end
   end
 
-  // running cutoff for pruning, lowered at the end of every scan
+  // running cutoff for pruning, lowered a cycle after every scan
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      scan_done <= 1'b0;
+    end else begin
+      scan_done <= scan_last;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n || clear || finishing) begin
       hist_cut <= COST_MAX;
-    end else if (scan_last && cutoff_scan < hist_cut) begin
-      hist_cut <= cutoff_scan;
+    end else if (scan_done && cutoff_hist < hist_cut) begin
+      hist_cut <= cutoff_hist;
     end
   end
 
