@@ -39,6 +39,7 @@
       "tb/foehn_bp_memory.sv",
       "tb/foehn_ring_check.sv",
       "tb/foehn_monitor.sv",
+      "tb/foehn_probes.sv",
       "tb/foehn_tb.sv"
     ],
     "inc": [],

@@ -1,8 +1,6 @@
 `timescale 1ns / 1ps
 
-module foehn_tb #(
-  parameter int LANES = 6
-);
+module foehn_tb;
   import foehn_model::*;
   import foehn_workload::*;
   import foehn_monitor::*;
@@ -63,9 +61,7 @@ module foehn_tb #(
   logic [271:0] ring_w_in;
   logic [271:0] ring_w_out;
 
-  foehn_dec #(
-    .LANES(LANES)
-  ) dut (
+  foehn_dec dut (
     .core_clk,
     .ring_clk,
     .core_rst_n,
@@ -167,95 +163,87 @@ module foehn_tb #(
     .ring_w_out
   );
 
-  // Design signals that the phase monitor and the store checks read. Every
-  // reference into the design's hierarchy is in this block.
-  probe_t probe;
-  logic [BANKS-1:0] probe_retry;
-  logic [BANKS-1:0] probe_grant;
-  logic [BANKS-1:0][7:0] probe_grant_row;
-  logic [BANKS-1:0] probe_yield;
-  logic [BANKS-1:0] probe_ram_write;
-  logic [BANKS-1:0][7:0] probe_ram_row;
-  logic [LANES-1:0] probe_pruned;
-  logic [LANES-1:0][23:0] probe_pruned_cost;
+  // Filled by the probes bound into the design (foehn_probes.sv). The fields
+  // that come from inside RTL modules stay zero in a netlist, where
+  // internal_probes and best_known stay low.
+  probe_t probe = '0;
+  bit internal_probes = 1'b0;
+  bit best_known = 1'b0;
+  bit [23:0] design_best;
+  bit [23:0] design_cutoff;
 
-  for (genvar b = 0; b < BANKS; b++) begin : bank_probe
-    assign probe_retry[b] = dut.u_store.banks[b].u_bank.retry_now;
-    assign probe_grant[b] = dut.u_store.banks[b].u_bank.grant_fire && dut.u_store.banks[b].u_bank.grant_op == 2'd0;
-    assign probe_grant_row[b] = dut.u_store.banks[b].u_bank.grant_row;
-    assign probe_yield[b] = dut.u_store.banks[b].u_bank.m_lost;
-    assign probe_ram_write[b] = dut.u_store.banks[b].u_bank.ram_we;
-    assign probe_ram_row[b] = dut.u_store.banks[b].u_bank.ram_addr;
-  end
+  // token store image from the macro pins
+  bit [63:0] token_shadow[BANKS][256];
+  longint last_read[BANKS][256];
+  bit cleared[BANKS][256];
+  int inq_sets[int];
+  int zero_run[BANKS];
+  longint last_zero_write = 0;
+  longint seed_gaps[$];
+  bit [7:0] bank3_reads[$];
 
-  for (genvar l = 0; l < LANES; l++) begin : lane_probe
-    assign probe_pruned[l] = dut.g_lane[l].u_lane.pruned;
-    assign probe_pruned_cost[l] = dut.g_lane[l].u_lane.pruned_cost;
-  end
+  // arc cache macro pairs in the current cycle
+  bit [1:0] pair_written;
+  bit [1:0] pair_walk_read;
+  longint fill_beside_walk = 0;
 
-  always_comb begin
-    probe = '0;
-    probe.walk = dut.u_sched.pass_q == 2'd1;
-    probe.closure = dut.u_sched.pass_q == 2'd2;
-    probe.pops_busy = dut.eq_pop_valid || !dut.u_sched.closure_empty;
-    probe.queue_busy = !dut.eq_empty;
-    probe.score_request = MAX_LANES'(dut.score_req_valid);
-    probe.score_grant = MAX_LANES'(dut.score_grant);
-    probe.relax = MAX_LANES'(dut.lane_relax);
-    probe.arc_valid = MAX_LANES'(dut.arc_valid);
-    probe.update_wait = MAX_LANES'(dut.upd_valid & ~dut.upd_ready);
-    probe.pruned = MAX_LANES'(probe_pruned);
-    for (int l = 0; l < LANES; l++)
-      probe.pruned_cost[l] = probe_pruned_cost[l];
-    probe.walk_wait = dut.walk_valid & ~dut.walk_ready;
-    probe.writes = dut.hist_inc_valid;
-    probe.retries = probe_retry;
-    probe.evictions = dut.u_store.bank_evict;
-    probe.update_grant = probe_grant;
-    probe.grant_row = probe_grant_row;
-    probe.yielded = probe_yield;
-    probe.ram_write = probe_ram_write;
-    probe.ram_row = probe_ram_row;
-    probe.push = dut.push_valid & dut.push_ready;
-    probe.push_slot = dut.push_slot;
-    probe.pop = dut.eq_pop_rsp_valid;
-    probe.pop_slot = dut.eq_pop_rsp_slot;
-    probe.eps_miss = dut.u_cache.eps_miss && !dut.u_cache.eps_retry;
-    for (int b = 0; b < BANKS; b++) begin
-      probe.lane_request[b] = MAX_LANES'(dut.u_store.bank_request[b]);
-      probe.lane_grant[b] = MAX_LANES'(dut.u_store.bank_grant[b]);
+  localparam int EPS_FIRST_ROW = 224;
+  localparam int SEED_GAP = 8;
+
+  function automatic void token_access(int bank, bit write, bit [7:0] row, bit [63:0] data);
+    bit [63:0] old;
+    bit [9:0] slot;
+    old = token_shadow[bank][row];
+    slot = {row[6:0], 3'(bank)};
+    if (!write) begin
+      last_read[bank][row] = cycle;
+      if (bank == 3)
+        bank3_reads.push_back(row);
+      return;
     end
-    probe.lane_take = dut.u_store.bank_lane_valid & dut.u_store.bank_lane_room;
-    probe.line_read = dut.rd_valid;
-    probe.line_ready = dut.rd_ready;
-    probe.line_pop = dut.u_cache.pop_here;
-    probe.line_pending = dut.u_cache.rd_pending;
-    probe.fill = dut.u_cache.fill_valid;
-    probe.fill_parity = dut.u_cache.fill_line[0];
-    probe.seed = dut.seed_valid;
-    probe.store_busy = dut.store_busy;
-  end
+    token_shadow[bank][row] = data;
+    if (data == '0) begin
+      cleared[bank][row] = 1'b1;
+      zero_run[bank]++;
+      last_zero_write = cycle;
+      return;
+    end
 
-  // best(f+1) and cutoff(f+1) from the end of frame f until the next frame ends
-  function automatic bit [23:0] design_best();
-    return dut.best;
+    // start token after a clear
+    foreach (zero_run[b])
+      if (zero_run[b] >= 256) begin
+        seed_gaps.push_back(cycle - last_zero_write);
+        break;
+      end
+    foreach (zero_run[b])
+      zero_run[b] = 0;
+
+    // Update write-back within 5 cycles of the grant, which is 4 after the read.
+    if (cycle - last_read[bank][row] > 4)
+      fail($sformatf("token bank %0d row %0d written %0d cycles after its last read", bank, row,
+                     cycle - last_read[bank][row]));
+
+    // the in-queue bit set is a push
+    if (data[54] && !(old[55] && old[63:56] == data[63:56] && old[54]))
+      inq_sets[int'(slot)] = inq_sets.exists(int'(slot)) ? inq_sets[int'(slot)] + 1 : 1;
   endfunction
 
-  function automatic bit [23:0] design_cutoff();
-    return dut.cutoff;
+  function automatic void queue_write(bit [9:0] slot);
+    if (!inq_sets.exists(int'(slot)) || inq_sets[int'(slot)] == 0)
+      fail($sformatf("slot %0d entered the queue without its in-queue bit set", slot));
+    else
+      inq_sets[int'(slot)]--;
+  endfunction
+
+  function automatic void cache_access(int macro_index, bit write, bit [7:0] row);
+    if (write)
+      pair_written[macro_index / 2] = 1'b1;
+    else if (row < EPS_FIRST_ROW)
+      pair_walk_read[macro_index / 2] = 1'b1;
   endfunction
 
   function automatic bit [63:0] token_word(int bank, bit [7:0] row);
-    case (bank)
-      0: return dut.u_store.banks[0].u_bank.u_ram.u_macro.mem[row];
-      1: return dut.u_store.banks[1].u_bank.u_ram.u_macro.mem[row];
-      2: return dut.u_store.banks[2].u_bank.u_ram.u_macro.mem[row];
-      3: return dut.u_store.banks[3].u_bank.u_ram.u_macro.mem[row];
-      4: return dut.u_store.banks[4].u_bank.u_ram.u_macro.mem[row];
-      5: return dut.u_store.banks[5].u_bank.u_ram.u_macro.mem[row];
-      6: return dut.u_store.banks[6].u_bank.u_ram.u_macro.mem[row];
-      default: return dut.u_store.banks[7].u_bank.u_ram.u_macro.mem[row];
-    endcase
+    return token_shadow[bank][row];
   endfunction
 
   typedef struct {
@@ -521,6 +509,7 @@ module foehn_tb #(
     sample.from = cycle + 4;
     sample.in_sync = in_sync;
     sample.phases = phases.frame_end(utterance_index, frame_index, cycle);
+    check_queue_empty(frame_index);
     samples.push_back(sample);
     frame_index++;
   endfunction
@@ -530,37 +519,58 @@ module foehn_tb #(
     left = 0;
     for (int b = 0; b < BANKS; b++)
       for (int row = 0; row < 256; row++)
-        if (token_word(b, 8'(row)) != '0)
+        if (!cleared[b][row] || token_word(b, 8'(row)) != '0)
           left++;
     if (left != 0)
       fail($sformatf("%0d token words not cleared after a core reset", left));
   endfunction
 
   // best, cutoff, pruned arcs and the kept tokens of the next half, against the model
+  // At a frame end every push has entered the queue, every entry has been popped, and no slot
+  // of the next half is marked queued.
+  function automatic void check_queue_empty(int frame);
+    bit [7:0] tag;
+    int half;
+    tag = 8'(frame + 1);
+    half = (frame + 1) % 2;
+    foreach (inq_sets[slot])
+      if (inq_sets[slot] != 0)
+        fail($sformatf("utterance %0d frame %0d: slot %0d had its in-queue bit set without a queue entry",
+                       utterance_index, frame, slot));
+    inq_sets.delete();
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      bit [63:0] word;
+      word = token_word(slot % 8, {1'(half), 7'(slot / 8)});
+      if (word[55] && word[63:56] == tag && word[54])
+        fail($sformatf("utterance %0d frame %0d: slot %0d still queued after the frame", utterance_index, frame,
+                       slot));
+    end
+  endfunction
+
   function automatic void check_next_frame(sample_t sample, frame_result fr);
     bit exact;
     bit [23:0] cutoff_now;
-    cutoff_now = design_cutoff();
-    if (sample.phases.pruned != 0 && sample.phases.pruned_least <= cutoff_now)
+    bit [7:0] tag;
+    int half;
+    tag = 8'(sample.frame + 1);
+    half = (sample.frame + 1) % 2;
+    cutoff_now = design_cutoff;
+    if (best_known && sample.phases.pruned != 0 && sample.phases.pruned_least <= cutoff_now)
       fail($sformatf("utterance %0d frame %0d: an arc of cost %0d pruned, cutoff %0d", sample.utterance, sample.frame,
                      sample.phases.pruned_least, cutoff_now));
     if (!in_sync)
       return;
-    if (design_best() != fr.best_next)
+    if (best_known && design_best != fr.best_next)
       fail($sformatf("utterance %0d frame %0d: best(f+1) %0d, model %0d", sample.utterance, sample.frame,
-                     design_best(), fr.best_next));
+                     design_best, fr.best_next));
     exact = sample_values[1] == 0 && fr.evictions == 0;
     if (!exact)
       return;
-    if (cutoff_now != fr.cutoff_next)
+    if (best_known && cutoff_now != fr.cutoff_next)
       fail($sformatf("utterance %0d frame %0d: cutoff(f+1) %0d, model %0d", sample.utterance, sample.frame,
                      cutoff_now, fr.cutoff_next));
     begin
       bit [23:0] found[int];
-      bit [7:0] tag;
-      int half;
-      tag = 8'(sample.frame + 1);
-      half = (sample.frame + 1) % 2;
       for (int slot = 0; slot < SLOTS; slot++) begin
         bit [63:0] word;
         bit [23:0] cost;
@@ -570,9 +580,6 @@ module foehn_tb #(
         state = int'(word[39:24]);
         if (!word[55] || word[63:56] != tag)
           continue;
-        if (word[54])
-          fail($sformatf("utterance %0d frame %0d: slot %0d still queued after the frame", sample.utterance,
-                         sample.frame, slot));
         if (cost <= fr.cutoff_next)
           found[state] = cost;
       end
@@ -801,6 +808,7 @@ module foehn_tb #(
     u_bp.written.delete();
     u_arc.fetched.delete();
     phases.reset();
+    inq_sets.delete();
     samples.delete();
     sample_have = '0;
     done_pending = 1'b0;
@@ -815,6 +823,11 @@ module foehn_tb #(
     cycle++;
     if (core_rst_n && !in_reset)
       phases.step(probe, cycle);
+    for (int q = 0; q < 2; q++)
+      if (pair_written[q] && pair_walk_read[1 - q])
+        fill_beside_walk++;
+    pair_written = '0;
+    pair_walk_read = '0;
     if (!core_rst_n) begin
       if (!in_reset) begin
         in_reset = 1'b1;
@@ -837,6 +850,7 @@ module foehn_tb #(
         seen_bready = 1'b0;
         previous_frame = 8'd0;
         previous_done = 1'b0;
+        inq_sets.delete();
       end
       monitor_step();
     end
@@ -1115,6 +1129,8 @@ module foehn_tb #(
 
     // alone, with nothing after it: both halves of the store are cleared all the same
     core_reset_assert();
+    foreach (cleared[b, row])
+      cleared[b][row] = 1'b0;
     core_reset_release(5);
     wait_cycles(400);
     check_store_clear();
@@ -1131,7 +1147,8 @@ module foehn_tb #(
     case (kind)
       1: return u_bp.mid_burst && u_arc.outstanding.size() != 0 && u_source.mid_frame;
       2: return frame_index >= 3 && u_arc.outstanding.size() >= 2 && u_source.mid_frame && u_bp.error_responses_taken != 0;
-      4: return frame_index >= 2 && probe.walk && probe.pops_busy && u_arc.outstanding.size() != 0 && u_source.mid_frame;
+      4: return frame_index >= 2 && u_arc.outstanding.size() != 0 && u_source.mid_frame &&
+                (internal_probes ? probe.walk && probe.pops_busy : cycle - frame_end_at[frame_index - 1] >= 150);
       default: return u_bp.responses_pending() && frame_index >= 2;
     endcase
   endfunction
@@ -1177,9 +1194,12 @@ module foehn_tb #(
     begin
       longint limit_cycle;
       limit_cycle = cycle + 20000;
-      while (cycle < limit_cycle && !(frame_index >= 2 && probe.walk && probe.pops_busy))
+      while (cycle < limit_cycle && !(frame_index >= 2 && (internal_probes ? probe.walk && probe.pops_busy :
+                                                               cycle - frame_end_at[frame_index - 1] >= 150)))
         @(negedge core_clk);
-      if (probe.walk && probe.pops_busy)
+      if (!internal_probes)
+        $display("ring reset at frame %0d, 150 cycles into it", frame_index);
+      else if (probe.walk && probe.pops_busy)
         $display("ring reset at frame %0d with pops beside the walk", frame_index);
       else
         fail("ring reset: no cycle with pops beside the walk");
@@ -1420,6 +1440,31 @@ module foehn_tb #(
     wait_done(1, 400000);
   endtask
 
+  // The start state's four arcs reach token bank 3 together in frame 0, the first lane updates
+  // that the bank arbitrates after the reset. The lanes take them in arc order, and the bank in
+  // round robin from lane 0, so it reads their rows in arc order.
+  function automatic void check_first_grants(int start);
+    bit [255:0] line;
+    bit [7:0] expected[$];
+    bit [7:0] seen[$];
+    line = image.read(WFST_BASE + {start[15:0], 5'd0});
+    for (int j = 0; j < 4; j++) begin
+      arc_t arc;
+      bit [9:0] slot;
+      arc = line[64*j +: 64];
+      slot = slot_hash(arc.dest);
+      if (arc.valid && slot[2:0] == 3'd3)
+        expected.push_back({1'b1, slot[9:3]});
+    end
+    foreach (bank3_reads[i])
+      if (seen.size() < expected.size())
+        foreach (expected[j])
+          if (bank3_reads[i] == expected[j] && !(bank3_reads[i] inside {seen}))
+            seen.push_back(bank3_reads[i]);
+    if (expected.size() != 4 || seen != expected)
+      fail($sformatf("token bank 3 read rows %p of the start state's arcs, arc order %p", seen, expected));
+  endfunction
+
   // DR-19: the running cutoff closes at 79 before the cheapest arcs of frame 3 arrive, and
   // best(4) must still be the cheapest arc, which the per-frame check compares.
   task automatic run_one_bin();
@@ -1442,6 +1487,7 @@ module foehn_tb #(
       s.frame(scores);
     end
     s.configure(8'h80, make_settings(0, 0, 0, 0, 0, 0, 0));
+    bank3_reads.delete();
     send(s);
     fr = model.utterances[0].frames[3];
     if (fr.best_next != 80 || fr.cutoff_next != 79 || fr.pruned < 64 || model.utterances[0].frames[4].kept != 0)
@@ -1452,6 +1498,7 @@ module foehn_tb #(
     for (int i = first; i < phases.frames.size(); i++)
       $display("one bin frame %0d: %0d arcs pruned, the cheapest at %0d", phases.frames[i].frame,
                phases.frames[i].pruned, phases.frames[i].pruned_least);
+    check_first_grants(start);
   endtask
 
   // Re-pushes during the walk. The monitor checks one queue entry for each slot and an empty
@@ -1477,14 +1524,16 @@ module foehn_tb #(
       s.frame(scores);
     end
     s.configure(8'h80, make_settings(0, 0, 0, 0, 0, 0, 0));
+    bank3_reads.delete();
     send(s);
     wait_done(1, 40000);
+    check_first_grants(start);
     for (int i = first; i < phases.frames.size(); i++) begin
       frame_record_t r;
       r = phases.frames[i];
       $display("re-push frame %0d: %0d cycles, %0d pops, %0d repeated, %0d pushed again during the walk", r.frame,
                r.cycles, r.pops, r.repeated_pops, r.walk_repushes);
-      if (r.frame >= 3 && r.walk_repushes == 0)
+      if (internal_probes && r.frame >= 3 && r.walk_repushes == 0)
         fail($sformatf("re-push frame %0d: no slot pushed again during the walk after its pop", r.frame));
     end
   endtask
@@ -1577,6 +1626,9 @@ module foehn_tb #(
           design_relaxations += workload_phases[f].relaxations;
         end
       total = phases.report(workload_utterance, 2);
+      $display("%0d cycles with a walk read on one arc macro pair and a fill on the other", fill_beside_walk);
+      if (fill_beside_walk == 0)
+        fail("no walk read of an arc macro pair beside a fill of the other");
       $display("FIGURE relax_design %0d", design_relaxations);
       $display("FIGURE relax_model %0d", relaxations);
       $display("FIGURE repeated_pops %0d", repeated);
@@ -1589,6 +1641,9 @@ module foehn_tb #(
 
   function automatic void finish_run();
     errors += u_source.errors + u_arc.errors + u_bp.errors + u_ring.errors + phases.errors;
+    foreach (seed_gaps[i])
+      if (seed_gaps[i] < SEED_GAP)
+        fail($sformatf("start token written %0d cycles after the clear's last write", seed_gaps[i]));
     if (u_ring.checks == 0)
       fail("ring never checked");
     $display("%0d cycles, %0d utterances done, %0d frames and %0d record frames (%0d records) compared exactly, %0d next halves compared",
