@@ -111,8 +111,10 @@ SRAMs, clock gates and reset synchronizers are instantiated only through the
        {bank, count[4:0]}, 32 entries for each token bank.
 
 A read returns data in the cycle after the access, and a single-port macro
-never reads and writes in one cycle. The arc cache lines are divided into
-three regions:
+never reads and writes in one cycle. A fill writes one pair of arc cache
+macros, so a line read of the walk waits only for a fill or an epsilon read
+of its own pair, or for its own line still being filled. The arc cache lines
+are divided into three regions:
 
 .. list-table::
    :header-rows: 1
@@ -293,8 +295,10 @@ utterance is done. Before it is decoded, the token store (both halves), the
 region counters of both record buffers and the arc cache tags are cleared,
 which takes 256 cycles with all banks in parallel. The utterance frame
 counter is set to 0, and the start token (start state, cost 0, eps = 0) is
-written into half 0 at the probe 0 slot of its state with tag 0. The start
-state's epsilon arcs are not followed, and best(0) = cutoff(0) = 0.
+written into half 0 at the probe 0 slot of its state with tag 0. It is
+offered only once the store has gone idle after the clear, so it is written
+at least 8 cycles after the last row of the clear. The start state's epsilon
+arcs are not followed, and best(0) = cutoff(0) = 0.
 
 Frames outside an utterance, after a reset or after an utterance is done and
 without the start flag, are taken from the stream and discarded. The source
@@ -501,7 +505,9 @@ on it too.
    * - Q
      -
      - Request queue, 4 deep, bypassed when empty. Retries go first, then
-       pops, the walk, and the lanes in round robin.
+       pops, the walk, and the lanes in round robin, which starts at lane 0
+       after a reset. The scheduler hands a token's arcs to the lanes in arc
+       order from a lane pointer that is 0 after a reset.
    * - G
      - 0
      - Grant, SRAM address
@@ -757,9 +763,10 @@ their port registers by the synchronizer's output, which falls asynchronously.
 
 A core reset alone returns the decoder to idle. Transactions in flight are
 abandoned, the configuration sets take their reset values, both score sets
-are empty and no utterance is in progress. SRAM contents are kept but never
-used before they are rewritten or cleared, because every utterance starts
-with the clear of section 4.2. The ring keeps passing data.
+are empty and no utterance is in progress. The token store, the record
+counters and the arc cache tags are then cleared as at an utterance start
+(section 4.2), and the other SRAM contents are never used before they are
+rewritten. The ring keeps passing data.
 
 A ring reset alone clears both stages of both ring directions, and the
 decoder is not disturbed. The port timing of both resets and of the first
