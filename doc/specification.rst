@@ -563,10 +563,11 @@ outside the bound.
      - C, the improved destination is written into its bank's push FIFO
 
 Pop to push takes 8 cycles when the line is in the cache and no bank waits,
-which is the bound. A pop whose line misses waits aside with its read
-outstanding while later pops go on, and counts as an epsilon miss. At most 16
-pops wait aside, and they are served in turn. A line read for an entry aside lands without a room check,
-so it starts only when no other read or token answer is on its way.
+which is the bound. A pop whose line is not in the cache waits aside while
+later pops go on. It counts as an epsilon miss unless its line was already
+being filled by the read that its push started. At most 16 pops wait aside,
+and they are served in turn. A line read for an entry aside that finds no
+room in the lanes when it lands goes back to a lookup.
 
 5.3 Other latencies
 ~~~~~~~~~~~~~~~~~~~

@@ -191,6 +191,7 @@ module foehn_cache_probe (
   input logic       clk,
   input logic       eps_miss,
   input logic       eps_retry,
+  input logic       eps_wait,
   input logic [1:0] rd_valid,
   input logic [1:0] rd_ready,
   input logic [1:0] pop_here,
@@ -199,7 +200,7 @@ module foehn_cache_probe (
   input logic [8:0] fill_line
 );
   always @(posedge clk) begin
-    foehn_tb.probe.eps_miss = eps_miss && !eps_retry;
+    foehn_tb.probe.eps_miss = eps_miss && !eps_retry && !eps_wait;
     foehn_tb.probe.line_read = rd_valid;
     foehn_tb.probe.line_ready = rd_ready;
     foehn_tb.probe.line_pop = pop_here;
@@ -237,6 +238,6 @@ bind token_bank foehn_bank_probe u_bank_probe (
   .hist_inc_valid
 );
 bind arc_cache foehn_cache_probe u_cache_probe (
-  .clk, .eps_miss, .eps_retry, .rd_valid, .rd_ready, .pop_here, .rd_pending, .fill_valid, .fill_line(9'(fill_line))
+  .clk, .eps_miss, .eps_retry, .eps_wait, .rd_valid, .rd_ready, .pop_here, .rd_pending, .fill_valid, .fill_line(9'(fill_line))
 );
 bind frame_ctrl foehn_frame_probe u_frame_probe (.clk, .best, .cutoff);
