@@ -133,9 +133,12 @@ are divided into three regions:
        frame or is still being filled. Freed when it is read.
    * - Epsilon
      - 448 to 511
-     - Line 448 + s[5:0], tag s[15:6]. Fetched when the state is pushed and
-       pinned while it is queued. A pinned line is never replaced, so a state
-       whose line is pinned by another state is fetched at its pop.
+     - Requested when the state is pushed and pinned while it is queued. The
+       table's size and associativity must keep the 60 to 110 states queued
+       in a frame from evicting each other, so in an utterance whose epsilon
+       states never number more in one set than the set has ways, no epsilon
+       line is read twice. The direct-mapped table of the first pass (line
+       448 + s[5:0], tag s[15:6]) does not meet this.
 
 Every line has valid, tag, pending (fill outstanding), used (this frame) and
 pinned flags in flops. The tags are cleared at each utterance start and at a

@@ -223,12 +223,15 @@ module foehn_tb;
       fail($sformatf("token bank %0d row %0d written %0d cycles after its last read", bank, row,
                      cycle - last_read[bank][row]));
 
-    // the in-queue bit set is a push
-    if (data[54] && !(old[55] && old[63:56] == data[63:56] && old[54]))
+    // The in-queue bit set is a push. Across a core reset the design runs on for the cycles of
+    // its reset synchronizer, so pushes are counted again from the release.
+    if (!in_reset && data[54] && !(old[55] && old[63:56] == data[63:56] && old[54]))
       inq_sets[int'(slot)] = inq_sets.exists(int'(slot)) ? inq_sets[int'(slot)] + 1 : 1;
   endfunction
 
   function automatic void queue_write(bit [9:0] slot);
+    if (in_reset)
+      return;
     if (!inq_sets.exists(int'(slot)) || inq_sets[int'(slot)] == 0)
       fail($sformatf("slot %0d entered the queue without its in-queue bit set", slot));
     else
@@ -315,6 +318,9 @@ module foehn_tb;
   int workload_kept[int];
   int workload_evictions[int];
   int compared_kept = 0;
+  bit [39:0] held_lines_base = '1;
+  int held_lines_utterance = -1;
+  int held_lines_reads = 0;
   int compared_stores = 0;
   frame_record_t workload_phases[int];
   int compared_record_frames = 0;
@@ -871,6 +877,9 @@ module foehn_tb;
       fail("status_error set");
 
     while (u_arc.fetched.size() != 0) begin
+      if (utterance_index == held_lines_utterance && frame_index >= 3 &&
+          u_arc.fetched[0] >= held_lines_base + EPS_OFFSET && u_arc.fetched[0] < held_lines_base + 2 * EPS_OFFSET)
+        held_lines_reads++;
       since_frame_reads.push_back(u_arc.fetched[0]);
       check_fetch(u_arc.fetched.pop_front());
     end
@@ -1257,7 +1266,8 @@ module foehn_tb;
 
     // Epsilon lines fetched at the push and kept. Pops run beside the walk, so a pop in frame 2
     // may come before its first fill lands, but from frame 3 on the four lines are held and A
-    // and B, on one direct-mapped index, must not evict each other.
+    // and B, on one direct-mapped index, must not evict each other: no miss, and no epsilon line
+    // read again.
     u_arc.latency = 8;
     u_arc.latency_spread = 0;
     named.delete();
@@ -1276,8 +1286,12 @@ module foehn_tb;
         planned_misses[3][f] = 0;
     end
     s.configure(8'h80, make_settings(0, 0, 0, 0, 0, 0, 0));
+    held_lines_base = WFST_BASE + 3 * WFST_STEP;
+    held_lines_utterance = 3;
     send(s);
     wait_done(4, 20000);
+    if (held_lines_reads != 0)
+      fail($sformatf("prefetch case: %0d epsilon lines read again from frame 3 on", held_lines_reads));
     u_arc.latency = 60;
     u_arc.latency_spread = 20;
   endtask
