@@ -173,18 +173,18 @@ module foehn_tb;
   bit [23:0] design_cutoff;
 
   // token store image from the macro pins
-  bit [63:0] token_shadow[BANKS][256];
-  longint last_read[BANKS][256];
-  bit cleared[BANKS][256];
+  bit [63:0] token_shadow[BANKS][256] = '{default: '{default: '0}};
+  longint last_read[BANKS][256] = '{default: '{default: -1000}};
+  bit cleared[BANKS][256] = '{default: '{default: 1'b0}};
   int inq_sets[int];
-  int zero_run[BANKS];
+  int zero_run[BANKS] = '{default: 0};
   longint last_zero_write = 0;
   longint seed_gaps[$];
   bit [7:0] bank3_reads[$];
 
   // arc cache macro pairs in the current cycle
-  bit [1:0] pair_written;
-  bit [1:0] pair_walk_read;
+  bit [1:0] pair_written = '0;
+  bit [1:0] pair_walk_read = '0;
   longint fill_beside_walk = 0;
 
   localparam int EPS_FIRST_ROW = 224;
