@@ -70,7 +70,7 @@ module arc_cache
   logic [EPS_LINES-1:0] eps_line_valid;
   logic [EPS_LINES-1:0] eps_line_pinned;
   logic [2:0] eps_line_waiting [EPS_LINES];
-  logic [9:0] eps_line_tag [EPS_LINES];
+  logic [10:0] eps_line_tag [EPS_LINES];
   logic [STREAM_LINES-1:0] stream_free;
   logic [6:0] stream_free_count;
 
@@ -272,7 +272,7 @@ module arc_cache
   logic [5:0] snap_index_q;
   logic snap_valid;
   logic snap_pending;
-  logic [9:0] snap_tag;
+  logic [10:0] snap_tag;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -296,7 +296,7 @@ module arc_cache
   end
 
   assign pop_hit = pop_valid && snap_live && snap_valid && !snap_pending
-    && snap_tag == pop_state[15:6] && snap_index_q == pop_state[5:0];
+    && snap_tag == {pop_state[15:6], pop_state[0]} && snap_index_q == pop_state[5:0];
   assign pop_data = snap_index_q[0] ? rd_data[1] : rd_data[0];
 
   // epsilon lookup request, pops before prefetches
@@ -324,7 +324,12 @@ module arc_cache
 
   // epsilon lookup decision
   logic [5:0] eps_index;
-  logic [9:0] eps_tag;
+  logic [4:0] eps_set;
+  logic eps_home;
+  logic [10:0] eps_tag;
+  logic [1:0] eps_way_match;
+  logic [1:0] eps_way_free;
+  logic eps_way;
   logic eps_match;
   logic eps_free;
   logic eps_miss;
@@ -336,11 +341,37 @@ module arc_cache
   logic eps_retry;
   logic [8:0] eps_line;
 
-  assign eps_index = eps_stage_state[5:0];
-  assign eps_tag = eps_stage_state[15:6];
-  assign eps_match = eps_line_valid[eps_index] && eps_line_tag[eps_index] == eps_tag;
-  assign eps_free = !line_pending[EPS_BASE + int'(eps_index)] && !eps_line_pinned[eps_index]
-    && eps_line_waiting[eps_index] == 3'd0;
+  // Lines s[5:0] and s[5:0] ^ 1 form a set of two ways. A state takes an
+  // empty way first, its home line s[5:0] before the other, else a free
+  // way, home first, so two states on one index keep both lines. A pop reads
+  // only its home line, and one whose line sits in the other way finds it
+  // here and reads it from aside, as it would a line on its way.
+  assign eps_set = eps_stage_state[5:1];
+  assign eps_home = eps_stage_state[0];
+  assign eps_tag = {eps_stage_state[15:6], eps_stage_state[0]};
+
+  always_comb begin
+    for (int w = 0; w < 2; w++) begin
+      eps_way_match[w] = eps_line_valid[{eps_set, 1'(w)}] && eps_line_tag[{eps_set, 1'(w)}] == eps_tag;
+      eps_way_free[w] = !line_pending[EPS_BASE + int'({eps_set, 1'(w)})] && !eps_line_pinned[{eps_set, 1'(w)}]
+        && eps_line_waiting[{eps_set, 1'(w)}] == 3'd0;
+    end
+    if (eps_way_match != 2'b00) begin
+      eps_way = eps_way_match[1];
+    end else if (eps_way_free[eps_home] && !eps_line_valid[{eps_set, eps_home}]) begin
+      eps_way = eps_home;
+    end else if (eps_way_free[!eps_home] && !eps_line_valid[{eps_set, !eps_home}]) begin
+      eps_way = !eps_home;
+    end else if (eps_way_free[eps_home]) begin
+      eps_way = eps_home;
+    end else begin
+      eps_way = !eps_home;
+    end
+  end
+
+  assign eps_index = {eps_set, eps_way};
+  assign eps_match = eps_way_match != 2'b00;
+  assign eps_free = eps_way_free != 2'b00;
 
   // a pop that missed waits on its own line when the tag is there, even if
   // the fill landed after the check
