@@ -38,6 +38,8 @@
       "tb/foehn_arc_memory.sv",
       "tb/foehn_bp_memory.sv",
       "tb/foehn_ring_check.sv",
+      "tb/foehn_monitor.sv",
+      "tb/foehn_probes.sv",
       "tb/foehn_tb.sv"
     ],
     "inc": [],
@@ -55,7 +57,9 @@
       "+test=collisions",
       "+test=records",
       "+test=pressure",
-      "+test=long"
+      "+test=long",
+      "+test=one_bin",
+      "+test=repush"
     ]
   },
   "spec": "doc/specification.rst",

@@ -143,13 +143,13 @@ module foehn_dec
   logic                        clear_start;
   logic                        clear_busy;
   logic [COST_W-1:0]           best_next;
+  logic [COST_W-1:0]           hist_cut;
+  logic [COST_W-1:0]           lane_best [LANES];
   logic [9:0]                  evictions;
   logic                        store_busy;
-  logic                        banks_busy;
 
   // epsilon queue
   logic              eq_best_valid;
-  logic [3:0]        eq_best_bucket;
   logic              eq_pop_valid;
   logic              eq_pop_rsp_valid;
   logic [SLOT_W-1:0] eq_pop_rsp_slot;
@@ -179,6 +179,7 @@ module foehn_dec
   logic [1:0][LINE_W-1:0] rd_line;
   logic [1:0]            rd_last;
   logic [1:0]            rd_ready;
+  logic [1:0]            rd_pending;
   logic [1:0]            rd_data_valid;
   logic [1:0][255:0]     rd_data;
   logic                  fill_done_valid;
@@ -354,12 +355,39 @@ module foehn_dec
       .score_grant(score_grant[l]),
       .score_in(score_out[l]),
       .beam(run_cfg.beam),
+      .hist_cut(hist_cut),
+      .frame_start(frame_start),
+      .best(lane_best[l]),
       .upd_valid(upd_valid[l]),
       .upd(upd[l]),
       .upd_ready(upd_ready[l]),
       .busy(lane_busy[l]),
       .relax(lane_relax[l])
     );
+  end
+
+  // lowest cost of the frame over the lanes, two lanes a stage
+  logic [COST_W-1:0] best_pair [(LANES + 1) / 2];
+
+  always_ff @(posedge core_clk) begin
+    for (int i = 0; i < (LANES + 1) / 2; i++) begin
+      if ((2 * i + 1 < LANES) && (lane_best[(2 * i + 1) % LANES] < lane_best[2 * i])) begin
+        best_pair[i] <= lane_best[(2 * i + 1) % LANES];
+      end else begin
+        best_pair[i] <= lane_best[2 * i];
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    logic [COST_W-1:0] low;
+    low = best_pair[0];
+    for (int i = 1; i < (LANES + 1) / 2; i++) begin
+      if (best_pair[i] < low) begin
+        low = best_pair[i];
+      end
+    end
+    best_next <= low;
   end
 
   token_scheduler #(
@@ -390,10 +418,8 @@ module foehn_dec
     .pop_rsp_token(pop_rsp_token),
     .pop_rsp_live(pop_rsp_live),
     .store_busy(store_busy),
-    .banks_busy(banks_busy),
     .eq_pop_valid(eq_pop_valid),
     .eq_best_valid(eq_best_valid),
-    .eq_best_bucket(eq_best_bucket),
     .eq_pop_rsp_valid(eq_pop_rsp_valid),
     .eq_pop_rsp_slot(eq_pop_rsp_slot),
     .eq_pop_rsp_line(eq_pop_rsp_line),
@@ -418,6 +444,9 @@ module foehn_dec
     .rd_line(rd_line),
     .rd_last(rd_last),
     .rd_ready(rd_ready),
+    .rd_pending(rd_pending),
+    .fill_done_valid(fill_done_valid),
+    .fill_done_line(fill_done_line),
     .rd_data_valid(rd_data_valid),
     .rd_data(rd_data),
     .conf_valid(conf_valid),
@@ -484,10 +513,8 @@ module foehn_dec
     .frame_start(frame_start),
     .clear_start(clear_start),
     .clear_busy(clear_busy),
-    .best_next(best_next),
     .evictions(evictions),
-    .busy(store_busy),
-    .banks_busy(banks_busy)
+    .busy(store_busy)
   );
 
   eps_queue u_epsq (
@@ -501,7 +528,6 @@ module foehn_dec
     .push_state(push_state),
     .push_ready(push_ready),
     .best_valid(eq_best_valid),
-    .best_bucket(eq_best_bucket),
     .pop_valid(eq_pop_valid),
     .pop_rsp_valid(eq_pop_rsp_valid),
     .pop_rsp_slot(eq_pop_rsp_slot),
@@ -520,6 +546,7 @@ module foehn_dec
     .max_active(run_cfg.max_active),
     .beam(run_cfg.beam),
     .best_next(best_next),
+    .hist_cut(hist_cut),
     .inc_valid(hist_inc_valid),
     .inc_cost(hist_inc_cost),
     .dec_valid(hist_dec_valid),
@@ -557,6 +584,7 @@ module foehn_dec
     .rd_line(rd_line),
     .rd_last(rd_last),
     .rd_ready(rd_ready),
+    .rd_pending(rd_pending),
     .rd_data_valid(rd_data_valid),
     .rd_data(rd_data),
     .fill_done_valid(fill_done_valid),

@@ -24,6 +24,9 @@ module relax_lane
   input  logic [SCORE_W-1:0]     score_in,
 
   input  logic [COST_W-1:0]      beam,
+  input  logic [COST_W-1:0]      hist_cut,
+  input  logic                   frame_start,
+  output logic [COST_W-1:0]      best,
 
   output logic                   upd_valid,
   output update_t                upd,
@@ -86,6 +89,9 @@ module relax_lane
   logic [COST_W-1:0]  margin;
   logic               margin_fit;
   logic               beam_open;
+  logic [COST_W-1:0]  cut_margin;
+  logic               cut_fit;
+  logic               cut_open;
 
   // update queue
   update_t     out_entry [OUT_DEPTH-1];
@@ -116,6 +122,21 @@ module relax_lane
   logic        emit_pass;
   logic [COST_W-1:0] eps_cost;
   logic        eps_pass;
+  logic        emit_keep;
+  logic        eps_keep;
+  logic        pruned;
+  logic [COST_W-1:0] pruned_cost;
+  logic        emit_seen;
+  logic        eps_seen;
+  logic [COST_W-1:0] emit_seen_cost;
+  logic [COST_W-1:0] eps_seen_cost;
+  logic [COST_W-1:0] seen_low;
+  logic [3:0]  reserved;
+  logic        hold_valid;
+  logic        hold_load;
+  logic        hold_clk;
+  update_t     hold_update;
+  update_t     eps_update;
 
   assign arriving.src_state = arc_src_state;
   assign arriving.src_cost = arc_src_cost;
@@ -142,10 +163,14 @@ module relax_lane
   assign in_rd = emit_go;
   assign in_wr = arc_valid;
 
-  // Epsilon arcs add and test in the cycle they arrive. The scheduler sends
-  // one only while eps_room is high, which also keeps the score stages empty.
-  assign eps_room = (in_valid == 2'b00) & (stage_valid == 3'b000) & (out_count < 3'(OUT_DEPTH));
-  assign eps_slack = (in_valid == 2'b00) & (stage_valid == 3'b000) & (out_count < 3'(OUT_DEPTH - 2));
+  // Epsilon arcs add and test in the cycle they arrive. One that meets an
+  // emitting arc at the queue input waits in the hold register, so the
+  // scheduler sends one only while the hold is free and the queue has room
+  // for it beside every emitting arc that may be past its score request.
+  assign reserved = {1'b0, out_count} + {3'd0, stage_valid[0]} + {3'd0, stage_valid[1]} + {3'd0, stage_valid[2]}
+    + {3'd0, in_valid[0] & room};
+  assign eps_room = ~hold_valid & (reserved < 4'(OUT_DEPTH));
+  assign eps_slack = ~hold_valid & (reserved < 4'(OUT_DEPTH - 2));
   assign eps_cost = add_weight(eps_src_cost, eps_arc.weight);
 
   // cost + weight <= beam holds when cost + weight + ~beam has no carry out
@@ -162,6 +187,20 @@ module relax_lane
     fits[1] = fits[0] & (high[11:0] != 12'hFFF);
     fits[2] = fits[1] & (high[11:0] != 12'hFFE);
     eps_pass = (beam == COST_MAX) | fits[low[13:12]];
+  end
+
+  // the same test against the running cutoff, which prunes an arc that
+  // passed the beam
+  always_comb begin
+    logic [13:0] low;
+    logic [13:0] high;
+    logic [2:0]  fits;
+    low = {2'b00, eps_src_cost[11:0]} + {2'b00, eps_arc.weight[11:0]} + {2'b00, ~hist_cut[11:0]};
+    high = {2'b00, eps_src_cost[23:12]} + {10'd0, eps_arc.weight[15:12]} + {2'b00, ~hist_cut[23:12]};
+    fits[0] = high[13:12] == 2'b00;
+    fits[1] = fits[0] & (high[11:0] != 12'hFFF);
+    fits[2] = fits[1] & (high[11:0] != 12'hFFE);
+    eps_keep = (hist_cut == COST_MAX) | fits[low[13:12]];
   end
 
   // input fifo
@@ -245,6 +284,8 @@ module relax_lane
     score_q <= score_in;
     {margin_fit, margin} <= {1'b1, beam} - {1'b0, stage[1].part};
     beam_open <= beam == COST_MAX;
+    {cut_fit, cut_margin} <= {1'b1, hist_cut} - {1'b0, stage[1].part};
+    cut_open <= hist_cut == COST_MAX;
   end
 
   // The beam test of an emitting arc compares its score with what the beam
@@ -252,8 +293,17 @@ module relax_lane
   // beside the add instead of after it.
   assign emit_cost = add_weight(stage[2].part, score_q);
   assign emit_pass = beam_open | (margin_fit & (margin >= {8'h00, score_q}));
+  assign emit_keep = cut_open | (cut_fit & (cut_margin >= {8'h00, score_q}));
 
-  assign out_try = stage_valid[2] | eps_valid;
+  assign out_try = stage_valid[2] | hold_valid | eps_valid;
+
+  assign eps_update.dest = eps_arc.dest;
+  assign eps_update.slot = slot_hash(eps_arc.dest);
+  assign eps_update.cost = eps_cost;
+  assign eps_update.dest_eps = eps_arc.dest_eps;
+  assign eps_update.word_end = eps_arc.word_end;
+  assign eps_update.olabel = eps_arc.olabel;
+  assign eps_update.src = eps_src_state;
 
   always_comb begin
     out_wr = 1'b0;
@@ -265,17 +315,77 @@ module relax_lane
     out_new.olabel = stage[2].olabel;
     out_new.src = stage[2].src_state;
     if (stage_valid[2]) begin
-      out_wr = emit_pass;
+      out_wr = emit_pass & emit_keep;
+    end else if (hold_valid) begin
+      out_wr = 1'b1;
+      out_new = hold_update;
     end else if (eps_valid) begin
-      out_wr = eps_pass;
-      out_new.dest = eps_arc.dest;
-      out_new.slot = slot_hash(eps_arc.dest);
-      out_new.cost = eps_cost;
-      out_new.dest_eps = eps_arc.dest_eps;
-      out_new.word_end = eps_arc.word_end;
-      out_new.olabel = eps_arc.olabel;
-      out_new.src = eps_src_state;
+      out_wr = eps_pass & eps_keep;
+      out_new = eps_update;
     end
+  end
+
+  // arcs that passed the beam but not the running cutoff
+  assign pruned = (stage_valid[2] & emit_pass & ~emit_keep) | (eps_valid & eps_pass & ~eps_keep);
+  assign pruned_cost = (stage_valid[2] & emit_pass & ~emit_keep) ? emit_cost : eps_cost;
+
+  // lowest cost of every arc that passed the beam, pruned or not, taken a
+  // cycle late to keep the compare off the add
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      emit_seen <= 1'b0;
+      eps_seen <= 1'b0;
+    end else begin
+      emit_seen <= stage_valid[2] & emit_pass;
+      eps_seen <= eps_valid & eps_pass;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    emit_seen_cost <= emit_cost;
+    eps_seen_cost <= eps_cost;
+  end
+
+  always_comb begin
+    seen_low = best;
+    if (emit_seen && emit_seen_cost < seen_low) begin
+      seen_low = emit_seen_cost;
+    end
+    if (eps_seen && eps_seen_cost < seen_low) begin
+      seen_low = eps_seen_cost;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || frame_start) begin
+      best <= COST_MAX;
+    end else begin
+      best <= seen_low;
+    end
+  end
+
+  // epsilon hold, only for arcs that passed the beam
+  assign hold_load = eps_valid & stage_valid[2];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hold_valid <= 1'b0;
+    end else if (hold_load) begin
+      hold_valid <= eps_pass & eps_keep;
+    end else if (~stage_valid[2]) begin
+      hold_valid <= 1'b0;
+    end
+  end
+
+  clock_gate u_hold_gate (
+    .clk(clk),
+    .enable(hold_load | ~rst_n),
+    .test_enable(scan_en),
+    .gclk(hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    hold_update <= eps_update;
   end
 
   // The head of the update queue is a register of its own, so the store sees
@@ -297,7 +407,8 @@ module relax_lane
       relax <= 1'b0;
       room <= 1'b1;
     end else begin
-      room <= ({1'b0, in_flight} + {1'b0, out_count} + {3'b000, out_try} - {3'b000, out_take}) < 4'(OUT_DEPTH);
+      room <= ({1'b0, in_flight} + {1'b0, out_count} + {3'b000, stage_valid[2]} + {3'b000, hold_valid}
+        + {3'b000, eps_valid} - {3'b000, out_take}) < 4'(OUT_DEPTH);
       relax <= stage_valid[2] | eps_valid;
       if (head_load) begin
         upd_valid <= spare_rd | head_from_new;
@@ -341,7 +452,7 @@ module relax_lane
   end
 
   assign upd = head_update;
-  assign busy = (in_valid != 2'b00) | (stage_valid != 3'b000) | (out_count != '0);
+  assign busy = (in_valid != 2'b00) | (stage_valid != 3'b000) | (out_count != '0) | hold_valid;
 
   // epsilon arcs only into an idle lane with room
   property eps_into_room;
@@ -355,6 +466,13 @@ module relax_lane
     arc_valid |-> ~in_valid[1];
   endproperty
   assert property (fifo_never_overrun);
+
+  // a pruned arc costs more than the running cutoff
+  property pruned_above_cut;
+    @(posedge clk) disable iff (!rst_n)
+    pruned |-> (pruned_cost > hist_cut);
+  endproperty
+  assert property (pruned_above_cut);
 
   property queue_never_overrun;
     @(posedge clk) disable iff (!rst_n)

@@ -53,10 +53,8 @@ module token_store
   input  logic                            frame_start,
   input  logic                            clear_start,
   output logic                            clear_busy,
-  output logic [COST_W-1:0]               best_next,
   output logic [9:0]                      evictions,
-  output logic                            busy,
-  output logic                            banks_busy
+  output logic                            busy
 );
 
   // lane requests, with the start token on lane 0
@@ -364,34 +362,6 @@ module token_store
     end
   end
 
-  // lowest cost written into the next half, from the banks' creation events
-  logic [3:0][COST_W-1:0] best_pair;
-  logic [1:0][COST_W-1:0] best_quad;
-  logic [COST_W-1:0] best_all;
-  logic [BANKS-1:0][COST_W-1:0] written;
-
-  for (genvar b = 0; b < BANKS; b++) begin : events
-    assign written[b] = hist_inc_valid[b] ? hist_inc_cost[b] : COST_MAX;
-  end
-
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < 4; i++) begin
-      best_pair[i] <= written[2 * i] < written[2 * i + 1] ? written[2 * i] : written[2 * i + 1];
-    end
-    for (int i = 0; i < 2; i++) begin
-      best_quad[i] <= best_pair[2 * i] < best_pair[2 * i + 1] ? best_pair[2 * i] : best_pair[2 * i + 1];
-    end
-    best_all <= best_quad[0] < best_quad[1] ? best_quad[0] : best_quad[1];
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n || frame_start) begin
-      best_next <= COST_MAX;
-    end else if (best_all < best_next) begin
-      best_next <= best_all;
-    end
-  end
-
   // evictions in the frame, saturating
   logic [3:0] evict_count;
   logic [3:0] evict_sum;
@@ -434,7 +404,6 @@ module token_store
   end
 
   assign busy = bank_busy != '0 || busy_tail != 4'd0 || rec_valid;
-  assign banks_busy = bank_busy != '0;
 
   // label slots are taken only when free and all come back once the banks are idle
   label_slot_free: assert property (@(posedge clk) disable iff (!rst_n)

@@ -3,6 +3,7 @@
 module foehn_tb;
   import foehn_model::*;
   import foehn_workload::*;
+  import foehn_monitor::*;
 
   localparam bit [39:0] WFST_BASE = 40'h10_0000_0000;
   localparam bit [39:0] WFST_STEP = 40'h00_0100_0000;
@@ -162,12 +163,99 @@ module foehn_tb;
     .ring_w_out
   );
 
+  // Filled by the probes bound into the design (foehn_probes.sv). The fields
+  // that come from inside RTL modules stay zero in a netlist, where
+  // internal_probes and best_known stay low.
+  probe_t probe = '0;
+  bit internal_probes = 1'b0;
+  bit best_known = 1'b0;
+  bit [23:0] design_best;
+  bit [23:0] design_cutoff;
+
+  // token store image from the macro pins
+  bit [63:0] token_shadow[BANKS][256] = '{default: '{default: '0}};
+  longint last_read[BANKS][256] = '{default: '{default: -1000}};
+  bit cleared[BANKS][256] = '{default: '{default: 1'b0}};
+  int inq_sets[int];
+  int zero_run[BANKS] = '{default: 0};
+  longint last_zero_write = 0;
+  longint seed_gaps[$];
+  bit [7:0] bank3_reads[$];
+
+  // arc cache macro pairs in the current cycle
+  bit [1:0] pair_written = '0;
+  bit [1:0] pair_walk_read = '0;
+  longint fill_beside_walk = 0;
+
+  localparam int EPS_FIRST_ROW = 224;
+  localparam int SEED_GAP = 8;
+
+  function automatic void token_access(int bank, bit write, bit [7:0] row, bit [63:0] data);
+    bit [63:0] old;
+    bit [9:0] slot;
+    old = token_shadow[bank][row];
+    slot = {row[6:0], 3'(bank)};
+    if (!write) begin
+      last_read[bank][row] = cycle;
+      if (bank == 3)
+        bank3_reads.push_back(row);
+      return;
+    end
+    token_shadow[bank][row] = data;
+    if (data == '0) begin
+      cleared[bank][row] = 1'b1;
+      zero_run[bank]++;
+      last_zero_write = cycle;
+      return;
+    end
+
+    // start token after a clear
+    foreach (zero_run[b])
+      if (zero_run[b] >= 256) begin
+        seed_gaps.push_back(cycle - last_zero_write);
+        break;
+      end
+    foreach (zero_run[b])
+      zero_run[b] = 0;
+
+    // Update write-back within 5 cycles of the grant, which is 4 after the read.
+    if (cycle - last_read[bank][row] > 4)
+      fail($sformatf("token bank %0d row %0d written %0d cycles after its last read", bank, row,
+                     cycle - last_read[bank][row]));
+
+    // The in-queue bit set is a push. Across a core reset the design runs on for the cycles of
+    // its reset synchronizer, so pushes are counted again from the release.
+    if (!in_reset && data[54] && !(old[55] && old[63:56] == data[63:56] && old[54]))
+      inq_sets[int'(slot)] = inq_sets.exists(int'(slot)) ? inq_sets[int'(slot)] + 1 : 1;
+  endfunction
+
+  function automatic void queue_write(bit [9:0] slot);
+    if (in_reset)
+      return;
+    if (!inq_sets.exists(int'(slot)) || inq_sets[int'(slot)] == 0)
+      fail($sformatf("slot %0d entered the queue without its in-queue bit set", slot));
+    else
+      inq_sets[int'(slot)]--;
+  endfunction
+
+  function automatic void cache_access(int macro_index, bit write, bit [7:0] row);
+    if (write)
+      pair_written[macro_index / 2] = 1'b1;
+    else if (row < EPS_FIRST_ROW)
+      pair_walk_read[macro_index / 2] = 1'b1;
+  endfunction
+
+  function automatic bit [63:0] token_word(int bank, bit [7:0] row);
+    return token_shadow[bank][row];
+  endfunction
+
   typedef struct {
     bit final_pass;
     int utterance;
     int frame;
     longint from;
     bit in_sync;
+    frame_record_t phases;
   } sample_t;
 
   string test_name;
@@ -177,6 +265,7 @@ module foehn_tb;
   longint deadline = 0;
   line_memory image;
   decoder_model model;
+  phase_monitor phases = new();
 
   // monitor state
   bit in_reset = '0;
@@ -229,6 +318,11 @@ module foehn_tb;
   int workload_kept[int];
   int workload_evictions[int];
   int compared_kept = 0;
+  bit [39:0] held_lines_base = '1;
+  int held_lines_utterance = -1;
+  int held_lines_reads = 0;
+  int compared_stores = 0;
+  frame_record_t workload_phases[int];
   int compared_record_frames = 0;
   int compared_records = 0;
 
@@ -336,8 +430,8 @@ module foehn_tb;
         foreach (model.utterances[i].frames[f]) begin
           frame_result fr;
           fr = model.utterances[i].frames[f];
-          $display("model %s utterance %0d frame %0d: kept %0d next %0d relaxations %0d+%0d evictions %0d possible %0d records %0d dropped %0d confirmed %0d",
-                   model.name, i, f, fr.kept, fr.next_live, fr.relax_emit, fr.relax_eps, fr.evictions, fr.evict_possible,
+          $display("model %s utterance %0d frame %0d: kept %0d next %0d relaxations %0d+%0d pruned %0d evictions %0d possible %0d records %0d dropped %0d confirmed %0d",
+                   model.name, i, f, fr.kept, fr.next_live, fr.relax_emit, fr.relax_eps, fr.pruned, fr.evictions, fr.evict_possible,
                    fr.records_allocated, fr.records_dropped, fr.confirmed.size());
         end
   endfunction
@@ -356,7 +450,7 @@ module foehn_tb;
     return 1'b0;
   endfunction
 
-  // lines of states expanded or queued near this frame
+  // lines of states expanded, reached or queued near this frame
   function automatic void check_fetch(bit [39:0] address);
     utterance_result u;
     u = current_utterance();
@@ -378,7 +472,7 @@ module foehn_tb;
         continue;
       if (offset < EPS_OFFSET) begin
         state = int'(offset >> 5);
-        if (state < 65536 && fr.kept_states.exists(state))
+        if (state < 65536 && (fr.kept_states.exists(state) || fr.next_states.exists(state)))
           return;
       end else if (offset < 2 * EPS_OFFSET) begin
         state = int'((offset - EPS_OFFSET) >> 5);
@@ -420,8 +514,92 @@ module foehn_tb;
     sample.frame = frame_index;
     sample.from = cycle + 4;
     sample.in_sync = in_sync;
+    sample.phases = phases.frame_end(utterance_index, frame_index, cycle);
+    check_queue_empty(frame_index);
     samples.push_back(sample);
     frame_index++;
+  endfunction
+
+  function automatic void check_store_clear();
+    int left;
+    left = 0;
+    for (int b = 0; b < BANKS; b++)
+      for (int row = 0; row < 256; row++)
+        if (!cleared[b][row] || token_word(b, 8'(row)) != '0)
+          left++;
+    if (left != 0)
+      fail($sformatf("%0d token words not cleared after a core reset", left));
+  endfunction
+
+  // best, cutoff, pruned arcs and the kept tokens of the next half, against the model
+  // At a frame end every push has entered the queue, every entry has been popped, and no slot
+  // of the next half is marked queued.
+  function automatic void check_queue_empty(int frame);
+    bit [7:0] tag;
+    int half;
+    tag = 8'(frame + 1);
+    half = (frame + 1) % 2;
+    foreach (inq_sets[slot])
+      if (inq_sets[slot] != 0)
+        fail($sformatf("utterance %0d frame %0d: slot %0d had its in-queue bit set without a queue entry",
+                       utterance_index, frame, slot));
+    inq_sets.delete();
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      bit [63:0] word;
+      word = token_word(slot % 8, {1'(half), 7'(slot / 8)});
+      if (word[55] && word[63:56] == tag && word[54])
+        fail($sformatf("utterance %0d frame %0d: slot %0d still queued after the frame", utterance_index, frame,
+                       slot));
+    end
+  endfunction
+
+  function automatic void check_next_frame(sample_t sample, frame_result fr);
+    bit exact;
+    bit [23:0] cutoff_now;
+    bit [7:0] tag;
+    int half;
+    tag = 8'(sample.frame + 1);
+    half = (sample.frame + 1) % 2;
+    cutoff_now = design_cutoff;
+    if (best_known && sample.phases.pruned != 0 && sample.phases.pruned_least <= cutoff_now)
+      fail($sformatf("utterance %0d frame %0d: an arc of cost %0d pruned, cutoff %0d", sample.utterance, sample.frame,
+                     sample.phases.pruned_least, cutoff_now));
+    if (!in_sync)
+      return;
+    if (best_known && design_best != fr.best_next)
+      fail($sformatf("utterance %0d frame %0d: best(f+1) %0d, model %0d", sample.utterance, sample.frame,
+                     design_best, fr.best_next));
+    exact = sample_values[1] == 0 && fr.evictions == 0;
+    if (!exact)
+      return;
+    if (best_known && cutoff_now != fr.cutoff_next)
+      fail($sformatf("utterance %0d frame %0d: cutoff(f+1) %0d, model %0d", sample.utterance, sample.frame,
+                     cutoff_now, fr.cutoff_next));
+    begin
+      bit [23:0] found[int];
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        bit [63:0] word;
+        bit [23:0] cost;
+        int state;
+        word = token_word(slot % 8, {1'(half), 7'(slot / 8)});
+        cost = word[23:0];
+        state = int'(word[39:24]);
+        if (!word[55] || word[63:56] != tag)
+          continue;
+        if (cost <= fr.cutoff_next)
+          found[state] = cost;
+      end
+      foreach (found[state])
+        if ((!fr.kept_next.exists(state) || fr.kept_next[state] != found[state]))
+          fail($sformatf("utterance %0d frame %0d: state %0d kept at cost %0d, model %s", sample.utterance,
+                         sample.frame, state, found[state],
+                         fr.kept_next.exists(state) ? $sformatf("%0d", fr.kept_next[state]) : "none"));
+      foreach (fr.kept_next[state])
+        if (!found.exists(state))
+          fail($sformatf("utterance %0d frame %0d: state %0d at cost %0d missing from the store", sample.utterance,
+                         sample.frame, state, fr.kept_next[state]));
+      compared_stores++;
+    end
   endfunction
 
   function automatic void check_frame_figures(sample_t sample);
@@ -436,6 +614,9 @@ module foehn_tb;
     dut_kept[f] = sample_values[0];
     dut_evictions[f] = sample_values[1];
     dut_misses[f] = sample_values[2];
+    if (model == workload_model && sample.utterance == workload_utterance)
+      workload_phases[f] = sample.phases;
+    check_next_frame(sample, fr);
     if (planned_misses.exists(sample.utterance) && planned_misses[sample.utterance].exists(f) &&
         sample_values[2] != planned_misses[sample.utterance][f])
       fail($sformatf("utterance %0d frame %0d: %0d epsilon misses, %0d expected", sample.utterance, f,
@@ -632,6 +813,8 @@ module foehn_tb;
       check_records(u, 1'b0);
     u_bp.written.delete();
     u_arc.fetched.delete();
+    phases.reset();
+    inq_sets.delete();
     samples.delete();
     sample_have = '0;
     done_pending = 1'b0;
@@ -644,6 +827,13 @@ module foehn_tb;
 
   always @(negedge core_clk) begin
     cycle++;
+    if (core_rst_n && !in_reset)
+      phases.step(probe, cycle);
+    for (int q = 0; q < 2; q++)
+      if (pair_written[q] && pair_walk_read[1 - q])
+        fill_beside_walk++;
+    pair_written = '0;
+    pair_walk_read = '0;
     if (!core_rst_n) begin
       if (!in_reset) begin
         in_reset = 1'b1;
@@ -666,6 +856,7 @@ module foehn_tb;
         seen_bready = 1'b0;
         previous_frame = 8'd0;
         previous_done = 1'b0;
+        inq_sets.delete();
       end
       monitor_step();
     end
@@ -686,6 +877,9 @@ module foehn_tb;
       fail("status_error set");
 
     while (u_arc.fetched.size() != 0) begin
+      if (utterance_index == held_lines_utterance && frame_index >= 3 &&
+          u_arc.fetched[0] >= held_lines_base + EPS_OFFSET && u_arc.fetched[0] < held_lines_base + 2 * EPS_OFFSET)
+        held_lines_reads++;
       since_frame_reads.push_back(u_arc.fetched[0]);
       check_fetch(u_arc.fetched.pop_front());
     end
@@ -941,12 +1135,29 @@ module foehn_tb;
     u_bp.response_delay = 10;
     c.bp_base = BP_BASE + 5 * BP_STEP;
     restart_after_reset(utterance_stream(c, random, 6, 0, 2500), "after third reset", 10);
+
+    // alone, with nothing after it: both halves of the store are cleared all the same
+    core_reset_assert();
+    foreach (cleared[b, row])
+      cleared[b][row] = 1'b0;
+    core_reset_release(5);
+    wait_cycles(400);
+    check_store_clear();
+
+    // pops running beside the walk
+    c.bp_base = BP_BASE + 6 * BP_STEP;
+    send(utterance_stream(c, random, 10, 0, 2500));
+    wait_for_reset_point(4);
+    c.bp_base = BP_BASE + 7 * BP_STEP;
+    restart_after_reset(utterance_stream(c, random, 6, 0, 2500), "after fourth reset", 4);
   endtask
 
   function automatic bit reset_point(int kind);
     case (kind)
       1: return u_bp.mid_burst && u_arc.outstanding.size() != 0 && u_source.mid_frame;
       2: return frame_index >= 3 && u_arc.outstanding.size() >= 2 && u_source.mid_frame && u_bp.error_responses_taken != 0;
+      4: return frame_index >= 2 && u_arc.outstanding.size() != 0 && u_source.mid_frame &&
+                (internal_probes ? probe.walk && probe.pops_busy : cycle - frame_end_at[frame_index - 1] >= 150);
       default: return u_bp.responses_pending() && frame_index >= 2;
     endcase
   endfunction
@@ -959,8 +1170,9 @@ module foehn_tb;
     done_before = done_count;
     while (cycle < limit_cycle && done_count == done_before && !reset_point(kind))
       @(negedge core_clk);
-    $display("core reset %0d at frame %0d: burst half sent %0d, reads outstanding %0d, frame half loaded %0d, write responses pending %0d",
-             kind, frame_index, u_bp.mid_burst, u_arc.outstanding.size(), u_source.mid_frame, u_bp.responses_pending());
+    $display("core reset %0d at frame %0d: burst half sent %0d, reads outstanding %0d, frame half loaded %0d, write responses pending %0d, walk %0d, pops %0d",
+             kind, frame_index, u_bp.mid_burst, u_arc.outstanding.size(), u_source.mid_frame, u_bp.responses_pending(),
+             probe.walk, probe.pops_busy);
     if (!reset_point(kind))
       fail($sformatf("core reset %0d: the traffic to cut was not seen", kind));
     core_reset_assert();
@@ -986,6 +1198,22 @@ module foehn_tb;
     begin_segment("ring reset");
     random = new(64'(seed) + 3);
     send(utterance_stream(make_settings(20000, 8000, 9, WFST_BASE, BP_BASE, 350, members[0]), random, 12, 0, 2500));
+
+    // first while pops run beside the walk
+    begin
+      longint limit_cycle;
+      limit_cycle = cycle + 20000;
+      while (cycle < limit_cycle && !(frame_index >= 2 && (internal_probes ? probe.walk && probe.pops_busy :
+                                                               cycle - frame_end_at[frame_index - 1] >= 150)))
+        @(negedge core_clk);
+      if (!internal_probes)
+        $display("ring reset at frame %0d, 150 cycles into it", frame_index);
+      else if (probe.walk && probe.pops_busy)
+        $display("ring reset at frame %0d with pops beside the walk", frame_index);
+      else
+        fail("ring reset: no cycle with pops beside the walk");
+      ring_reset(int'(random.range(2, 9)));
+    end
     for (int i = 0; i < 4; i++) begin
       wait_cycles(int'(random.range(600, 2000)));
       ring_reset(int'(random.range(2, 9)));
@@ -1036,8 +1264,10 @@ module foehn_tb;
     check_replacement(model.utterances[2], named);
     wait_done(3, 120000);
 
-    // epsilon lines fetched at the push, with a short read latency so that every fill lands
-    // before the closure; only B, whose line A holds pinned, misses
+    // Epsilon lines fetched at the push and kept. Pops run beside the walk, so a pop in frame 2
+    // may come before its first fill lands, but from frame 3 on the four lines are held and A
+    // and B, on one direct-mapped index, must not evict each other: no miss, and no epsilon line
+    // read again.
     u_arc.latency = 8;
     u_arc.latency_spread = 0;
     named.delete();
@@ -1052,11 +1282,16 @@ module foehn_tb;
       scores[2] = 0;
       scores[3] = (f < 2) ? 16'hFFFF : 16'd0;
       s.frame(scores);
-      planned_misses[3][f] = (f < 2) ? 0 : 1;
+      if (f != 2)
+        planned_misses[3][f] = 0;
     end
     s.configure(8'h80, make_settings(0, 0, 0, 0, 0, 0, 0));
+    held_lines_base = WFST_BASE + 3 * WFST_STEP;
+    held_lines_utterance = 3;
     send(s);
     wait_done(4, 20000);
+    if (held_lines_reads != 0)
+      fail($sformatf("prefetch case: %0d epsilon lines read again from frame 3 on", held_lines_reads));
     u_arc.latency = 60;
     u_arc.latency_spread = 20;
   endtask
@@ -1219,6 +1454,104 @@ module foehn_tb;
     wait_done(1, 400000);
   endtask
 
+  // The start state's four arcs reach token bank 3 together in frame 0, the first lane updates
+  // that the bank arbitrates after the reset. The lanes take them in arc order, and the bank in
+  // round robin from lane 0, so it reads their rows in arc order.
+  function automatic void check_first_grants(int start);
+    bit [255:0] line;
+    bit [7:0] expected[$];
+    bit [7:0] seen[$];
+    line = image.read(WFST_BASE + {start[15:0], 5'd0});
+    for (int j = 0; j < 4; j++) begin
+      arc_t arc;
+      bit [9:0] slot;
+      arc = line[64*j +: 64];
+      slot = slot_hash(arc.dest);
+      if (arc.valid && slot[2:0] == 3'd3)
+        expected.push_back({1'b1, slot[9:3]});
+    end
+    foreach (bank3_reads[i])
+      if (seen.size() < expected.size())
+        foreach (expected[j])
+          if (bank3_reads[i] == expected[j] && !(bank3_reads[i] inside {seen}))
+            seen.push_back(bank3_reads[i]);
+    if (expected.size() != 4 || seen != expected)
+      fail($sformatf("token bank 3 read rows %p of the start state's arcs, arc order %p", seen, expected));
+  endfunction
+
+  // DR-19: the running cutoff closes at 79 before the cheapest arcs of frame 3 arrive, and
+  // best(4) must still be the cheapest arc, which the per-frame check compares.
+  task automatic run_one_bin();
+    graph g;
+    int start;
+    rng random;
+    stream s;
+    bit [15:0] scores[];
+    frame_result fr;
+    int first;
+    random = new(64'(seed) + 71);
+    g = one_bin_graph(64'(seed), WFST_BASE, start);
+    g.write(image);
+    begin_segment("one bin");
+    s = new();
+    s.configure(8'h7F, make_settings(100000, 100000, 4, WFST_BASE, BP_BASE, 100, start));
+    for (int f = 0; f < 6; f++) begin
+      random_scores(random, 0, 3000, scores);
+      scores[0] = 0;
+      s.frame(scores);
+    end
+    s.configure(8'h80, make_settings(0, 0, 0, 0, 0, 0, 0));
+    bank3_reads.delete();
+    send(s);
+    fr = model.utterances[0].frames[3];
+    if (fr.best_next != 80 || fr.cutoff_next != 79 || fr.pruned < 64 || model.utterances[0].frames[4].kept != 0)
+      fail($sformatf("one-bin case: the model gives best %0d, cutoff %0d, %0d pruned, %0d kept", fr.best_next,
+                     fr.cutoff_next, fr.pruned, model.utterances[0].frames[4].kept));
+    first = phases.frames.size();
+    wait_done(1, 30000);
+    for (int i = first; i < phases.frames.size(); i++)
+      $display("one bin frame %0d: %0d arcs pruned, the cheapest at %0d", phases.frames[i].frame,
+               phases.frames[i].pruned, phases.frames[i].pruned_least);
+    check_first_grants(start);
+  endtask
+
+  // Re-pushes during the walk. The monitor checks one queue entry for each slot and an empty
+  // queue at every frame end, and the frame checks compare the kept tokens; the case itself must
+  // push a popped slot again during the walk in every frame from 3 on.
+  task automatic run_repush();
+    graph g;
+    int start;
+    int first;
+    rng random;
+    stream s;
+    bit [15:0] scores[];
+    random = new(64'(seed) + 81);
+    g = repush_graph(64'(seed), WFST_BASE, start);
+    g.write(image);
+    begin_segment("re-push");
+    first = phases.frames.size();
+    s = new();
+    s.configure(8'h7F, make_settings(100000, 100000, 6, WFST_BASE, BP_BASE, 1023, start));
+    for (int f = 0; f < 8; f++) begin
+      random_scores(random, 0, 3000, scores);
+      scores[0] = 0;
+      s.frame(scores);
+    end
+    s.configure(8'h80, make_settings(0, 0, 0, 0, 0, 0, 0));
+    bank3_reads.delete();
+    send(s);
+    wait_done(1, 40000);
+    check_first_grants(start);
+    for (int i = first; i < phases.frames.size(); i++) begin
+      frame_record_t r;
+      r = phases.frames[i];
+      $display("re-push frame %0d: %0d cycles, %0d pops, %0d repeated, %0d pushed again during the walk", r.frame,
+               r.cycles, r.pops, r.repeated_pops, r.walk_repushes);
+      if (internal_probes && r.frame >= 3 && r.walk_repushes == 0)
+        fail($sformatf("re-push frame %0d: no slot pushed again during the walk after its pop", r.frame));
+    end
+  endtask
+
   // Every frame from 5 on repeats the last, and one resource carries all of its work: token
   // bank 3, with the walk and two port cycles for each update at most, or one score column, with
   // one read a cycle. A lane that waits on an unfair arbiter stalls the arcs sent to the others,
@@ -1295,6 +1628,25 @@ module foehn_tb;
                u.frames[f].kept, workload_evictions[f], workload_misses[f],
                workload_beats_at[f] - workload_beats_at[f - 1]);
     end
+    begin
+      frame_record_t total;
+      longint repeated;
+      longint design_relaxations;
+      repeated = 0;
+      design_relaxations = 0;
+      for (int f = 2; f < frames; f++)
+        if (workload_phases.exists(f)) begin
+          repeated += workload_phases[f].repeated_pops;
+          design_relaxations += workload_phases[f].relaxations;
+        end
+      total = phases.report(workload_utterance, 2);
+      $display("%0d cycles with a walk read on one arc macro pair and a fill on the other", fill_beside_walk);
+      if (fill_beside_walk == 0)
+        fail("no walk read of an arc macro pair beside a fill of the other");
+      $display("FIGURE relax_design %0d", design_relaxations);
+      $display("FIGURE relax_model %0d", relaxations);
+      $display("FIGURE repeated_pops %0d", repeated);
+    end
     $display("FIGURE relax_per_cycle %0.3f", real'(relaxations) / real'(span));
     $display("FIGURE arc_read_busy %0.3f", real'(beats) / real'(span));
     $display("FIGURE eps_misses %0d", misses);
@@ -1302,11 +1654,14 @@ module foehn_tb;
   endfunction
 
   function automatic void finish_run();
-    errors += u_source.errors + u_arc.errors + u_bp.errors + u_ring.errors;
+    errors += u_source.errors + u_arc.errors + u_bp.errors + u_ring.errors + phases.errors;
+    foreach (seed_gaps[i])
+      if (seed_gaps[i] < SEED_GAP)
+        fail($sformatf("start token written %0d cycles after the clear's last write", seed_gaps[i]));
     if (u_ring.checks == 0)
       fail("ring never checked");
-    $display("%0d cycles, %0d utterances done, %0d frames and %0d record frames (%0d records) compared exactly",
-             cycle, done_count, compared_kept, compared_record_frames, compared_records);
+    $display("%0d cycles, %0d utterances done, %0d frames and %0d record frames (%0d records) compared exactly, %0d next halves compared",
+             cycle, done_count, compared_kept, compared_record_frames, compared_records, compared_stores);
     $display("%0d lines read, at most %0d outstanding, %0d records written, %0d ring cycles checked", u_arc.reads,
              u_arc.most_outstanding, u_bp.records, u_ring.checks);
     $display("FIGURE cycles %0d", cycle);
@@ -1376,6 +1731,14 @@ module foehn_tb;
       "pressure": begin
         deadline = 100000;
         run_pressure();
+      end
+      "one_bin": begin
+        deadline = 30000;
+        run_one_bin();
+      end
+      "repush": begin
+        deadline = 40000;
+        run_repush();
       end
       "long": begin
         deadline = 250000;
