@@ -228,14 +228,15 @@ check-floorplan: $(PLACED_DB) $(SYNTH)/synth.v scripts/check_floorplan.tcl scrip
 	  $(call layout,scripts/check_floorplan.tcl,$(CHECKS)/floorplan.log))
 
 # a macro turned R180, score_valid on the south half of the east edge, a
-# cell inside a macro keep-out and a chain cut in the middle
+# ring input on the south half of the west edge, a cell inside a macro
+# keep-out and a chain cut in the middle
 check-floorplan-selftest: $(PLACED_DB) $(SYNTH)/synth.v scripts/check_floorplan.tcl scripts/damage_layout.tcl
 	@mkdir -p $(CHECKS)/damaged
-	IN_DB=$(PLACED_DB) OUT_DB=$(CHECKS)/damaged/floorplan DAMAGE="rotate_macro move_pin crowd_macro cut_chain" \
+	IN_DB=$(PLACED_DB) OUT_DB=$(CHECKS)/damaged/floorplan DAMAGE="rotate_macro move_pin move_ring_pin crowd_macro cut_chain" \
 	  $(call layout,scripts/damage_layout.tcl,$(CHECKS)/damaged/floorplan.log) > /dev/null
 	$(call expect_failure,floorplan_selftest,IN_DB=$(CHECKS)/damaged/floorplan.odb SYNTH_NETLIST=$(SYNTH)/synth.v \
 	  $(call layout,scripts/check_floorplan.tcl,$(CHECKS)/floorplan_selftest.log),\
-	  "macro.orientation" "pin.sides" "macro.keep-outs" "scan.chains")
+	  "macro.orientation" "pin.sides" "ring.pins" "macro.keep-outs" "scan.chains")
 
 # equivalence of the placed netlist with the RTL. The checker refuses paths
 # through a link and inputs in its own folder, so it runs in the real folder

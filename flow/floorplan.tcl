@@ -30,18 +30,15 @@ foreach inst [$block getInsts] {
   }
 }
 
-# core of 2:1, long side west to east, at 47% utilization with scan included.
-# It is rounded to an even number of rows and to whole sites.
+# The outline was fixed at RTL freeze from the frozen netlist and no longer
+# follows it. Core height is an even number of rows and its width whole
+# sites; utilization on this outline is reported only.
 
-set utilization 0.47
-set site_width 0.054
-set row_height 0.27
-set core_area [expr {($cell_area + $scan_growth + $macro_area) / $utilization}]
-set core_height [expr {round(sqrt($core_area / 2.0) / $row_height / 2) * 2 * $row_height}]
-set core_width [expr {round($core_area / $core_height / $site_width) * $site_width}]
+set die_width 445.554
+set die_height 224.640
 set margin 2.16
-set die_width [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin}]
+set core_width [expr {$die_width - 2 * $margin}]
+set core_height [expr {$die_height - 2 * $margin}]
 
 initialize_floorplan \
   -die_area [list 0 0 $die_width $die_height] \

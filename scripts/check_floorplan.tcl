@@ -37,10 +37,11 @@ foreach inst [$block getInsts] {
   }
 }
 
-# starting utilization: the synthesized standard cells, scan flops in place
-# of plain ones, and the macros, over the core. Cells that layout added
-# (port and repair buffers, taps, ties, the scan enable tree) are left out,
-# so only instances named in the synthesized netlist count.
+# utilization: the synthesized standard cells, scan flops in place of plain
+# ones, and the macros, over the fixed core. It is reported, as the outline
+# no longer follows the netlist. Cells that layout added (port and repair
+# buffers, taps, ties, the scan enable tree) are left out, so only instances
+# named in the synthesized netlist count.
 
 set synthesized [dict create]
 set netlist [open $::env(SYNTH_NETLIST)]
@@ -74,17 +75,24 @@ foreach inst [$block getInsts] {
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 set placed_utilization [expr {100.0 * ($all_cell_area + $macro_area) / $core_area}]
-verdict [expr {abs($utilization - 47.0) <= 1.0 && $found > 0}] [format \
-  "starting utilization %.2f%% (47 +-1; %d of %d synthesized cells %.1f um2, macros %.1f um2, core %.1f um2; with layout cells %.2f%%)" \
+puts [format "utilization %.2f%% on the fixed core (%d of %d synthesized cells %.1f um2, macros %.1f um2, core %.1f um2; with layout cells %.2f%%)" \
   $utilization $found [dict size $synthesized] $cell_area $macro_area $core_area $placed_utilization]
+verdict [expr {$found > 0}] [format "synthesized cells found in the layout: %d" $found]
 
-# outline
+# outline: the die and core fixed at RTL freeze, 2:1 west to east
 
-set die_aspect [expr {double([$die dx]) / [$die dy]}]
-set core_aspect [expr {double([$core dx]) / [$core dy]}]
-verdict [expr {$die_aspect >= 1.9 && $die_aspect <= 2.1}] [format \
-  "outline aspect %.3f (1.9 to 2.1, west to east; die %.3f x %.3f um, core %.3f x %.3f um, core aspect %.3f)" \
-  $die_aspect [microns [$die dx]] [microns [$die dy]] [microns [$core dx]] [microns [$core dy]] $core_aspect]
+set die_width [microns [$die dx]]
+set die_height [microns [$die dy]]
+set margins [list [expr {[microns [$core xMin]] - [microns [$die xMin]]}] [expr {[microns [$core yMin]] - [microns [$die yMin]]}] \
+  [expr {[microns [$die xMax]] - [microns [$core xMax]]}] [expr {[microns [$die yMax]] - [microns [$core yMax]]}]]
+set fixed [expr {abs($die_width - 445.554) < 0.0005 && abs($die_height - 224.640) < 0.0005}]
+foreach margin $margins {
+  set fixed [expr {$fixed && abs($margin - 2.16) < 0.0005}]
+}
+set die_aspect [expr {$die_width / $die_height}]
+verdict [expr {$fixed && $die_aspect >= 1.9 && $die_aspect <= 2.1}] [format \
+  "outline: die %.3f x %.3f um (fixed 445.554 x 224.640), core %.3f x %.3f um, margins %s um (fixed 2.16), aspect %.3f" \
+  $die_width $die_height [microns [$core dx]] [microns [$core dy]] [join [lmap margin $margins {format %.3f $margin}] /] $die_aspect]
 
 # macro keep-outs: a halo set on the macro, else the margins by which the
 # tap step cuts the rows around every macro
@@ -209,6 +217,34 @@ verdict [expr {![llength $misplaced]}] [format \
   "pin sides: %d west, %d east (north half), %d north, %d misplaced%s" \
   [dict get $counts west] [dict get $counts east] [dict get $counts north] [llength $misplaced] \
   [expr {[llength $misplaced] ? " ([listed $misplaced])" : ""}]]
+
+# ring pins over the north half of both edges, at matching heights, so the
+# south half of the east edge stays free for the moved read port
+
+set die_middle [expr {([$die yMin] + [$die yMax]) / 2}]
+set ring_low {}
+set ring_count 0
+set lowest ""
+foreach bterm [$block getBTerms] {
+  if {![regexp {^ring_(e|w)_(in|out)\[} [$bterm getName]]} {
+    continue
+  }
+  incr ring_count
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {$lowest eq "" || [$box yMin] < $lowest} {
+        set lowest [$box yMin]
+      }
+      if {[$box yMin] < $die_middle} {
+        lappend ring_low "[$bterm getName] at y [format %.3f [microns [$box yMin]]]"
+      }
+    }
+  }
+}
+verdict [expr {$ring_count == 1088 && ![llength $ring_low]}] [format \
+  "ring pins: %d of 1088 ports, %d below the middle of the edge (y %.3f um), lowest at y %s um%s" \
+  $ring_count [llength $ring_low] [microns $die_middle] [expr {$lowest eq "" ? "none" : [format %.3f [microns $lowest]]}] \
+  [expr {[llength $ring_low] ? " ([listed $ring_low])" : ""}]]
 
 # scan chains
 

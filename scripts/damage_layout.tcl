@@ -33,6 +33,23 @@ foreach fault $::env(DAMAGE) {
       $bpin setPlacementStatus PLACED
       puts "damage: score_valid moved to the east edge at y [microns $y]"
     }
+    move_ring_pin {
+      # ring_e_in[0] down to the south half of the west edge
+      set bterm [$block findBTerm {ring_e_in[0]}]
+      set bpin [lindex [$bterm getBPins] 0]
+      set box [lindex [$bpin getBoxes] 0]
+      set layer [$box getTechLayer]
+      set die [$block getDieArea]
+      set y [expr {[$die yMin] + [$die dy] / 4}]
+      set height [expr {[$box yMax] - [$box yMin]}]
+      set left [$box xMin]
+      set right [$box xMax]
+      odb::dbBPin_destroy $bpin
+      set bpin [odb::dbBPin_create $bterm]
+      odb::dbBox_create $bpin $layer $left $y $right [expr {$y + $height}]
+      $bpin setPlacementStatus PLACED
+      puts "damage: ring_e_in\[0\] moved down the west edge to y [microns $y]"
+    }
     crowd_macro {
       # one cell beside the first macro, inside its keep-out
       foreach inst [$block getInsts] {
