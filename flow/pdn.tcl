@@ -14,7 +14,10 @@ set_voltage_domain -name Core -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains Core -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 2.04 -pitch 4.32 -offset 1.08
+# The M5 straps are 0.216 um wide, not the 0.12 of the narrowest: each epsilon
+# queue register file draws about 6.7 mW through the two straps of each net
+# over its 8.4 um width, which left 3.6% of drop on VSS at 0.12.
+add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 1.944 -pitch 4.32 -offset 1.08
 add_pdn_stripe -grid core -layer M8 -width $m8_strap_width -spacing [expr {$m8_strap_step - $m8_strap_width}] \
   -pitch [expr {2 * $m8_strap_step}] -offset $m8_strap_offset
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 9.2 -pitch 21.6 -offset 5.4
