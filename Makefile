@@ -128,10 +128,11 @@ $(BUILD)/reports/timing_%.txt: $(BUILD)/place.odb flow/report_timing.tcl $(FLOW_
 	IN_DB=$(BUILD)/place.odb SDC=$(SDC) SIGNOFF_MODE=$* REPORT=$@ \
 	  $(call layout,flow/report_timing.tcl,$(BUILD)/reports/timing_$*.log) > /dev/null
 
-image: $(BUILD)/place.png
+# picture of the routed block for the README
+image: doc/images/layout.png
 
-$(BUILD)/place.png: $(BUILD)/place.odb flow/image.tcl
-	QT_QPA_PLATFORM=offscreen IN_DEF=$(BUILD)/place.def IMAGE=$@ \
+doc/images/layout.png: $(BUILD)/route.def flow/image.tcl
+	QT_QPA_PLATFORM=offscreen IN_DEF=$(BUILD)/route.def IMAGE=$@ IMAGE_WIDTH=1200 \
 	  openroad -no_splash -exit flow/image.tcl > $(BUILD)/image.log 2>&1
 
 versions:

@@ -8,10 +8,11 @@ foreach macro {fakeram_256x64 fakeram_256x128 fakeram7_64x256 fakeregfile_128x64
 }
 read_def $::env(IN_DEF)
 
-# cells and macros, without wires or the supply grid
+# cells, macros and signal wires; the supply grid and the fill would cover
+# the rest at this scale
 set options {}
-foreach control {Layers/M1 Layers/M2 Layers/M3 Layers/M4 Layers/M5 Layers/M6 Layers/M7 Layers/M8 Layers/M9} {
+foreach control {Nets/Power Nets/Ground {Instances/Physical/Fill cell} Layers/M8 Layers/M9} {
   lappend options -display_option [list $control false]
 }
-set width [expr {[info exists ::env(IMAGE_WIDTH)] ? $::env(IMAGE_WIDTH) : 2000}]
+set width [expr {[info exists ::env(IMAGE_WIDTH)] ? $::env(IMAGE_WIDTH) : 1200}]
 save_image -width $width {*}$options $::env(IMAGE)
