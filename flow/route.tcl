@@ -22,8 +22,27 @@ set_global_routing_layer_adjustment M4-M7 0.1
 
 # global route
 
+# overflow of a global route: the tracks by which the gcell edges of the
+# congestion report exceed their capacity, and how many edges do
+proc route_overflow {file} {
+  set tracks 0
+  set edges 0
+  if {[file exists $file]} {
+    set channel [open $file]
+    foreach {match overflow} [regexp -all -inline {congestion:(\d+)} [read $channel]] {
+      incr tracks $overflow
+      incr edges
+    }
+    close $channel
+  }
+  puts "global_route_overflow $tracks ($edges gcell edges)"
+  return [list $tracks $edges]
+}
+
 set congestion $::env(OUT_DB)_congestion.rpt
+file delete $congestion
 global_route -congestion_report_file $congestion -congestion_iterations 100
+route_overflow $congestion
 
 # repair on the global routes, both corners and both modes
 estimate_parasitics -global_routing
@@ -33,9 +52,11 @@ report_worst_slack -min -digits 1
 global_route -start_incremental
 repair_design_rules $::env(SDC)
 repair_timing -setup
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 15
 detailed_placement
+file delete $congestion
 global_route -end_incremental -congestion_report_file $congestion
+lassign [route_overflow $congestion] overflow overflow_edges
 
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
@@ -46,6 +67,8 @@ set report $::env(OUT_DB).txt
 file delete $report
 report_stage_figures $report
 set out [open $report a]
+puts $out "global_route_overflow $overflow"
+puts $out "global_route_overflow_edges $overflow_edges"
 puts $out "figures above: global routes"
 close $out
 
