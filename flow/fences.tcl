@@ -114,10 +114,10 @@ port_region arc_port [on_sites [expr {$x1 - 30.0}]] [on_rows [expr {$middle - 18
   [lsort -unique $arc_cells]
 
 # The backpointer write port's registers sit under their pins, west of the
-# first ring column, in the record buffer channels and the strip below the
-# north row, and the score stream's registers against the west edge beside
-# their pins, west of the first score bank. Both then meet the late change's
-# input budgets (645 and 530 ps) where they are.
+# first ring column, in the strip below the north row, and the score
+# stream's registers against the west edge beside their pins, west of the
+# first score bank. Both then meet the late change's input budgets (645 and
+# 530 ps) where they are. Neither region covers a macro.
 set north_row $y1
 foreach inst [$block getInsts] {
   set box [$inst getBBox]
@@ -125,7 +125,7 @@ foreach inst [$block getInsts] {
     set north_row [expr {min($north_row, [microns [$box yMin]])}]
   }
 }
-port_region bp_port $x0 [on_rows [expr {$north_row - 24.0}]] [on_sites [expr {$x0 + $width / 3.0 - 6.0}]] $y1 \
+port_region bp_port $x0 [on_rows [expr {$north_row - 24.0}]] [on_sites [expr {$x0 + $width / 3.0 - 6.0}]] [on_rows $north_row] \
   [port_registers bp_axi_*]
 port_region score_port $x0 $y0 [on_sites [expr {$x0 + 19.8}]] [on_rows $middle] [port_registers score_*]
 
