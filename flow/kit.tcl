@@ -100,6 +100,30 @@ proc repair_design_rules {sdc} {
   read_both_modes $sdc
 }
 
+# Wire RC, cells kept out and routing layers of the routing stage, shared by
+# every script that routes or estimates routes on the placed block. The tree
+# is routed on M5 and up, whose resistance is well below the platform's
+# estimate for clock wires. Signals take M2 to M7 and clock trunks M4 and up,
+# as M8 and M9 carry the supply alone and M1 holds the cells' pins and rails.
+# The lanes, scheduler and token store cross the center band west to east,
+# where the epsilon queue's register files block M2 and M4, so the upper
+# layers carry that traffic. A quarter of M2 and M3 stays reserved for pin
+# access, a tenth of M4 to M7.
+proc routing_settings {} {
+  global platform
+  source $platform/setRC.tcl
+  set_wire_rc -clock -layer M5
+  set_dont_use {DFFHQx4_ASAP7_75t_* DFFLQ*_ASAP7_75t_* *x1p*_ASAP7_75t_* *xp*_ASAP7_75t_*}
+  set_routing_layers -signal M2-M7 -clock M4-M7
+  set_global_routing_layer_adjustment M2-M3 0.25
+  set_global_routing_layer_adjustment M4-M7 0.1
+}
+
+# Decaps take most of the fill, as fillers alone would need some 1.5 million
+# instances; fillers of each threshold voltage close the last sites, as a gap
+# takes the implant of its neighbours.
+set fill_masters {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_* DECAPx1_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+
 proc read_stage_db {} {
   read_db $::env(IN_DB)
 }
@@ -161,6 +185,17 @@ proc report_stage_figures {file} {
     puts $out [format "hold_wns_%s_ps %s" $scene [scene_slack min $scene]]
   }
   close $out
+}
+
+# violations in the router's report
+proc router_violations {file} {
+  if {![file exists $file]} {
+    return 0
+  }
+  set channel [open $file]
+  set count [regexp -all {violation type:} [read $channel]]
+  close $channel
+  return $count
 }
 
 proc dbu {microns} {

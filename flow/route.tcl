@@ -5,20 +5,7 @@ read_corner_views
 set ::clock_tree_built 1
 read_both_modes $::env(SDC)
 keep_port_buffers
-source $platform/setRC.tcl
-set_wire_rc -clock -layer M5
-set_dont_use {DFFHQx4_ASAP7_75t_* DFFLQ*_ASAP7_75t_* *x1p*_ASAP7_75t_* *xp*_ASAP7_75t_*}
-
-# signals on M2 to M7, clock trunks on M4 and up; M8 and M9 carry the supply
-# alone. M1 holds the cells' pins and rails.
-set_routing_layers -signal M2-M7 -clock M4-M7
-
-# The lanes, scheduler and token store cross the center band west to east,
-# where the epsilon queue's register files block M2 and M4, so the upper
-# layers carry that traffic. A quarter of M2 and M3 stays reserved for pin
-# access, a tenth of M4 to M7.
-set_global_routing_layer_adjustment M2-M3 0.25
-set_global_routing_layer_adjustment M4-M7 0.1
+routing_settings
 
 # global route
 
@@ -54,23 +41,11 @@ close $out
 check_antennas
 
 # Every row is filled before the detailed route, so the router sees the M1
-# of the decap cells. Decaps take most of the room, as fillers alone would
-# need some 1.5 million instances; fillers of each threshold voltage close
-# the last sites, as a gap takes the implant of its neighbours.
-filler_placement {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_* DECAPx1_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+# of the decap cells.
+filler_placement $fill_masters
 global_connect
 
 # detailed route
-
-proc router_violations {file} {
-  if {![file exists $file]} {
-    return 0
-  }
-  set channel [open $file]
-  set count [regexp -all {violation type:} [read $channel]]
-  close $channel
-  return $count
-}
 
 # A call that ends with a few knots left goes on from its own wires when it
 # is called again, so the route is called up to three times.
