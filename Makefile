@@ -67,9 +67,9 @@ $(foreach stage,$(STAGES),$(eval $(call stage_rules,$(stage))))
 $(BUILD)/route.def: $(BUILD)/route.odb ;
 
 # hand-off views of the routed block: netlist, abstract, parasitics, timing
-# models and constraints, and the merged GDS
+# models and constraints, and the merged GDS. Each revision has its own, from
+# its build folder and its constraints.
 
-VIEWS := $(BUILD)/views
 PLATFORM := $(FLOW_HOME)/platforms/asap7
 SRAM_MASTERS := fakeram_256x64 fakeram_256x128 fakeram7_64x256 fakeregfile_128x64
 VT_TAG_LVT := L
@@ -77,47 +77,110 @@ VT_TAG_RVT := R
 VT_TAG_SLVT := SL
 CORNER_slow := SS
 CORNER_fast := FF
-VIEW_FILES := $(addprefix $(VIEWS)/$(TOP),.v .lef _slow.spef _fast.spef _slow.lib _fast.lib _func.sdc _shift.sdc .gds)
-
-.PHONY: final views gds
-final: $(VIEWS)/$(TOP).v
-views: $(VIEW_FILES)
-gds: $(VIEWS)/$(TOP).gds
-
-$(VIEWS)/final.hash: $(BUILD)/route.odb flow/final.tcl $(FLOW_COMMON) FORCE
-	$(stamp)
-
-$(VIEWS)/$(TOP).v: $(VIEWS)/final.hash
-	IN_DB=$(BUILD)/route.odb VIEWS=$(VIEWS) \
-	  $(call layout,flow/final.tcl,$(VIEWS)/final.log) > /dev/null
-
-$(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP)_slow.spef $(VIEWS)/$(TOP)_fast.spef: $(VIEWS)/$(TOP).v ;
-
-# timing models come from constraints without the driving cell, which would
-# otherwise be counted into every arc of the model
-$(VIEWS)/model.sdc: $(SDC)
-	@mkdir -p $(@D)
-	grep -v set_driving_cell $< > $@
-
-$(VIEWS)/$(TOP)_%.lib: $(VIEWS)/$(TOP)_%.spef $(VIEWS)/model.sdc flow/views.tcl $(FLOW_COMMON)
-	IN_DB=$(BUILD)/route.odb CORNER=$(CORNER_$*) SDC=$(VIEWS)/model.sdc SPEF=$< LIBERTY=$@ \
-	  $(call layout,flow/views.tcl,$(VIEWS)/liberty_$*.log) > /dev/null
-
-$(VIEWS)/$(TOP)_%.sdc: $(VIEWS)/$(TOP)_slow.spef flow/views.tcl $(FLOW_COMMON)
-	IN_DB=$(BUILD)/route.odb CORNER=SS SDC=$(SDC) SIGNOFF_MODE=$* SPEF=$< SDC_OUT=$@ \
-	  $(call layout,flow/views.tcl,$(VIEWS)/sdc_$*.log) > /dev/null
-
 GDS_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,$(VT_LIST),$(PLATFORM)/lef/asap7sc7p5t_28_$(VT_TAG_$(vt))_1x_220121a.lef) \
   $(foreach macro,$(SRAM_MASTERS),$(PLATFORM)/lef/$(macro).lef)
 GDS_CELLS := $(foreach vt,$(VT_LIST),$(PLATFORM)/gds/asap7sc7p5t_28_$(VT_TAG_$(vt))_220121a.gds)
+view_files = $(addprefix $(1)/views/$(TOP),.v .lef _slow.spef _fast.spef _slow.lib _fast.lib _func.sdc _shift.sdc .gds)
+
+# $(1) build folder, $(2) constraints
+define view_rules
+$(1)/views/final.hash: $(1)/route.odb flow/final.tcl $(FLOW_COMMON) FORCE
+	$$(stamp)
+
+$(1)/views/$(TOP).v: $(1)/views/final.hash
+	IN_DB=$(1)/route.odb VIEWS=$(1)/views \
+	  $$(call layout,flow/final.tcl,$(1)/views/final.log) > /dev/null
+
+$(1)/views/$(TOP).lef $(1)/views/$(TOP)_slow.spef $(1)/views/$(TOP)_fast.spef: $(1)/views/$(TOP).v ;
+
+# timing models come from constraints without the driving cell, which would
+# otherwise be counted into every arc of the model; a file that sources
+# another finds its copy beside it
+$(1)/views/model/%.sdc: constraints/%.sdc
+	@mkdir -p $$(@D)
+	grep -v set_driving_cell $$< > $$@
+
+$(1)/views/$(TOP)_%.lib: $(1)/views/$(TOP)_%.spef $(1)/views/model/$(TOP).sdc $(1)/views/model/$(notdir $(2)) \
+  flow/views.tcl $(FLOW_COMMON) $(2)
+	IN_DB=$(1)/route.odb CORNER=$$(CORNER_$$*) SDC=$(1)/views/model/$(notdir $(2)) SPEF=$$< LIBERTY=$$@ \
+	  $$(call layout,flow/views.tcl,$(1)/views/liberty_$$*.log) > /dev/null
+
+$(1)/views/$(TOP)_%.sdc: $(1)/views/$(TOP)_slow.spef flow/views.tcl $(FLOW_COMMON) $(2)
+	IN_DB=$(1)/route.odb CORNER=SS SDC=$(2) SIGNOFF_MODE=$$* SPEF=$$< SDC_OUT=$$@ \
+	  $$(call layout,flow/views.tcl,$(1)/views/sdc_$$*.log) > /dev/null
 
 # the SRAM models have no layout in the kit and stay empty cells
-$(VIEWS)/$(TOP).gds: $(BUILD)/route.def flow/gds.py
-	@mkdir -p $(@D)
+$(1)/views/$(TOP).gds: $(1)/route.def flow/gds.py
+	@mkdir -p $$(@D)
 	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/gds.py -rd tech=$(PLATFORM)/KLayout/asap7.lyt \
-	  -rd lefs="$(GDS_LEFS)" -rd def_file=$< -rd gds_files="$(GDS_CELLS)" \
-	  -rd top=$(TOP) -rd empty='fake.*' -rd out=$@ > $(VIEWS)/gds.log 2>&1
+	  -rd lefs="$(GDS_LEFS)" -rd def_file=$$< -rd gds_files="$(GDS_CELLS)" \
+	  -rd top=$(TOP) -rd empty='fake.*' -rd out=$$@ > $(1)/views/gds.log 2>&1
+endef
+
+VIEWS := $(BUILD)/views
+
+.PHONY: final views base-views gds
+final: $(VIEWS)/$(TOP).v
+views: base-views eco-views
+base-views: $(call view_files,$(BUILD))
+gds: $(VIEWS)/$(TOP).gds
+
+$(eval $(call view_rules,$(BUILD),$(SDC)))
+
+# late change: the arc read port moved on the routed base, in a build folder
+# of its own, with the constraints of that revision
+
+ECO_BUILD ?= build/$(TOP)_eco
+ECO_SDC := constraints/$(TOP)_eco.sdc
+ECO_CHECKS := $(ECO_BUILD)/checks
+
+.PHONY: eco eco-views eco-report eco-equiv eco-checks check-eco check-eco-selftest
+eco: $(ECO_BUILD)/views/$(TOP).gds $(ECO_BUILD)/views/$(TOP)_slow.spef $(ECO_BUILD)/views/$(TOP)_fast.spef \
+  $(ECO_BUILD)/eco_report.txt
+eco-views: $(call view_files,$(ECO_BUILD))
+
+$(ECO_BUILD)/route.hash: $(BUILD)/route.odb flow/eco.tcl flow/eco_port.tcl $(FLOW_COMMON) $(ECO_SDC) FORCE
+	$(stamp)
+
+$(ECO_BUILD)/route.odb: $(ECO_BUILD)/route.hash
+	IN_DB=$(BUILD)/route.odb OUT_DB=$(ECO_BUILD)/route SDC=$(ECO_SDC) \
+	  $(call layout,flow/eco.tcl,$(ECO_BUILD)/route.log) > /dev/null
+
+$(ECO_BUILD)/route.def: $(ECO_BUILD)/route.odb ;
+
+$(eval $(call view_rules,$(ECO_BUILD),$(ECO_SDC)))
+
+# cells added and moved against the bound, and every clock net of the base
+# compared with the revision: its cells, their places and its wires
+$(ECO_BUILD)/eco_report.txt: $(BUILD)/route.def $(ECO_BUILD)/route.def $(ECO_BUILD)/route.txt scripts/eco_report.tcl
+	tclsh scripts/eco_report.tcl $(BUILD)/route.def $(ECO_BUILD)/route.def $(ECO_BUILD)/route.txt $@.new \
+	  > $(ECO_BUILD)/eco_report.log 2>&1; status=$$?; grep -E '^(PASS|FAIL) ' $(ECO_BUILD)/eco_report.log; \
+	  mv -f $@.new $@; exit $$status
+eco-report: $(ECO_BUILD)/eco_report.txt
+
+check-eco: $(BUILD)/route.def $(ECO_BUILD)/route.def $(ECO_BUILD)/route.txt scripts/eco_report.tcl
+	$(call run_check,eco,tclsh scripts/eco_report.tcl $(BUILD)/route.def $(ECO_BUILD)/route.def \
+	  $(ECO_BUILD)/route.txt $(ECO_CHECKS)/eco_report.txt)
+
+# the revision with the first clock buffer moved tenfold east of its place
+check-eco-selftest: $(BUILD)/route.def $(ECO_BUILD)/route.def $(ECO_BUILD)/route.txt scripts/eco_report.tcl
+	@mkdir -p $(ECO_CHECKS)/damaged
+	sed -e '0,/^\( *- clkbuf_[^ ]* [^ ]* .*PLACED ( \)\([0-9]*\) /s//\1\20 /' $(ECO_BUILD)/route.def \
+	  > $(ECO_CHECKS)/damaged/route.def
+	$(call expect_failure,eco_selftest,tclsh scripts/eco_report.tcl $(BUILD)/route.def $(ECO_CHECKS)/damaged/route.def \
+	  $(ECO_BUILD)/route.txt $(ECO_CHECKS)/damaged/eco_report.txt,"clock.tree")
+
+# equivalence of the revision's netlist with the unchanged RTL
+eco-equiv: $(ECO_BUILD)/route.odb
+	$(MAKE) equiv EQUIV_DB=$(ECO_BUILD)/route.odb CHECKS=$(ECO_CHECKS)
+
+# the project's own checks that judge the revision's database
+eco-checks: $(ECO_BUILD)/route.odb
+	@status=0; \
+	$(MAKE) -k check-eco eco-equiv || status=1; \
+	$(MAKE) -k scan-shift check-vt SIGNOFF_DB=$(ECO_BUILD)/route.odb CHECKS=$(ECO_CHECKS) || status=1; \
+	exit $$status
 
 # reports
 
@@ -137,14 +200,17 @@ $(BUILD)/place.png: $(BUILD)/place.odb flow/image.tcl
 versions:
 	@$(tool_versions)
 
-# whole sign-off: the level rebuilt from the sources to GDS, the sign-off
-# command and the project's own checks on the routed database. Both parts
-# always run, and either one failing fails the target.
+# whole sign-off: both revisions rebuilt from the sources to GDS, the
+# project's own checks on each routed database, and the sign-off command on
+# the base and then on the late change. Every part always runs, and any one
+# failing fails the target.
 .PHONY: signoff
 signoff: views
 	@status=0; \
 	$(MAKE) -k own-checks SIGNOFF_DB=$(BUILD)/route.odb || status=1; \
+	$(MAKE) -k eco-checks || status=1; \
 	signoff run signoff/$(TOP).toml --out build/signoff/$(TOP) || status=1; \
+	signoff run signoff/$(TOP)_eco.toml --out build/signoff/$(TOP)_eco || status=1; \
 	exit $$status
 
 clean:
@@ -365,11 +431,12 @@ check-vt-selftest: $(SIGNOFF_DB) scripts/check_vt.tcl scripts/damage_layout.tcl
 	  $(call layout,scripts/check_vt.tcl,$(CHECKS)/vt_selftest.log),"SLVT.share")
 
 # trial timing of the routed base against the late change's budgets and
-# pin positions, on a copy in memory; a report, not a pass or fail
+# pin positions, with the change's own moves, on a copy in memory; a report,
+# not a pass or fail
 .PHONY: late-trial
-late-trial: $(BUILD)/route.odb scripts/late_trial.tcl
+late-trial: $(BUILD)/route.odb scripts/late_trial.tcl flow/eco_port.tcl $(ECO_SDC)
 	@mkdir -p $(CHECKS)
-	IN_DB=$(BUILD)/route.odb REPORT=$(CHECKS)/late_trial.txt \
+	IN_DB=$(BUILD)/route.odb SDC=$(ECO_SDC) REPORT=$(CHECKS)/late_trial.txt \
 	  $(call layout,scripts/late_trial.tcl,$(CHECKS)/late_trial.log) > /dev/null
 	cat $(CHECKS)/late_trial.txt
 

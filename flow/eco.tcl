@@ -1,0 +1,191 @@
+source [file join [file dirname [info script]] kit.tcl]
+source [file join [file dirname [info script]] eco_port.tcl]
+
+read_stage_db
+read_corner_views
+set ::clock_tree_built 1
+read_both_modes $::env(SDC)
+keep_port_buffers
+routing_settings
+set block [ord::get_db_block]
+set report $::env(OUT_DB).txt
+file delete $report
+
+# cells of the base, fill aside
+
+set base_cells [dict create]
+foreach inst [$block getInsts] {
+  if {![regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} {
+    dict set base_cells $inst 1
+  }
+}
+
+# arc read port to the south half of the east edge
+
+set ways [read_port_ways]
+set heights [place_read_port_pins $ways]
+remove_fill
+set moved [move_read_port_cells $ways $heights]
+legalize_only $moved
+puts "arc read port: [dict size $ways] pins, [llength $moved] cells moved"
+
+# The moved cells' nets lose their wires, and the global router takes them
+# anew. Nets that keep their wires are left alone by it.
+set touched [nets_of $moved [dict keys $ways]]
+destroy_wires $touched
+global_route -congestion_iterations 100
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# buffers where the moved nets need them
+
+# No base cell is resized or moved by the repair, and nets that kept their
+# wires get no buffer, so only the moved nets can change.
+set held_cells {}
+foreach inst [dict keys $base_cells] {
+  if {![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend held_cells $inst
+  }
+}
+set held_nets {}
+foreach net [$block getNets] {
+  if {([$net getWire] ne "NULL" || [$net getSigType] eq "CLOCK") && ![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend held_nets $net
+  }
+}
+
+# The hold margin is the base's. On base4 extraction read the R inputs'
+# hold 14 ps below the global-route estimate, and 7 ps above zero.
+global_route -start_incremental
+repair_design
+repair_timing -setup -sequence buffer -skip_last_gasp
+repair_timing -hold -hold_margin 5
+set added [lmap inst [$block getInsts] {expr {[dict exists $base_cells $inst] ? [continue] : $inst}}]
+legalize_only $added
+global_route -end_incremental -congestion_iterations 100
+
+foreach inst $held_cells {
+  $inst setDoNotTouch 0
+}
+foreach net $held_nets {
+  $net setDoNotTouch 0
+}
+puts "repair: [llength $added] cells added"
+
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+report_stage_figures $report
+report_port_slacks $report
+set out [open $report a]
+puts $out "figures above: global routes"
+puts $out "cells_moved [llength $moved]"
+puts $out "cells_added [llength $added]"
+close $out
+
+# fill and detailed route
+
+# A cell placed beside an unchanged one can take the access point at which
+# the neighbour's wire ends, and the router then stops on that pin
+# (DRT-1231). The signal nets of every neighbour in the same row are
+# rerouted too. Clock nets keep their wires.
+set changed [concat $moved $added]
+set rows [dict create]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+}
+set reach [dbu 0.3]
+set neighbours [dict create]
+foreach inst $changed {
+  set box [$inst getBBox]
+  foreach item [dict get $rows [$box yMin]] {
+    lassign $item left right other
+    if {$other ne $inst && $right >= [$box xMin] - $reach && $left <= [$box xMax] + $reach} {
+      dict set neighbours $other 1
+    }
+  }
+}
+set rerouted [dict create]
+foreach inst [dict keys $neighbours] {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK} && [$net getWire] ne "NULL"} {
+      dict set rerouted $net 1
+    }
+  }
+}
+destroy_wires [dict keys $rerouted]
+puts "neighbours: [dict size $neighbours] cells, [dict size $rerouted] nets rerouted"
+
+# The global router keeps the guides of the nets it routed above and takes
+# the neighbours' nets now.
+global_route -congestion_iterations 100
+
+filler_placement $fill_masters
+global_connect
+
+# A net that still stops the router is named in its message; it loses its
+# wires and the route runs again.
+set drc $::env(OUT_DB)_drc.rpt
+set violations ""
+for {set call 0} {$call < 4} {incr call} {
+  if {[catch {
+    detailed_route \
+      -bottom_routing_layer M2 \
+      -top_routing_layer M7 \
+      -output_drc $drc \
+      -verbose 1
+  } message]} {
+    puts "detailed route stopped: $message"
+    set stuck {}
+    foreach {match name} [regexp -all -inline {([^\s()]+)/[A-Za-z0-9]+} $message] {
+      set inst [$block findInst $name]
+      if {$inst ne "NULL"} {
+        foreach iterm [$inst getITerms] {
+          if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+            lappend stuck [$iterm getNet]
+          }
+        }
+      }
+    }
+    if {![llength $stuck]} {
+      error "detailed route stopped on no known pin: $message"
+    }
+    destroy_wires $stuck
+    global_route -congestion_iterations 100
+    continue
+  }
+  set violations [router_violations $drc]
+  if {$violations == 0} {
+    break
+  }
+}
+
+check_placement
+
+set out [open $report a]
+puts $out "router_violations $violations"
+puts $out "nets_rerouted [expr {[llength $touched] + [dict size $rerouted]}]"
+close $out
+
+write_stage_db
+
+# timing on extracted wires, at the late budgets
+
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1
+set out [open $report a]
+puts $out "figures below: extracted"
+close $out
+report_stage_figures $report
+report_port_slacks $report
