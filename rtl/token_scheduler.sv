@@ -245,7 +245,7 @@ module token_scheduler
   logic [STATE_W-1:0] i2_state [2];
   logic [COST_W-1:0]  i2_rel [2];
 
-  // arc staging: head a, spare s, new pair n
+  // arc staging: head a, spares s and r, new pair n
   logic               a_valid;
   logic [7:0]         a_left;
   arc_t               a_arc [8];
@@ -262,6 +262,13 @@ module token_scheduler
   logic [3:0]         s_count;
   logic [STATE_W-1:0] s_src_state [2];
   logic [COST_W-1:0]  s_src_cost [2];
+  logic               r_valid;
+  logic [7:0]         r_left;
+  arc_t               r_arc [8];
+  logic [2:0]         r_prefix [8];
+  logic [3:0]         r_count;
+  logic [STATE_W-1:0] r_src_state [2];
+  logic [COST_W-1:0]  r_src_cost [2];
   logic [7:0]         n_left;
   arc_t               n_arc [8];
   logic [2:0]         n_prefix [8];
@@ -281,8 +288,10 @@ module token_scheduler
   logic [1:0]         q_count;
   logic               a_load;
   logic               s_load;
+  logic               r_load;
   logic               a_clk;
   logic               s_clk;
+  logic               r_clk;
 
   // closure: store pops wait in the hold fifo while their bank is busy
   logic               eq_pend;
@@ -680,7 +689,7 @@ module token_scheduler
 
   // issue: the candidates were picked last cycle from fifos that were not
   // being read, so the cache's ready is the only late signal here
-  assign issue_ok = ({1'b0, q_count} - {2'b00, a_done} + {2'b00, |i2_valid} + {2'b00, |i1_valid}) < 3'd2;
+  assign issue_ok = ({1'b0, q_count} - {2'b00, a_done} + {2'b00, |i2_valid} + {2'b00, |i1_valid}) < 3'd3;
 
   always_comb begin
     presented = '0;
@@ -884,9 +893,11 @@ module token_scheduler
     if (!rst_n) begin
       a_valid <= 1'b0;
       s_valid <= 1'b0;
+      r_valid <= 1'b0;
       a_round <= 1'b0;
       a_left <= '0;
       s_left <= '0;
+      r_left <= '0;
       a_ptr <= '0;
       for (int l = 0; l < LANES; l++) begin
         credit[l] <= 2'(LANE_CREDITS);
@@ -906,7 +917,13 @@ module token_scheduler
       end
       if (a_load) begin
         a_round <= 1'b0;
-        if (s_valid) begin
+        if (r_valid) begin
+          a_valid <= 1'b1;
+          a_left <= s_left;
+          s_left <= r_left;
+          r_valid <= n_valid;
+          r_left <= n_left;
+        end else if (s_valid) begin
           a_valid <= 1'b1;
           a_left <= s_left;
           s_valid <= n_valid;
@@ -915,6 +932,9 @@ module token_scheduler
           a_valid <= n_valid;
           a_left <= n_left;
         end
+      end else if (n_valid & s_valid) begin
+        r_valid <= 1'b1;
+        r_left <= n_left;
       end else if (n_valid) begin
         s_valid <= 1'b1;
         s_left <= n_left;
@@ -935,10 +955,11 @@ module token_scheduler
     a_ptr_next = a_valid ? sum[LANE_W-1:0] : a_ptr;
   end
 
-  // staging data: the head takes the spare or the new pair, the spare
-  // always takes the new pair
+  // staging data: the head takes the first spare or the new pair, the
+  // first spare the second or the new pair, the second the new pair
   assign a_load = ~a_valid | a_done;
-  assign s_load = (a_load & s_valid) | (~a_load & n_valid);
+  assign s_load = (a_load & s_valid) | (~a_load & n_valid & ~s_valid);
+  assign r_load = n_valid & s_valid & (r_valid | ~a_load);
 
   clock_gate u_a_gate (
     .clk(clk),
@@ -952,6 +973,13 @@ module token_scheduler
     .enable(s_load | ~rst_n),
     .test_enable(scan_en),
     .gclk(s_clk)
+  );
+
+  clock_gate u_r_gate (
+    .clk(clk),
+    .enable(r_load | ~rst_n),
+    .test_enable(scan_en),
+    .gclk(r_clk)
   );
 
   always_ff @(posedge a_clk) begin
@@ -971,14 +999,30 @@ module token_scheduler
   end
 
   always_ff @(posedge s_clk) begin
-    s_arc <= n_arc;
-    s_prefix <= n_prefix;
-    s_count <= n_count;
-    s_src_state <= i2_state;
-    s_src_cost <= i2_rel;
+    if (r_valid) begin
+      s_arc <= r_arc;
+      s_prefix <= r_prefix;
+      s_count <= r_count;
+      s_src_state <= r_src_state;
+      s_src_cost <= r_src_cost;
+    end else begin
+      s_arc <= n_arc;
+      s_prefix <= n_prefix;
+      s_count <= n_count;
+      s_src_state <= i2_state;
+      s_src_cost <= i2_rel;
+    end
   end
 
-  assign q_count = {1'b0, a_valid} + {1'b0, s_valid};
+  always_ff @(posedge r_clk) begin
+    r_arc <= n_arc;
+    r_prefix <= n_prefix;
+    r_count <= n_count;
+    r_src_state <= i2_state;
+    r_src_cost <= i2_rel;
+  end
+
+  assign q_count = {1'b0, a_valid} + {1'b0, s_valid} + {1'b0, r_valid};
 
   // closure
 
@@ -1256,7 +1300,7 @@ module token_scheduler
     case (pass_q)
       PASS_EMIT: begin
         pass_end = ~walk_busy & (la_wr == la_rd) & ~lk_cand_valid & ~lk_valid_d1 & ~lk_valid_d2
-          & (i1_valid == 2'b00) & (i2_valid == 2'b00) & ~a_valid & ~s_valid
+          & (i1_valid == 2'b00) & (i2_valid == 2'b00) & ~a_valid & ~s_valid & ~r_valid
           & (lane_busy == '0) & ~store_busy & (cf_any == '0) & ~conf_valid;
       end
       PASS_CLOSE: begin
@@ -1303,7 +1347,7 @@ module token_scheduler
   end
 
   assign idle = (pass_q == PASS_IDLE) & ~walk_busy & ~lk_cand_valid & ~lk_valid_d1 & ~lk_valid_d2 & closure_empty
-    & (i1_valid == 2'b00) & (i2_valid == 2'b00) & ~a_valid & ~s_valid;
+    & (i1_valid == 2'b00) & (i2_valid == 2'b00) & ~a_valid & ~s_valid & ~r_valid;
 
   // only lines whose lookup answered are read, only when the cache holds
   // them ready, and only their granted data reaches the lanes
@@ -1331,6 +1375,13 @@ module token_scheduler
     lk_valid_d2 == emit_rsp_valid;
   endproperty
   assert property (lookup_answers);
+
+  // a new pair always finds a free staging register
+  property staging_room;
+    @(posedge clk) disable iff (!rst_n)
+    n_valid |-> (a_load | ~r_valid);
+  endproperty
+  assert property (staging_room);
 
   // the crossbar rotation covers every lane only while the pointer is below LANES
   property pointer_in_range;
