@@ -185,7 +185,7 @@ module foehn_tb;
   // arc cache macro pairs in the current cycle
   bit [1:0] pair_written = '0;
   bit [1:0] pair_walk_read = '0;
-  longint fill_beside_walk = 0;
+  longint fill_beside_walk[2] = '{0, 0};
 
   localparam int EPS_FIRST_ROW = 224;
   localparam int SEED_GAP = 8;
@@ -830,8 +830,8 @@ module foehn_tb;
     if (core_rst_n && !in_reset)
       phases.step(probe, cycle);
     for (int q = 0; q < 2; q++)
-      if (pair_written[q] && pair_walk_read[1 - q])
-        fill_beside_walk++;
+      if (pair_written[1 - q] && pair_walk_read[q])
+        fill_beside_walk[q]++;
     pair_written = '0;
     pair_walk_read = '0;
     if (!core_rst_n) begin
@@ -1640,9 +1640,11 @@ module foehn_tb;
           design_relaxations += workload_phases[f].relaxations;
         end
       total = phases.report(workload_utterance, 2);
-      $display("%0d cycles with a walk read on one arc macro pair and a fill on the other", fill_beside_walk);
-      if (fill_beside_walk == 0)
-        fail("no walk read of an arc macro pair beside a fill of the other");
+      for (int q = 0; q < 2; q++) begin
+        $display("%0d cycles with a walk read on arc macro pair %0d and a fill on the other", fill_beside_walk[q], q);
+        if (fill_beside_walk[q] == 0)
+          fail($sformatf("no walk read of arc macro pair %0d beside a fill of the other", q));
+      end
       $display("FIGURE relax_design %0d", design_relaxations);
       $display("FIGURE relax_model %0d", relaxations);
       $display("FIGURE repeated_pops %0d", repeated);
