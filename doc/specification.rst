@@ -463,7 +463,10 @@ confirms records under the same two limits and counts tokens kept, and reads
 no arcs. When the drain
 has finished and every write response has been received, ``status_done`` is
 set and the utterance ends. When the utterance has no complete frame, it ends
-at once without a pass. Packets after the end packet never affect frame N or
+at once without a pass. An end packet with no utterance in progress sets
+``status_done`` in the same way. After a core reset no packet acts before the
+clear of the store is over, so such a done comes at least 256 cycles after
+the release. Packets after the end packet never affect frame N or
 the final pass.
 
 4.9 Results and the order of updates

@@ -318,6 +318,7 @@ module foehn_tb;
   int workload_kept[int];
   int workload_evictions[int];
   int compared_kept = 0;
+  longint lone_end_at = 0;
   bit [39:0] held_lines_base = '1;
   int held_lines_utterance = -1;
   int held_lines_reads = 0;
@@ -772,6 +773,10 @@ module foehn_tb;
     u = current_utterance();
     done_count++;
     u_source.done_seen = done_count;
+    if (u == null && lone_end_at < 0) begin
+      lone_end_at = cycle;
+      return;
+    end
     if (u == null) begin
       fail("status_done rose with no utterance expected");
       return;
@@ -1101,6 +1106,7 @@ module foehn_tb;
     int members[$];
     rng random;
     frame_config_t c;
+    stream s;
     g = member_graph(64'(seed), WFST_BASE, 400, 30, 10, 1500, 1'b1, members);
     g.write(image);
     random = new(64'(seed) + 5);
@@ -1136,12 +1142,28 @@ module foehn_tb;
     c.bp_base = BP_BASE + 5 * BP_STEP;
     restart_after_reset(utterance_stream(c, random, 6, 0, 2500), "after third reset", 10);
 
-    // alone, with nothing after it: both halves of the store are cleared all the same
+    // Alone, with only an end packet after it. The store is cleared all the same, and the end
+    // reports done only once that clear is over.
     core_reset_assert();
     foreach (cleared[b, row])
       cleared[b][row] = 1'b0;
+    u_source.flush();
+    begin_segment("lone end");
+    s = new();
+    s.configure(8'h80, make_settings(0, 0, 0, 0, 0, 0, 0));
+    send(s);
+    lone_end_at = -1;
     core_reset_release(5);
-    wait_cycles(400);
+    begin
+      longint released;
+      released = cycle;
+      wait_cycles(600);
+      if (lone_end_at < 0)
+        fail("an end packet after a core reset reported no done");
+      else if (lone_end_at - released < 256)
+        fail($sformatf("an end packet reported done %0d cycles after a core reset, before the clear ended",
+                       lone_end_at - released));
+    end
     check_store_clear();
 
     // pops running beside the walk
