@@ -132,7 +132,7 @@ $(BUILD)/reports/timing_%.txt: $(BUILD)/place.odb flow/report_timing.tcl $(FLOW_
 image: doc/images/layout.png
 
 doc/images/layout.png: $(BUILD)/route.def flow/image.tcl
-	QT_QPA_PLATFORM=offscreen IN_DEF=$(BUILD)/route.def IMAGE=$@ IMAGE_WIDTH=1200 \
+	QT_QPA_PLATFORM=offscreen IN_DEF=$(BUILD)/route.def IMAGE=$@ IMAGE_WIDTH=800 \
 	  openroad -no_splash -exit flow/image.tcl > $(BUILD)/image.log 2>&1
 
 versions:

@@ -15,5 +15,5 @@ foreach control {Nets/Power Nets/Ground {Instances/Physical/Fill cell} Layers/M6
     Misc/Instances/Names Misc/Instances/Pins Misc/Regions} {
   lappend options -display_option [list $control false]
 }
-set width [expr {[info exists ::env(IMAGE_WIDTH)] ? $::env(IMAGE_WIDTH) : 1200}]
+set width [expr {[info exists ::env(IMAGE_WIDTH)] ? $::env(IMAGE_WIDTH) : 800}]
 save_image -width $width {*}$options $::env(IMAGE)
