@@ -11,15 +11,6 @@ set block [ord::get_db_block]
 set report $::env(OUT_DB).txt
 file delete $report
 
-# cells of the base, fill aside
-
-set base_cells [dict create]
-foreach inst [$block getInsts] {
-  if {![regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} {
-    dict set base_cells $inst 1
-  }
-}
-
 # arc read port to the south half of the east edge
 
 set ways [read_port_ways]
@@ -40,39 +31,7 @@ report_worst_slack -min -digits 1
 
 # buffers where the moved nets need them
 
-# No base cell is resized or moved by the repair, and nets that kept their
-# wires get no buffer, so only the moved nets can change.
-set held_cells {}
-foreach inst [dict keys $base_cells] {
-  if {![$inst isDoNotTouch]} {
-    $inst setDoNotTouch 1
-    lappend held_cells $inst
-  }
-}
-set held_nets {}
-foreach net [$block getNets] {
-  if {([$net getWire] ne "NULL" || [$net getSigType] eq "CLOCK") && ![$net isDoNotTouch]} {
-    $net setDoNotTouch 1
-    lappend held_nets $net
-  }
-}
-
-# The hold margin is the base's. On base4 extraction read the R inputs'
-# hold 14 ps below the global-route estimate, and 7 ps above zero.
-global_route -start_incremental
-repair_design
-repair_timing -setup -sequence buffer -skip_last_gasp
-repair_timing -hold -hold_margin 5
-set added [lmap inst [$block getInsts] {expr {[dict exists $base_cells $inst] ? [continue] : $inst}}]
-legalize_only $added
-global_route -end_incremental -congestion_iterations 100
-
-foreach inst $held_cells {
-  $inst setDoNotTouch 0
-}
-foreach net $held_nets {
-  $net setDoNotTouch 0
-}
+set added [repair_moved_nets]
 puts "repair: [llength $added] cells added"
 
 estimate_parasitics -global_routing

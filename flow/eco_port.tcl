@@ -230,6 +230,48 @@ proc legalize_only {cells} {
   }
 }
 
+# Buffers where the moved nets need them, and nowhere else. No cell of the
+# base is resized or moved, and nets that kept their wires (the clock tree
+# among them) get no buffer; on those, estimates would also read slew
+# limits broken that extraction finds met. The hold margin is the base's:
+# on base4 extraction read the R inputs' hold 14 ps below the global-route
+# estimate. Returns the cells added.
+proc repair_moved_nets {} {
+  set block [ord::get_db_block]
+  set before [dict create]
+  set held_cells {}
+  foreach inst [$block getInsts] {
+    dict set before $inst 1
+    if {![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend held_cells $inst
+    }
+  }
+  set held_nets {}
+  foreach net [$block getNets] {
+    if {([$net getWire] ne "NULL" || [$net getSigType] eq "CLOCK") && ![$net isDoNotTouch]} {
+      $net setDoNotTouch 1
+      lappend held_nets $net
+    }
+  }
+
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -sequence buffer -skip_last_gasp
+  repair_timing -hold -hold_margin 5
+  set added [lmap inst [$block getInsts] {expr {[dict exists $before $inst] ? [continue] : $inst}}]
+  legalize_only $added
+  global_route -end_incremental -congestion_iterations 100
+
+  foreach inst $held_cells {
+    $inst setDoNotTouch 0
+  }
+  foreach net $held_nets {
+    $net setDoNotTouch 0
+  }
+  return $added
+}
+
 # the signal and clock nets of the given cells and ports
 proc nets_of {cells port_names} {
   set block [ord::get_db_block]

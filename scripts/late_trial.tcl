@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] .. flow kit.tcl]
+source [file join [file dirname [info script]] .. flow eco_port.tcl]
 
 set failures 0
 set results [dict create]
@@ -44,19 +45,8 @@ read_corner_views
 set ::clock_tree_built 1
 set ::env(SIGNOFF_MODE) func
 read_sdc [file join [file dirname [info script]] .. constraints foehn_dec.sdc]
-
-# The register nearest the mean clock arrival changes once the wires have
-# parasitics, so the late budgets take their reference here, where the
-# constraints took theirs.
-set core_edge [at_mean_arrival core_clk]
-
 keep_port_buffers
-source $platform/setRC.tcl
-set_wire_rc -clock -layer M5
-set_dont_use {DFFHQx4_ASAP7_75t_* DFFLQ*_ASAP7_75t_* *x1p*_ASAP7_75t_* *xp*_ASAP7_75t_*}
-set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M3 0.25
-set_global_routing_layer_adjustment M4-M7 0.1
+routing_settings
 
 # port groups
 
@@ -82,11 +72,10 @@ set groups [list \
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 time_case base
 
-# late budgets, on the changed ports alone
+# late budgets, from the change's own constraints, which take their
+# reference register on the extracted wires as sign-off does
 
-set_input_delay {*}$core_edge -max 530 $score_inputs
-set_input_delay {*}$core_edge -max 645 $axi_inputs
-set_output_delay {*}$core_edge -max 645 $axi_outputs
+read_sdc $::env(SDC)
 time_case late
 
 # The same on global-route estimates shows what the estimates alone change
@@ -96,38 +85,26 @@ global_route -congestion_iterations 100
 estimate_parasitics -global_routing
 time_case estimated
 
-# arc read port on the south half of the east edge
+# arc read port on the south half of the east edge, with the cells that
+# the change moves
 
 set block [ord::get_db_block]
-set moved [lsort -dictionary [lmap port [get_ports -quiet {arc_axi_ar* arc_axi_r*}] {get_full_name $port}]]
+set ways [read_port_ways]
+set moved [lsort -dictionary [dict keys $ways]]
 if {![llength $moved] || [llength $moved] != [llength [get_ports -quiet arc_axi_*]]} {
   fail "the AR and R channels hold [llength $moved] of the [llength [get_ports -quiet arc_axi_*]] arc_axi ports"
 }
+set heights [place_read_port_pins $ways]
+set pin_x [microns [[$block getDieArea] xMax]]
+set pin_heights [dict values $heights]
 
-set core [$block getCoreArea]
-set bottom [microns [$core yMin]]
-set middle [expr {([microns [$core yMin]] + [microns [$core yMax]]) / 2.0}]
-set places {}
-foreach position [[$block findTrackGrid [[ord::get_db_tech] findLayer M4]] getGridY] {
-  if {[microns $position] >= $bottom && [microns $position] <= $middle} {
-    lappend places [microns $position]
-  }
-}
-
-# The moved nets lose their detailed wires, so the global router takes them
-# anew from the new pins, and only them.
-set pin_depth 0.5
-set pin_x [expr {[microns [[$block getDieArea] xMax]] - $pin_depth / 2}]
-set pin_width [microns [[[ord::get_db_tech] findLayer M4] getWidth]]
-for {set i 0} {$i < [llength $moved]} {incr i} {
-  set name [lindex $moved $i]
-  set net [[$block findBTerm $name] getNet]
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  set y [lindex $places [expr {int(($i + 0.5) * [llength $places] / [llength $moved])}]]
-  place_pin -pin_name $name -layer M4 -location [list $pin_x $y] -pin_size [list $pin_depth $pin_width] -force_to_die_boundary
-}
+# Every row of the routed base is filled, so the fill cells leave the copy
+# to make room. The moved nets lose their detailed wires, so the global
+# router takes them anew from the new pins, and only them.
+remove_fill
+set port_cells [move_read_port_cells $ways $heights]
+legalize_only $port_cells
+destroy_wires [nets_of $port_cells $moved]
 
 global_route -congestion_iterations 100
 estimate_parasitics -global_routing
@@ -201,41 +178,13 @@ foreach {label pin_pattern register_pattern} {
   lappend distances [format "  pin to its port buffer: %.1f to %.1f um" [tcl::mathfunc::min {*}$buffers] [tcl::mathfunc::max {*}$buffers]]
 }
 
-# the moved case after buffering alone, as the change may add
+# the moved case after the change's own repair, which adds buffers only
 
-# Every row of the routed base is filled, so the fill cells leave the copy
-# to make room for the buffers. The change may add buffers but neither
-# resize nor move a cell, so every other cell is held as it is, the clock
-# tree with them, and the last steps of the setup repair are left out.
 set before [dict create]
 foreach inst [$block getInsts] {
-  if {[regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} {
-    odb::dbInst_destroy $inst
-  } else {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-    $inst setDoNotTouch 1
-  }
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
-
-# Nets that kept their detailed wires are timed on estimates here, on which
-# some of the reset tree breaks a slew limit that extraction finds met, so
-# the design-rule repair is held to the moved nets.
-set wired {}
-foreach net [$block getNets] {
-  if {[$net getWire] ne "NULL" && ![$net isDoNotTouch]} {
-    $net setDoNotTouch 1
-    lappend wired $net
-  }
-}
-
-global_route -start_incremental
-repair_design
-foreach net $wired {
-  $net setDoNotTouch 0
-}
-repair_timing -setup -sequence buffer -skip_last_gasp
-detailed_placement
-global_route -end_incremental -congestion_iterations 100
+repair_moved_nets
 estimate_parasitics -global_routing
 time_case buffered
 set buffered_limits [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
@@ -276,13 +225,14 @@ set report $::env(REPORT)
 set cases {base late estimated moved buffered}
 set out [open $report w]
 puts $out "late change trial on $::env(IN_DB)"
-puts $out "reference of the late budgets: [get_full_name [lindex $core_edge 3]]"
+puts $out "late budgets from $::env(SDC)"
 puts $out ""
 puts $out "base       base pins, base budgets, extracted"
 puts $out "late       base pins, late budgets, extracted"
 puts $out "estimated  base pins, late budgets, global-route estimates"
-puts $out "moved      arc read pins on the south half of the east edge, late budgets, global-route estimates"
-puts $out "buffered   moved, after repair_design and a buffer-only setup repair, global-route estimates"
+puts $out "moved      arc read pins on the south half of the east edge and their port buffers beside them, as the"
+puts $out "           change places them, late budgets, global-route estimates"
+puts $out "buffered   moved, after the change's own repair (buffers on the moved nets), global-route estimates"
 puts $out ""
 puts $out "worst slack (ps), setup at slow unless named"
 puts $out [format "%-32s %8s %8s %10s %8s %9s" group {*}$cases]
@@ -296,7 +246,9 @@ foreach {label side scene selection} $groups {
 }
 puts $out ""
 puts $out "moved pins, registers and port buffers (case moved)"
-puts $out "pins on M4 at x [format %.3f $pin_x], y [format %.2f $bottom] to [format %.2f $middle], [llength $moved] ports"
+puts $out [format "pins on M4 at x %.3f, y %.2f to %.2f, %d ports, AR pins on top in the order of their registers" \
+  $pin_x [tcl::mathfunc::min {*}$pin_heights] [tcl::mathfunc::max {*}$pin_heights] [llength $moved]]
+puts $out "cells moved beside the pins: [llength $port_cells] (port buffers and the gates between them and their registers)"
 if {$region eq "NULL"} {
   puts $out "no arc_port region in the database"
 } else {
