@@ -160,6 +160,7 @@ $(ECO_BUILD)/eco_report.txt: $(BUILD)/route.def $(ECO_BUILD)/route.def $(ECO_BUI
 eco-report: $(ECO_BUILD)/eco_report.txt
 
 check-eco: $(BUILD)/route.def $(ECO_BUILD)/route.def $(ECO_BUILD)/route.txt scripts/eco_report.tcl
+	@mkdir -p $(ECO_CHECKS)
 	$(call run_check,eco,tclsh scripts/eco_report.tcl $(BUILD)/route.def $(ECO_BUILD)/route.def \
 	  $(ECO_BUILD)/route.txt $(ECO_CHECKS)/eco_report.txt)
 
@@ -178,7 +179,7 @@ eco-equiv: $(ECO_BUILD)/route.odb
 # the project's own checks that judge the revision's database
 eco-checks: $(ECO_BUILD)/route.odb
 	@status=0; \
-	$(MAKE) -k check-eco eco-equiv || status=1; \
+	$(MAKE) -k check-eco eco-equiv CHECKS=$(ECO_CHECKS) || status=1; \
 	$(MAKE) -k scan-shift check-vt SIGNOFF_DB=$(ECO_BUILD)/route.odb CHECKS=$(ECO_CHECKS) || status=1; \
 	exit $$status
 
