@@ -601,10 +601,13 @@ The RTL asserts, on every operation, that a token update writes back within
 5 cycles of its grant, that an epsilon relaxation with a hit and no bank wait
 pushes within 8 cycles of its pop, that a bucket pop takes 1 cycle, that a
 live slot's cost never rises within a frame, and that no push is lost. The
-testbench checks the ring latency at the ports and, through the signals of
-the phase monitor, that every pruned arc's cost exceeds cutoff(f+1), that a
-slot never has two queue entries, and that every token update writes back
-within 5 cycles of its grant.
+testbench checks the ring latency at the ports. From the memory pins, which
+a netlist keeps too, it checks that every token write follows its read
+within 4 cycles (5 from the grant), that every queue entry follows the write
+that set its slot's inq bit, and that no slot is still queued at a frame end.
+From signals inside the RTL it also checks that every pruned arc costs more
+than cutoff(f+1) and that every update writes back within 5 cycles of a grant
+that kept the port.
 
 6 Throughput
 ------------
