@@ -133,12 +133,15 @@ are divided into three regions:
        frame or is still being filled. Freed when it is read.
    * - Epsilon
      - 448 to 511
-     - Requested when the state is pushed and pinned while it is queued. The
-       table's size and associativity must keep the 60 to 110 states queued
-       in a frame from evicting each other, so in an utterance whose epsilon
-       states never number more in one set than the set has ways, no epsilon
-       line is read twice. The direct-mapped table of the first pass (line
-       448 + s[5:0], tag s[15:6]) does not meet this.
+     - Sets of two ways, lines 448 + s[5:0] and 448 + (s[5:0] ^ 1), tag
+       s[15:5]. A line is requested when its state is pushed and pinned
+       while the state is queued. A pushed state takes an empty way of its
+       set first, its home line before the other, else a way that is not
+       pinned, so two queued states on one index do not evict each other. A
+       pop reads its home line, and one whose line is in the other way finds
+       it at the lookup and reads it from aside, which is no miss. In an
+       utterance with at most two epsilon states in each set no epsilon line
+       is read twice.
 
 Every line has valid, tag, pending (fill outstanding), used (this frame) and
 pinned flags in flops. The tags are cleared at each utterance start and at a
