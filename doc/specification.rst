@@ -133,12 +133,15 @@ are divided into three regions:
        frame or is still being filled. Freed when it is read.
    * - Epsilon
      - 448 to 511
-     - Requested when the state is pushed and pinned while it is queued. The
-       table's size and associativity must keep the 60 to 110 states queued
-       in a frame from evicting each other, so in an utterance whose epsilon
-       states never number more in one set than the set has ways, no epsilon
-       line is read twice. The direct-mapped table of the first pass (line
-       448 + s[5:0], tag s[15:6]) does not meet this.
+     - Sets of two ways, lines 448 + s[5:0] and 448 + (s[5:0] ^ 1), tag
+       s[15:5]. A line is requested when its state is pushed and pinned
+       while the state is queued. A pushed state takes an empty way of its
+       set first, its home line before the other, else a way that is not
+       pinned, so two queued states on one index do not evict each other. A
+       pop reads its home line, and one whose line is in the other way finds
+       it at the lookup and reads it from aside, which is no miss. In an
+       utterance with at most two epsilon states in each set no epsilon line
+       is read twice.
 
 Every line has valid, tag, pending (fill outstanding), used (this frame) and
 pinned flags in flops. The tags are cleared at each utterance start and at a
@@ -601,10 +604,13 @@ The RTL asserts, on every operation, that a token update writes back within
 5 cycles of its grant, that an epsilon relaxation with a hit and no bank wait
 pushes within 8 cycles of its pop, that a bucket pop takes 1 cycle, that a
 live slot's cost never rises within a frame, and that no push is lost. The
-testbench checks the ring latency at the ports and, through the signals of
-the phase monitor, that every pruned arc's cost exceeds cutoff(f+1), that a
-slot never has two queue entries, and that every token update writes back
-within 5 cycles of its grant.
+testbench checks the ring latency at the ports. From the memory pins, which
+a netlist keeps too, it checks that every token write follows its read
+within 4 cycles (5 from the grant), that every queue entry follows the write
+that set its slot's inq bit, and that no slot is still queued at a frame end.
+From signals inside the RTL it also checks that every pruned arc costs more
+than cutoff(f+1) and that every update writes back within 5 cycles of a grant
+that kept the port.
 
 6 Throughput
 ------------
