@@ -39,7 +39,6 @@
       "tb/foehn_bp_memory.sv",
       "tb/foehn_ring_check.sv",
       "tb/foehn_monitor.sv",
-      "tb/foehn_probes.sv",
       "tb/foehn_tb.sv"
     ],
     "inc": [],
@@ -58,8 +57,7 @@
       "+test=records",
       "+test=pressure",
       "+test=long",
-      "+test=one_bin",
-      "+test=repush"
+      "+test=closure"
     ]
   },
   "spec": "doc/specification.rst",

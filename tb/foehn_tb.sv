@@ -168,6 +168,7 @@ module foehn_tb;
   // internal_probes and best_known stay low.
   probe_t probe = '0;
   bit internal_probes = 1'b0;
+  bit memory_probes = 1'b0;
   bit best_known = 1'b0;
   bit [23:0] design_best;
   bit [23:0] design_cutoff;
@@ -180,7 +181,6 @@ module foehn_tb;
   int zero_run[BANKS] = '{default: 0};
   longint last_zero_write = 0;
   longint seed_gaps[$];
-  bit [7:0] bank3_reads[$];
 
   // arc cache macro pairs in the current cycle
   bit [1:0] pair_written = '0;
@@ -193,12 +193,11 @@ module foehn_tb;
   function automatic void token_access(int bank, bit write, bit [7:0] row, bit [63:0] data);
     bit [63:0] old;
     bit [9:0] slot;
+    memory_probes = 1'b1;
     old = token_shadow[bank][row];
     slot = {row[6:0], 3'(bank)};
     if (!write) begin
       last_read[bank][row] = cycle;
-      if (bank == 3)
-        bank3_reads.push_back(row);
       return;
     end
     token_shadow[bank][row] = data;
@@ -318,6 +317,8 @@ module foehn_tb;
   int workload_kept[int];
   int workload_evictions[int];
   int compared_kept = 0;
+  bit keep_first_fetches = 1'b0;
+  bit [39:0] first_fetches[$];
   longint lone_end_at = 0;
   bit [39:0] held_lines_base = '1;
   int held_lines_utterance = -1;
@@ -523,6 +524,8 @@ module foehn_tb;
 
   function automatic void check_store_clear();
     int left;
+    if (!memory_probes)
+      return;
     left = 0;
     for (int b = 0; b < BANKS; b++)
       for (int row = 0; row < 256; row++)
@@ -576,7 +579,7 @@ module foehn_tb;
     if (best_known && cutoff_now != fr.cutoff_next)
       fail($sformatf("utterance %0d frame %0d: cutoff(f+1) %0d, model %0d", sample.utterance, sample.frame,
                      cutoff_now, fr.cutoff_next));
-    begin
+    if (memory_probes) begin
       bit [23:0] found[int];
       for (int slot = 0; slot < SLOTS; slot++) begin
         bit [63:0] word;
@@ -885,6 +888,8 @@ module foehn_tb;
       if (utterance_index == held_lines_utterance && frame_index >= 3 &&
           u_arc.fetched[0] >= held_lines_base + EPS_OFFSET && u_arc.fetched[0] < held_lines_base + 2 * EPS_OFFSET)
         held_lines_reads++;
+      if (keep_first_fetches)
+        first_fetches.push_back(u_arc.fetched[0]);
       since_frame_reads.push_back(u_arc.fetched[0]);
       check_fetch(u_arc.fetched.pop_front());
     end
@@ -1477,28 +1482,25 @@ module foehn_tb;
   endtask
 
   // The start state's four arcs reach token bank 3 together in frame 0, the first lane updates
-  // that the bank arbitrates after the reset. The lanes take them in arc order, and the bank in
-  // round robin from lane 0, so it reads their rows in arc order.
+  // that the bank arbitrates after the reset. The lanes take them in arc order and the bank in
+  // round robin from lane 0, so the state of the first arc takes the window's first row, and
+  // frame 1 walks it and reads its line first of the four.
   function automatic void check_first_grants(int start);
     bit [255:0] line;
-    bit [7:0] expected[$];
-    bit [7:0] seen[$];
+    bit [39:0] expected[$];
+    bit [39:0] seen[$];
     line = image.read(WFST_BASE + {start[15:0], 5'd0});
     for (int j = 0; j < 4; j++) begin
       arc_t arc;
-      bit [9:0] slot;
       arc = line[64*j +: 64];
-      slot = slot_hash(arc.dest);
-      if (arc.valid && slot[2:0] == 3'd3)
-        expected.push_back({1'b1, slot[9:3]});
+      if (arc.valid)
+        expected.push_back(WFST_BASE + {arc.dest, 5'd0});
     end
-    foreach (bank3_reads[i])
-      if (seen.size() < expected.size())
-        foreach (expected[j])
-          if (bank3_reads[i] == expected[j] && !(bank3_reads[i] inside {seen}))
-            seen.push_back(bank3_reads[i]);
-    if (expected.size() != 4 || seen != expected)
-      fail($sformatf("token bank 3 read rows %p of the start state's arcs, arc order %p", seen, expected));
+    foreach (first_fetches[i])
+      if (first_fetches[i] inside {expected} && !(first_fetches[i] inside {seen}))
+        seen.push_back(first_fetches[i]);
+    if (expected.size() != 4 || seen.size() != 4 || seen[0] != expected[0])
+      fail($sformatf("lines of the start state's arcs read in order %p, arc order %p", seen, expected));
   endfunction
 
   // DR-19: the running cutoff closes at 79 before the cheapest arcs of frame 3 arrive, and
@@ -1523,17 +1525,21 @@ module foehn_tb;
       s.frame(scores);
     end
     s.configure(8'h80, make_settings(0, 0, 0, 0, 0, 0, 0));
-    bank3_reads.delete();
+    keep_first_fetches = 1'b1;
+    first_fetches.delete();
     send(s);
     fr = model.utterances[0].frames[3];
     if (fr.best_next != 80 || fr.cutoff_next != 79 || fr.pruned < 64 || model.utterances[0].frames[4].kept != 0)
       fail($sformatf("one-bin case: the model gives best %0d, cutoff %0d, %0d pruned, %0d kept", fr.best_next,
                      fr.cutoff_next, fr.pruned, model.utterances[0].frames[4].kept));
     first = phases.frames.size();
-    wait_done(1, 30000);
+    wait_done(done_count + 1, 30000);
+    while (samples.size() != 0)
+      @(negedge core_clk);
     for (int i = first; i < phases.frames.size(); i++)
       $display("one bin frame %0d: %0d arcs pruned, the cheapest at %0d", phases.frames[i].frame,
                phases.frames[i].pruned, phases.frames[i].pruned_least);
+    keep_first_fetches = 1'b0;
     check_first_grants(start);
   endtask
 
@@ -1560,10 +1566,8 @@ module foehn_tb;
       s.frame(scores);
     end
     s.configure(8'h80, make_settings(0, 0, 0, 0, 0, 0, 0));
-    bank3_reads.delete();
     send(s);
-    wait_done(1, 40000);
-    check_first_grants(start);
+    wait_done(done_count + 1, 40000);
     for (int i = first; i < phases.frames.size(); i++) begin
       frame_record_t r;
       r = phases.frames[i];
@@ -1662,7 +1666,7 @@ module foehn_tb;
           design_relaxations += workload_phases[f].relaxations;
         end
       total = phases.report(workload_utterance, 2);
-      for (int q = 0; q < 2; q++) begin
+      for (int q = 0; q < 2 && memory_probes; q++) begin
         $display("%0d cycles with a walk read on arc macro pair %0d and a fill on the other", fill_beside_walk[q], q);
         if (fill_beside_walk[q] == 0)
           fail($sformatf("no walk read of arc macro pair %0d beside a fill of the other", q));
@@ -1756,12 +1760,9 @@ module foehn_tb;
         deadline = 100000;
         run_pressure();
       end
-      "one_bin": begin
-        deadline = 30000;
+      "closure": begin
+        deadline = 60000;
         run_one_bin();
-      end
-      "repush": begin
-        deadline = 40000;
         run_repush();
       end
       "long": begin

@@ -679,14 +679,15 @@ package foehn_workload;
 
   // Tree of ilabel 0 and weight 0 from S to 64 sources in frame 3, one on each of the eight rows
   // of every bank, so that the walk reaches them row by row. sources[8 * i + bank] is on rows[i].
-  // The four arcs of S all go to token bank 3, whose first lane arbitration after the reset then
-  // has several lanes to choose from.
+  // The four arcs of S go to four states on one slot of token bank 3, so the order in which the
+  // bank's first lane arbitration after a reset takes them decides their rows, and so the order
+  // in which frame 1 walks them and reads their lines.
   function automatic void source_tree(graph g, int rows[8], ref int start_state, ref int sources[$]);
     int first[$];
     int second[$];
     start_state = state_on_slot(900);
     for (int i = 0; i < 4; i++)
-      first.push_back(state_on_slot(slot_of(3, 75 + i)));
+      first.push_back(state_on_slot(slot_of(3, 75), i));
     for (int i = 0; i < 16; i++)
       second.push_back(state_on_slot(640 + i));
     sources.delete();
