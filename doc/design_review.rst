@@ -57,9 +57,10 @@ and are active in every run.
        revision replaced the write cycle reserved at the grant: an update
        that does not write gives its write cycle back to a tentative grant,
        which yields when the update writes.
-     - Assertion on every update. The testbench's check that every update
-       write lands within 5 cycles of a grant of its row that did not
-       yield, in every run. ``collisions`` (all lanes on one bank).
+     - Assertion on every update. ``collisions`` (all lanes on one bank).
+       With the monitor's probes built in, the testbench's check that every
+       update write lands within 5 cycles of a grant of its row that did not
+       yield.
    * - DR-5
      - With lines of eight arcs the cache holds 256 states, and nearly every
        line of a 900-token frame misses. The read channel caps throughput at
@@ -125,9 +126,10 @@ and are active in every run.
        20 cycles at each of about 11 bucket changes a frame. A token improved
        after its pop is pushed and relaxed again, which changes the work but
        not the results.
-     - ``repush`` (slots pushed again after their pops during the walk,
-       one queue entry for each slot, an empty queue at every frame end).
-       ``workload``, with the repeated pops printed beside the throughput.
+     - ``closure`` (slots pushed again after their pops during the walk),
+       with the monitor's probes built in for its checks of one queue entry
+       for each slot and an empty queue at every frame end. ``workload``,
+       with the repeated pops printed by the monitor.
    * - DR-11
      - With the ``arc_axi`` registers in the north-east corner and the clock
        tree frozen, the late change's 645 ps output budget was estimated at
@@ -205,10 +207,11 @@ and are active in every run.
      - medium
      - Pruning uses the running histogram cutoff only, with its expected
        gain of about 7% of the writes.
-     - The testbench's check in every run that each pruned arc costs more
-       than the frame's final cutoff(f+1), and its comparison of the kept
-       tokens of every frame without evictions with the model. ``workload``
-       with writes, probe retries and evictions per frame.
+     - With the monitor's probes built in, the testbench's check in every
+       run that each pruned arc costs more than the frame's final
+       cutoff(f+1), and its comparison of the kept tokens of every frame
+       without evictions with the model. ``workload`` with writes, probe
+       retries and evictions per frame.
    * - DR-19
      - Shift 4, cap 600, every next cost at least 80. Bin 5 passes the cap,
        the running cutoff becomes 79 and an arc of 81 is pruned, so a best
@@ -216,9 +219,10 @@ and are active in every run.
      - low
      - best(f+1) is the lowest cost of every arc that passes the beam test,
        pruned or not.
-     - ``one_bin`` (all next costs in bin 5, 256 states against a cap of
+     - ``closure`` (all next costs in bin 5, 256 states against a cap of
        100, the cheapest arcs late in the walk), with best(f+1) compared
-       with the model after every frame in every run.
+       with the model after every frame when the monitor's probes are built
+       in.
    * - DR-20
      - The ring pins were given at y 93 to 186 um, and on the fixed outline
        about 113 east ring pins would fall into the south half of the east

@@ -604,13 +604,15 @@ The RTL asserts, on every operation, that a token update writes back within
 5 cycles of its grant, that an epsilon relaxation with a hit and no bank wait
 pushes within 8 cycles of its pop, that a bucket pop takes 1 cycle, that a
 live slot's cost never rises within a frame, and that no push is lost. The
-testbench checks the ring latency at the ports. From the memory pins, which
-a netlist keeps too, it checks that every token write follows its read
-within 4 cycles (5 from the grant), that every queue entry follows the write
-that set its slot's inq bit, and that no slot is still queued at a frame end.
-From signals inside the RTL it also checks that every pruned arc costs more
-than cutoff(f+1) and that every update writes back within 5 cycles of a grant
-that kept the port.
+testbench checks the ring latency at the ports. The sign-off bench reaches
+no signal inside the design, so the probes (``tb/foehn_probes.sv``) are built
+in only for the phase monitor. With them, the testbench checks from the
+memory pins that every token write follows its read within 4 cycles (5 from
+the grant), that every queue entry follows the write that set its slot's inq
+bit, that no slot is still queued at a frame end, and that the kept tokens of
+every frame without evictions equal the model's. From signals inside the RTL
+it also checks that every pruned arc costs more than cutoff(f+1) and that
+every update writes back within 5 cycles of a grant that kept the port.
 
 6 Throughput
 ------------
@@ -651,7 +653,10 @@ last frame, over at least 12 frames. It prints:
 The testbench also holds a phase monitor, which prints for each frame its
 cycles in the walk alone, in the closure alone, in both, and from the end of
 both to the frame end, with the stall causes, score reads a cycle, token
-writes, probe retries, evictions, epsilon misses and repeated pops.
+writes, probe retries, evictions, epsilon misses and repeated pops. It is
+built in by adding ``tb/foehn_probes.sv`` to the bench files, since the
+sign-off bench may not reach inside the design, and then the design's
+relaxations and repeated pops are printed beside the figure.
 
 Budget of a measured frame:
 
