@@ -1654,7 +1654,7 @@ module foehn_tb;
                u.frames[f].kept, workload_evictions[f], workload_misses[f],
                workload_beats_at[f] - workload_beats_at[f - 1]);
     end
-    begin
+    if (internal_probes) begin
       frame_record_t total;
       longint repeated;
       longint design_relaxations;
