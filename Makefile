@@ -394,6 +394,32 @@ scan-shift-selftest: $(SCAN_SHIFT)/files.f $(SCAN_SHIFT)/scan_chains.svh scripts
 	$(call expect_failure,scan_shift_selftest,cd $(SCAN_SHIFT)/selftest && \
 	  $(call simulate_cells,../files.f,scan_shift_tb,.),"scan.chain.0:")
 
+# The testbench with its probes built in. The probes read signals inside the
+# design for the phase monitor and the checks at the memory pins, so the
+# sign-off bench leaves them out. Every run of design.json, and the workload
+# on seeds 2 to 6 for the monitor.
+
+BENCH_PROBES := $(BUILD)/bench_probes
+BENCH_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
+BENCH_RUNS := $(shell python3 -c "import json; print(' '.join(a.replace(' ', ',') for a in json.load(open('design.json'))['bench']['plusargs']))") \
+  +test=workload,+seed=2 +test=workload,+seed=3 +test=workload,+seed=4 +test=workload,+seed=5 +test=workload,+seed=6
+
+.PHONY: bench-probes
+$(BENCH_PROBES)/bench: $(RTL_FILES) $(BENCH_FILES) tb/foehn_probes.sv $(MACRO_MODELS) $(CHECKS)/cells.v design.json
+	@mkdir -p $(@D)
+	$(call verilate_bench,$(BENCH_PROBES),foehn_tb,--assert --timescale 1ns/1ps --x-initial unique --x-assign unique \
+	  -j $(THREADS) -Itb -Irtl $(CHECKS)/cells.v $(MACRO_MODELS) $(RTL_FILES) $(filter-out tb/foehn_tb.sv,$(BENCH_FILES)) \
+	  tb/foehn_probes.sv tb/foehn_tb.sv) > $(BENCH_PROBES)/build.log 2>&1
+
+# a run passes on its BENCH PASS line with no BENCH FAIL and no failed assertion
+bench-probes: $(BENCH_PROBES)/bench
+	$(call run_check,bench_probes,status=0; for run in $(BENCH_RUNS); do \
+	  log=$(BENCH_PROBES)/$$(echo $$run | tr -c 'a-z0-9\n' _).log; \
+	  $(BENCH_PROBES)/bench $$(echo $$run | tr , " ") +period_ns=1.176 > $$log 2>&1; \
+	  if grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL\|Assertion failed\|%Error' $$log; then \
+	    echo "PASS bench with probes $$run"; else echo "FAIL bench with probes $$run (log $$log)"; status=1; fi; \
+	  grep -h '^FIGURE' $$log | sed "s/^/  $$run /"; done; exit $$status)
+
 # control outputs known after reset, in the RTL and the synthesized netlist
 
 CONTROL_X := $(CHECKS)/control_x

@@ -4,8 +4,11 @@ Foehn-DEC design review
 The plan was reviewed by reading, against the requirements, before design
 work, and changed for every finding but DR-11. DR-13 to DR-16 come from a
 second review of the plan, and DR-17 to DR-20 from the review of the
-revision after the first full pass. Every finding held, DR-11 included, which the
-trial timing run showed. Runs are testbench runs and trial flow runs, whose
+revision after the first full pass. DR-21 to DR-28 come from a review of
+the revised plan by a reader who had only the requirements and the plan.
+Every finding held against the plan, DR-11 included, which the trial timing
+run showed. The RTL as built already excludes the cases of DR-21 and DR-22,
+and the case of DR-23 cannot arise, as their rows say. Runs are testbench runs and trial flow runs, whose
 records are kept with the runs. The assertions are in the RTL
 and are active in every run.
 
@@ -232,3 +235,89 @@ and are active in every run.
        M6 tracks). The pin script places them from the middle up.
      - The floorplan check's pin-side rule, which allows no pin in the south
        half of the east edge.
+   * - DR-21
+     - The last walked pair reaches a bank queue while a tentative grant has
+       yielded. Walk done, queue empty, nothing aside and nothing between
+       grant and write-back: an end test on those alone ends the frame, and
+       the queued update lands after the half flips.
+     - high
+     - None needed in the RTL: the end test also waits for every bank's
+       queue, arrivals and pipeline (the store's busy), the lanes' queues
+       and the pops and aside reads in flight, so a queued or yielded update
+       holds the frame open.
+     - ``closure`` (heavy re-pushes during the walk). With the probes built
+       in (``make bench-probes``), the checks that no slot is still queued
+       at a frame end and that every queue entry follows the write that set
+       its slot's in-queue bit.
+   * - DR-22
+     - A slot holds cost 90 with its in-queue bit set. An update to 80 is
+       granted, and the pop of the slot reads 90 before the update writes.
+       The update sees the bit set and does not push, so the token at 80 is
+       never relaxed again, or the pop writes 90 over 80.
+     - high
+     - None needed in the RTL: a pop is an operation of the bank pipeline.
+       It reads the slot with the forwarding of in-flight updates and
+       writes it back with the bit cleared, and an update after it sees the
+       bit clear and pushes.
+     - ``epsilon`` and ``closure``, compared with the model. Assertion that
+       a pop's improved destination is pushed within 8 cycles.
+   * - DR-23
+     - Warm-start reads issued late in frame f with the WFST base of one
+       utterance return after frame f+1 has opened the next utterance and
+       cleared the cache tags, and install lines of the old WFST as valid.
+     - high
+     - The warm start was not built: the first line read of a walk already
+       issues in cycle 13 of a frame, so it could gain about 1%. The case
+       cannot arise.
+     - ``config`` (back-to-back utterances with other WFST bases).
+   * - DR-24
+     - 110 queued states in a table of 128 lines of 4 ways evict about 15
+       lines a frame, and a push that finds its set full of pinned lines
+       cannot stall its fixed write-back.
+     - medium
+     - The epsilon table keeps two ways in 64 lines, so it holds at most
+       64 queued states. A push into a full set leaves the line unpinned,
+       and the pop waits aside for its read. Open as a weakness: the
+       workload shows about 16 epsilon misses a frame.
+     - Phase monitor, epsilon misses a frame on the workload.
+   * - DR-25
+     - The token banks carry about 3,470 port cycles a frame (walk,
+       updates, probe retries, writes and pops), 79% of the cycles after the
+       cutoff even with a perfect hash, so the banks limit before the score
+       buffer does.
+     - medium
+     - Budgeted in the run record of the revision from the phase monitor.
+       The monitor shows the arc macro pairs as the first limit (about
+       1,168 pair-cycles a frame against 1,130) and the banks next.
+     - Phase monitor, bank waits and port use a frame on the workload.
+   * - DR-26
+     - 6 lanes on 4 score banks with random labels find about 3.04 reads a
+       cycle, not 3.3, because a lane that loses keeps its bank.
+     - medium
+     - None yet: the walk feeds the lanes 1.3 to 1.5 reads a cycle, so the
+       score banks are not the limit. A request window of two a lane is
+       the option if they become one.
+     - Phase monitor, score reads a cycle and score conflicts.
+   * - DR-27
+     - The ``bp_axi`` inputs had 0.3 ps at the late 645 ps budget, and the
+       late change may not move their registers or the clock tree. The ECO
+       moving about 630 read-port flops would reroute their leaf clock
+       nets.
+     - medium
+     - The ``bp_axi`` and score port registers stand in regions at their
+       pins in the base. The ECO moves the read port's buffers and gates,
+       not its registers, which already stand in the read port's region at
+       the east edge, so no clock net changes.
+     - Late-change trial on the closed base. The ECO report's comparison
+       of every clock net between the two databases.
+   * - DR-28
+     - The grid statement gives no figure, and 3.63% needs a cut of at
+       least 17% of the drop. Via stacks under the ring's M6 band take its
+       tracks.
+     - low
+     - The cause was two 0.12 um M5 straps a net across each register
+       file, which draws about 6.7 mW. The M5 straps are 0.216 um wide, and
+       the stacks and the M8 pitch are unchanged, so the ring's tracks are
+       too.
+     - Sign-off's IR check. The floorplan check's ring pin rule and the
+       global route's overflow.
