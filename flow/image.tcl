@@ -8,10 +8,10 @@ foreach macro {fakeram_256x64 fakeram_256x128 fakeram7_64x256 fakeregfile_128x64
 }
 read_def $::env(IN_DEF)
 
-# cells, macros and the signal wires up to M5. The supply grid, the fill and
-# the long M6 and M7 wires would cover the rest at this scale.
+# cells, macros and the signal wires up to M3. The supply grid, the fill and
+# the long wires above M3 would cover the rest at this scale.
 set options {}
-foreach control {Nets/Power Nets/Ground {Instances/Physical/Fill cell} Layers/M6 Layers/M7 Layers/M8 Layers/M9
+foreach control {Nets/Power Nets/Ground {Instances/Physical/Fill cell} Layers/M4 Layers/M5 Layers/M6 Layers/M7 Layers/M8 Layers/M9
     Misc/Instances/Names Misc/Instances/Pins Misc/Regions} {
   lappend options -display_option [list $control false]
 }
