@@ -26,8 +26,3 @@ equiv_reference = gatesyn ref --top $(TOP) $(addprefix --lib ,$(2)) $(addprefix 
 # job file of the equivalence check, written in the folder it runs in:
 # $(1) job file, $(2) design.json, $(3) folder of the inputs, $(4) findings
 equiv_job = tclsh $(CURDIR)/tools/equiv_job.tcl $(1) $(2) $(3) $(4)
-
-# testbench build through the simulator's Verilator interface: $(1) folder
-# of the build, $(2) top, $(3) Verilator options and files; the program is
-# $(1)/bench
-verilate_bench = poppy verilate --binary --timing -Wno-fatal --Mdir $(1)/obj --top-module $(2) -o ../bench $(3)
