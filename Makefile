@@ -8,6 +8,7 @@ RTL_FILES ?= rtl/foehn_pkg.sv $(filter-out rtl/foehn_pkg.sv,$(sort $(wildcard rt
 SDC := constraints/$(TOP).sdc
 
 include tools/tools.mk
+include tools/bench.mk
 
 export FLOW_HOME THREADS LANES VT_LIST
 
