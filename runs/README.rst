@@ -119,6 +119,39 @@ extracted parasitics). Area is the standard-cell area without macros.
      -
      -
      - 08-late-trial-base3
+   * - base5 layout trials
+     - 0a0f5e5, 6
+     - global route, one detailed route
+     - +47.6 (flow)
+     - 0
+     - +9.6 (flow)
+     - 1 to 4 edges one track over adjusted capacity, free tracks
+     - 0
+     - 141,834
+     - not recorded
+     - 11-base5-layout
+   * - base5
+     - 45e0850, 6
+     - routed, GDS and views, whole sign-off
+     - +59.7 (flow)
+     - 0
+     - +9.2 (flow)
+     - 1 edge one track over adjusted capacity, free tracks
+     - 0
+     - 148,853
+     - 24,447
+     - 11-base5-layout, 13-base5-signoff
+   * - late change on base5
+     - 45e0850, 6
+     - ECO routed, GDS and views, whole sign-off
+     - +21.3 (flow)
+     - 0
+     - +9.2 (flow)
+     - not counted by the ECO's incremental route
+     - 0
+     - 149,202
+     - 24,476
+     - 12-eco-late-change
 
 The base1 database is the one that the whole sign-off run of record
 05-base1-signoff judged. Its netlist was synthesized from the RTL of the
