@@ -241,9 +241,9 @@ SLOW_LIBERTY := $(foreach vt,$(VT_LIST),$(KIT_LIB)/asap7sc7p5t_INVBUF_$(vt)_SS_n
   check-vt check-vt-selftest check-clock-tree check-clock-tree-selftest
 
 ci-checks: check-placed equiv check-floorplan
-own-checks: scan-shift control-x check-vt check-floorplan check-clock-tree
+own-checks: scan-shift control-x check-vt check-floorplan check-clock-tree bench-probes
 check-selftests: check-placed-selftest check-floorplan-selftest equiv-selftest scan-shift-selftest \
-  control-x-selftest check-vt-selftest check-clock-tree-selftest
+  control-x-selftest check-vt-selftest check-clock-tree-selftest check-eco-selftest
 
 # A check passes when its command ends with 0, prints at least one PASS line
 # and no FAIL line, so a crash or a script that stops early fails.
