@@ -79,6 +79,12 @@ proc read_both_modes {sdc} {
 # own. Clock ports, which meet many pins until the tree stands, are left out.
 proc keep_port_buffers {} {
   foreach bterm [[ord::get_db_block] getBTerms] {
+    # The scan outputs are timed only in shift, and the placer leaves their
+    # buffers by the chains' last flops, up to 355 um from the west edge.
+    # Repair may buffer those wires, which otherwise break the slew limit.
+    if {[string match {scan_out*} [$bterm getName]]} {
+      continue
+    }
     set net [$bterm getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] != 1} {
       continue
