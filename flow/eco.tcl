@@ -89,25 +89,87 @@ global_route -congestion_iterations 100
 filler_placement $fill_masters
 global_connect
 
+# The router reroutes clock wires that it finds in its way, whatever their
+# wire type. While it runs, each routed clock net is made special and its
+# wire set aside, and a copy of every shape as a special wire keeps the
+# other nets clear of it. The wire itself goes back after the route.
+proc hold_clock_wires {} {
+  set block [ord::get_db_block]
+  set shapes [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  set held {}
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {[$net getSigType] ne "CLOCK" || $wire eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    set copy [odb::dbSWire_create $net ROUTED]
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set box [$via getBBox]
+        odb::dbSBox_create $copy $via \
+          [expr {[$shape xMin] - [$box xMin]}] [expr {[$shape yMin] - [$box yMin]}] COREWIRE
+        continue
+      }
+      set dx [expr {[$shape xMax] - [$shape xMin]}]
+      set dy [expr {[$shape yMax] - [$shape yMin]}]
+      if {$dx >= $dy} {
+        set direction $odb::dbSBox_HORIZONTAL
+        set width $dy
+      } else {
+        set direction $odb::dbSBox_VERTICAL
+        set width $dx
+      }
+      odb::dbSBox_create $copy [$shape getTechLayer] \
+        [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] COREWIRE $direction $width
+    }
+    $wire detach
+    $net setSpecial
+    lappend held $net $wire
+  }
+  return $held
+}
+
+proc release_clock_wires {held} {
+  foreach {net wire} $held {
+    foreach copy [$net getSWires] {
+      odb::dbSWire_destroy $copy
+    }
+    $net clearSpecial
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    $wire attach $net
+  }
+}
+
 # A net that still stops the router is named in its message; it loses its
-# wires and the route runs again.
+# wires and the route runs again. Clock nets keep theirs.
 set drc $::env(OUT_DB)_drc.rpt
 set violations ""
 for {set call 0} {$call < 4} {incr call} {
-  if {[catch {
+  set held [hold_clock_wires]
+  set stopped [catch {
     detailed_route \
       -bottom_routing_layer M2 \
       -top_routing_layer M7 \
       -output_drc $drc \
       -verbose 1
-  } message]} {
+  } message]
+  release_clock_wires $held
+  if {$stopped} {
     puts "detailed route stopped: $message"
     set stuck {}
     foreach {match name} [regexp -all -inline {([^\s()]+)/[A-Za-z0-9]+} $message] {
       set inst [$block findInst $name]
       if {$inst ne "NULL"} {
         foreach iterm [$inst getITerms] {
-          if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+          if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND CLOCK}} {
             lappend stuck [$iterm getNet]
           }
         }
