@@ -132,7 +132,7 @@ extracted parasitics). Area is the standard-cell area without macros.
      - 11-base5-layout
    * - base5
      - 45e0850, 6
-     - routed, GDS and views, whole sign-off
+     - routed, GDS and views, whole sign-off stopped at 52 minutes
      - +59.7 (flow)
      - 0
      - +9.2 (flow)
@@ -140,16 +140,27 @@ extracted parasitics). Area is the standard-cell area without macros.
      - 0
      - 148,853
      - 24,447
-     - 11-base5-layout, 13-base5-signoff
-   * - late change on base5
+     - 11-base5-layout, 13-base6-signoff
+   * - base6
+     - 45e0850, 6
+     - routed, GDS and views, whole sign-off
+     - +44.3 (flow)
+     - 0
+     - +11.0 (flow)
+     - 3 edges one track over adjusted capacity, free tracks
+     - 0
+     - 149,036
+     - 24,449
+     - 13-base6-signoff
+   * - late change on base6
      - 45e0850, 6
      - ECO routed, GDS and views, whole sign-off
-     - +21.3 (flow)
+     - +43.9 (flow)
      - 0
-     - +9.2 (flow)
+     - +3.2 (flow)
      - not counted by the ECO's incremental route
      - 0
-     - 149,202
+     - 149,360
      - 24,476
      - 12-eco-late-change
 
