@@ -152,6 +152,17 @@ extracted parasitics). Area is the standard-cell area without macros.
      - 149,036
      - 24,449
      - 13-base6-signoff
+   * - late-change trial on base6
+     - as base6
+     - timing only, copy in memory
+     - +23.6 (register to register, estimates)
+     - not recorded
+     - +21.5 (after repair)
+     -
+     -
+     -
+     -
+     - 14-late-trial-base6
    * - late change on base6
      - 45e0850, 6
      - ECO routed, GDS and views, whole sign-off
