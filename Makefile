@@ -243,7 +243,7 @@ SLOW_LIBERTY := $(foreach vt,$(VT_LIST),$(KIT_LIB)/asap7sc7p5t_INVBUF_$(vt)_SS_n
 ci-checks: check-placed equiv check-floorplan
 own-checks: scan-shift control-x check-vt check-floorplan check-clock-tree bench-probes
 check-selftests: check-placed-selftest check-floorplan-selftest equiv-selftest scan-shift-selftest \
-  control-x-selftest check-vt-selftest check-clock-tree-selftest check-eco-selftest
+  control-x-selftest check-vt-selftest check-clock-tree-selftest check-eco-selftest budget-selftest
 
 # A check passes when its command ends with 0, prints at least one PASS line
 # and no FAIL line, so a crash or a script that stops early fails.
@@ -406,11 +406,18 @@ BENCH_RUNS := $(shell python3 -c "import json; print(' '.join(a.replace(' ', ','
   +test=workload,+seed=2 +test=workload,+seed=3 +test=workload,+seed=4 +test=workload,+seed=5 +test=workload,+seed=6
 
 .PHONY: bench-probes
-$(BENCH_PROBES)/bench: $(RTL_FILES) $(BENCH_FILES) tb/foehn_probes.sv $(MACRO_MODELS) $(CHECKS)/cells.v design.json
-	@mkdir -p $(@D)
-	$(call verilate_bench,$(BENCH_PROBES),foehn_tb,--assert --timescale 1ns/1ps --x-initial unique --x-assign unique \
-	  -j $(THREADS) -Itb -Irtl $(CHECKS)/cells.v $(MACRO_MODELS) $(RTL_FILES) $(filter-out tb/foehn_tb.sv,$(BENCH_FILES)) \
-	  tb/foehn_probes.sv tb/foehn_tb.sv) > $(BENCH_PROBES)/build.log 2>&1
+BENCH_PROBE_FILES := tb/foehn_probes.sv tb/foehn_budget.sv
+
+# $(1) folder, $(2) RTL files
+define build_bench
+	@mkdir -p $(1)
+	$(call verilate_bench,$(1),foehn_tb,--assert --timescale 1ns/1ps --x-initial unique --x-assign unique \
+	  -j $(THREADS) -Itb -Irtl $(CHECKS)/cells.v $(MACRO_MODELS) $(2) $(filter-out tb/foehn_tb.sv,$(BENCH_FILES)) \
+	  $(BENCH_PROBE_FILES) tb/foehn_tb.sv) > $(1)/build.log 2>&1
+endef
+
+$(BENCH_PROBES)/bench: $(RTL_FILES) $(BENCH_FILES) $(BENCH_PROBE_FILES) $(MACRO_MODELS) $(CHECKS)/cells.v design.json
+	$(call build_bench,$(BENCH_PROBES),$(RTL_FILES))
 
 # a run passes on its BENCH PASS line with no BENCH FAIL and no failed assertion
 bench-probes: $(BENCH_PROBES)/bench
@@ -420,6 +427,40 @@ bench-probes: $(BENCH_PROBES)/bench
 	  if grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL\|Assertion failed\|%Error' $$log; then \
 	    echo "PASS bench with probes $$run"; else echo "FAIL bench with probes $$run (log $$log)"; status=1; fi; \
 	  grep -h '^FIGURE' $$log | sed "s/^/  $$run /"; done; exit $$status)
+
+# Memory budget of the workload against a frame of 565 cycles, on seeds 1 to
+# 6 at the LANES given. Each LANES has its own bench folder, built from a copy
+# of the top whose LANES default is set, as the bench does not pass it down.
+
+BUDGET := $(BUILD)/budget_lanes$(LANES)
+BUDGET_SEEDS ?= 1 2 3 4 5 6
+BUDGET_RTL := $(patsubst rtl/$(TOP).sv,$(BUDGET)/$(TOP).sv,$(RTL_FILES))
+
+.PHONY: budget budget-selftest
+$(BUDGET)/$(TOP).sv: rtl/$(TOP).sv
+	@mkdir -p $(@D)
+	sed -e 's/^\(  parameter int LANES = \)[0-9]*$$/\1$(LANES)/' $< > $@.new
+	grep -q '^  parameter int LANES = $(LANES)$$' $@.new
+	mv -f $@.new $@
+
+$(BUDGET)/bench: $(BUDGET_RTL) $(BENCH_FILES) $(BENCH_PROBE_FILES) $(MACRO_MODELS) $(CHECKS)/cells.v design.json
+	$(call build_bench,$(BUDGET),$(BUDGET_RTL))
+
+budget: $(BUDGET)/bench scripts/budget_table.py
+	@status=0; for seed in $(BUDGET_SEEDS); do \
+	  log=$(BUDGET)/workload_seed$$seed.log; \
+	  $(BUDGET)/bench +test=workload +seed=$$seed +period_ns=1.176 > $$log 2>&1; \
+	  if grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL\|Assertion failed\|%Error' $$log; then \
+	    echo "PASS workload seed $$seed, LANES $(LANES)"; else echo "FAIL workload seed $$seed, LANES $(LANES) (log $$log)"; status=1; fi; \
+	  grep -h '^budget run\|^FIGURE relax_per_cycle' $$log | sed "s/^/  /"; done; \
+	python3 scripts/budget_table.py $(foreach seed,$(BUDGET_SEEDS),$(BUDGET)/workload_seed$(seed).log) \
+	  > $(BUDGET)/table.txt 2>&1 || status=1; cat $(BUDGET)/table.txt; exit $$status
+
+# the walk reads of the token banks left uncounted, as by a probe that lost its signal
+budget-selftest: $(BUDGET)/bench
+	$(call expect_failure,budget_selftest,$(BUDGET)/bench +test=workload +seed=1 +period_ns=1.176 +budget_drop=token_walk \
+	  > $(CHECKS)/budget_selftest.log 2>&1; grep -q '^BENCH PASS' $(CHECKS)/budget_selftest.log && exit 0; \
+	  sed -n 's/^ERROR.*budget: /FAIL budget: /p' $(CHECKS)/budget_selftest.log; exit 1,"counter.token_walk" "at.the.macro.pins")
 
 # control outputs known after reset, in the RTL and the synthesized netlist
 
