@@ -179,3 +179,8 @@ The base1 database is the one that the whole sign-off run of record
 05-base1-signoff judged. Its netlist was synthesized from the RTL of the
 working tree at 05:57, between commits 2941a36 and 727613e, so the sign-off
 checks that compare the layout with the committed RTL cannot pass on it.
+
+Records of bench runs without a layout: 07-throughput and
+10-throughput-revision (throughput of the workload and its revision), and
+15-memory-budget (port cycles of every shared memory, channel and lookup of
+release 1.0 against a 565-cycle frame).
