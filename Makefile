@@ -401,12 +401,21 @@ scan-shift-selftest: $(SCAN_SHIFT)/files.f $(SCAN_SHIFT)/scan_chains.svh scripts
 # on seeds 2 to 6 for the monitor.
 
 BENCH_PROBES := $(BUILD)/bench_probes
-BENCH_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
-BENCH_RUNS := $(shell python3 -c "import json; print(' '.join(a.replace(' ', ',') for a in json.load(open('design.json'))['bench']['plusargs']))") \
+BENCH_FILES := $(shell tclsh scripts/bench_list.tcl design.json files)
+BENCH_FILES_STATUS := $(.SHELLSTATUS)
+BENCH_RUNS := $(shell tclsh scripts/bench_list.tcl design.json runs) \
   +test=workload,+seed=2 +test=workload,+seed=3 +test=workload,+seed=4 +test=workload,+seed=5 +test=workload,+seed=6
+BENCH_RUNS_STATUS := $(.SHELLSTATUS)
+
+# An unreadable design.json would leave both lists short and a smaller bench
+# built and run, so the build and the runs fail on it instead.
+bench_lists_read = if [ "$(BENCH_FILES_STATUS) $(BENCH_RUNS_STATUS)" != "0 0" ]; then \
+  echo "FAIL bench files and runs not read from design.json"; exit 1; fi
 
 .PHONY: bench-probes
-$(BENCH_PROBES)/bench: $(RTL_FILES) $(BENCH_FILES) tb/foehn_probes.sv $(MACRO_MODELS) $(CHECKS)/cells.v design.json
+$(BENCH_PROBES)/bench: $(RTL_FILES) $(BENCH_FILES) tb/foehn_probes.sv $(MACRO_MODELS) $(CHECKS)/cells.v design.json \
+  scripts/bench_list.tcl
+	@$(bench_lists_read)
 	@mkdir -p $(@D)
 	$(call verilate_bench,$(BENCH_PROBES),foehn_tb,--assert --timescale 1ns/1ps --x-initial unique --x-assign unique \
 	  -j $(THREADS) -Itb -Irtl $(CHECKS)/cells.v $(MACRO_MODELS) $(RTL_FILES) $(filter-out tb/foehn_tb.sv,$(BENCH_FILES)) \
@@ -414,7 +423,7 @@ $(BENCH_PROBES)/bench: $(RTL_FILES) $(BENCH_FILES) tb/foehn_probes.sv $(MACRO_MO
 
 # a run passes on its BENCH PASS line with no BENCH FAIL and no failed assertion
 bench-probes: $(BENCH_PROBES)/bench
-	$(call run_check,bench_probes,status=0; for run in $(BENCH_RUNS); do \
+	$(call run_check,bench_probes,$(bench_lists_read); status=0; for run in $(BENCH_RUNS); do \
 	  log=$(BENCH_PROBES)/$$(echo $$run | tr -c 'a-z0-9\n' _).log; \
 	  $(BENCH_PROBES)/bench $$(echo $$run | tr , " ") +period_ns=1.176 > $$log 2>&1; \
 	  if grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL\|Assertion failed\|%Error' $$log; then \
