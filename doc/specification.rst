@@ -823,16 +823,19 @@ flops are not scanned.
 10.1 Outline
 ~~~~~~~~~~~~
 
-The outline is a rectangle of about 2:1 with the long side west to east, at
-47% starting utilization. Utilization is the area of the synthesized
-standard cells, scan included, plus the macro area, over the core area.
+The outline is a rectangle of about 2:1 with the long side west to east. It
+was sized at RTL freeze from the frozen netlist for 47% starting utilization
+and is fixed since, so the floorplan takes its figures and reports
+utilization on it. Utilization is the area of the synthesized standard
+cells, scan included, plus the macro area, over the core area. The core
+height is an even number of rows and its width whole sites.
 
 .. list-table::
    :header-rows: 1
    :widths: 50 50
 
    * - Item
-     - Area
+     - Size
    * - 10 ``fakeram_256x64`` (16.72 x 42.0 um)
      - 10 x 702.2 um2
    * - 4 ``fakeram_256x128`` (16.72 x 84.0 um)
@@ -843,15 +846,23 @@ standard cells, scan included, plus the macro area, over the core area.
      - 2 x 280.9 um2
    * - Macros
      - 25,651 um2
-   * - Standard cells, estimate
-     - about 7,000 um2
-   * - Core at 47%
-     - about 69,500 um2
-   * - Core at 2:1
-     - about 372 x 186 um
+   * - Die
+     - 445.554 x 224.640 um (100,089 um2)
+   * - Core, at a 2.16 um margin on every side
+     - 441.234 x 220.320 um (97,213 um2), 816 rows of 0.27 um and 8,171
+       sites of 0.054 um
+   * - Starting utilization, base6 (run record 13)
+     - 47.1%
+   * - Standard cells after routing, base6 (run record 13)
+     - 24,449 um2
 
-The outline is recomputed from the first full netlist and frozen at RTL
-freeze.
+The last two rows are figures of a layout, not of the outline. They come
+from the floorplan check and the whole sign-off run of the layout named in
+the row, and are replaced when a later run record supersedes it.
+
+In the figures below, W = 441.234 um is the core width, the core spans
+x 2.16 to 443.394 um and y 2.16 to 222.48 um, and its middle is at
+y 112.32 um.
 
 10.2 Regions
 ~~~~~~~~~~~~
@@ -862,25 +873,29 @@ freeze.
 
    * - Region
      - Contents
-   * - South row, y 0 to about 47 um
+   * - South row, y 2.16 to 48.96 um
      - The 8 score banks as four face-to-face pairs, pins toward a shared
        channel that holds the score multiplexers. The score ingress at the
        west end.
-   * - Center band
+   * - Center band, y 48.96 to 180.43 um
      - Lanes, crossbars, token scheduler, epsilon queue logic and its two
-       macros, histogram, frame control.
-   * - North row, y about 144 to 186 um
+       register files (face to face at mid-width, y about 97.9 to 131.5 um),
+       histogram, frame control.
+   * - North row, y 180.43 to 222.43 um
      - The token banks as face-to-face pairs, each bank pipeline in the
        channel at its macro's pins. The record buffers and ``bp_unit`` at the
        west end under the ``bp_axi`` pins.
-   * - North-east
-     - Arc cache (84 um high) and ``arc_fetch``. The ``arc_axi`` skid buffers
-       against the east edge at y about 100 to 120 um, within about 110 um of
-       the pins of both revisions.
-   * - Ring fences
-     - Two columns about 6 um wide across the north half, at x = W/3
-       (eastbound stage 1, westbound stage 2) and x = 2W/3 (westbound stage 1,
-       eastbound stage 2). The north row leaves gaps for them.
+   * - North-east, y 138.43 to 222.43 um
+     - Arc cache (84 um high) east of the second ring fence, and
+       ``arc_fetch``. The ``arc_axi`` port registers and skid buffers in a
+       region 30 um wide against the east edge at y 94.23 to 130.41 um,
+       between the base's pins on the north edge and the south half of the
+       east edge, where the late change puts them.
+   * - Ring fences, y 112.32 to 222.48 um
+     - Two columns 6 um wide across the north half, centered at x = 2.16 +
+       W/3 = 149.24 um (eastbound stage 1, westbound stage 2) and x = 2.16 +
+       2W/3 = 296.32 um (westbound stage 1, eastbound stage 2). The north
+       row leaves gaps for them.
    * - East edge, south half
      - No pins and no macros, kept for the late change.
 
@@ -894,12 +909,16 @@ M7.
 10.3 Ring
 ~~~~~~~~~
 
-The ring is 2 x 272 wires west to east. It runs on M6 spread over the whole
-north half (93 um), and on M4 where no macro lies. Over the north half M6
-has 93 um / 64 nm = 1,453 tracks, of which the ring takes 544 (37%). Over
-the 42 um token bank row alone it would take 544 of 656 tracks (83%). Power
-via stacks from M5 to M8 stand between ring bundles. Each ring segment
-(pin to stage 1, stage 1 to stage 2, stage 2 to pin) is about W/3 = 124 um
+The ring is 2 x 272 wires west to east. Its 544 pins on each side stand on
+M6 over the north half of the west and east edges, between y 112.8 and
+222.0 um, with bit i of a direction at the same height on both sides. They
+keep clear of the M8 straps, under which the supply via stacks cut M6, so
+they take y 112.9 to 219.4 um. The ring runs on M6 spread over the whole
+north half (110.16 um), and on M4 where no macro lies. Over the north half
+M6 has 110.16 um / 64 nm = 1,721 tracks, of which the ring takes 544 (32%).
+Over the 42 um token bank row alone it would take 544 of 656 tracks (83%).
+Power via stacks from M5 to M8 stand between ring bundles. Each ring segment
+(pin to stage 1, stage 1 to stage 2, stage 2 to pin) is about W/3 = 147 um
 long.
 
 10.4 Power grid
