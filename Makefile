@@ -207,14 +207,21 @@ versions:
 # project's own checks on each routed database, and the sign-off command on
 # the base and then on the late change. Every part always runs, and any one
 # failing fails the target.
-# Both sign-off runs apply the release bars, under which an open item fails,
-# and write their figures to runs/signoff.csv. Each prints its verdict line
-# as the run ends, the base's before the late change's run starts.
-.PHONY: signoff
+# A recipe line that names $(MAKE) runs even under make -n, so the sign-off
+# runs sit in a target of their own, which a dry run only prints.
+.PHONY: signoff signoff-runs
 signoff: views
 	@status=0; \
 	$(MAKE) -k own-checks SIGNOFF_DB=$(BUILD)/route.odb || status=1; \
 	$(MAKE) -k eco-checks || status=1; \
+	$(MAKE) signoff-runs || status=1; \
+	exit $$status
+
+# Both runs apply the release bars, under which an open item fails, and
+# write their figures to runs/signoff.csv. Each prints its verdict line as
+# the run ends, the base's before the late change's run starts.
+signoff-runs:
+	@status=0; \
 	signoff run signoff/$(TOP).toml --release --record --out build/signoff/$(TOP) || status=1; \
 	signoff run signoff/$(TOP)_eco.toml --release --record --out build/signoff/$(TOP)_eco || status=1; \
 	exit $$status
