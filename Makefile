@@ -241,9 +241,9 @@ SLOW_LIBERTY := $(foreach vt,$(VT_LIST),$(KIT_LIB)/asap7sc7p5t_INVBUF_$(vt)_SS_n
   check-vt check-vt-selftest check-clock-tree check-clock-tree-selftest
 
 ci-checks: check-placed equiv check-floorplan
-own-checks: scan-shift control-x check-vt check-floorplan check-clock-tree bench-probes
+own-checks: scan-shift control-x check-vt check-floorplan check-clock-tree bench-probes bench-rev
 check-selftests: check-placed-selftest check-floorplan-selftest equiv-selftest scan-shift-selftest \
-  control-x-selftest check-vt-selftest check-clock-tree-selftest check-eco-selftest
+  control-x-selftest check-vt-selftest check-clock-tree-selftest check-eco-selftest bench-rev-selftest
 
 # A check passes when its command ends with 0, prints at least one PASS line
 # and no FAIL line, so a crash or a script that stops early fails.
@@ -420,6 +420,39 @@ bench-probes: $(BENCH_PROBES)/bench
 	  if grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL\|Assertion failed\|%Error' $$log; then \
 	    echo "PASS bench with probes $$run"; else echo "FAIL bench with probes $$run (log $$log)"; status=1; fi; \
 	  grep -h '^FIGURE' $$log | sed "s/^/  $$run /"; done; exit $$status)
+
+# Directed runs of the revision plan on their own top (tb/foehn_rev_tb.sv), which reuses the
+# locked model, workload, memories and score source and sees the token banks at their pins.
+# bench-rev-selftest runs each with a fault of the bench's own that must fail it.
+
+BENCH_REV := $(BUILD)/bench_rev
+BENCH_REV_FILES := tb/foehn_model.sv tb/foehn_workload.sv tb/foehn_score_source.sv tb/foehn_arc_memory.sv \
+  tb/foehn_bp_memory.sv tb/foehn_ring_check.sv tb/foehn_rev_probes.sv tb/foehn_rev_tb.sv
+BENCH_REV_TESTS := stale_tags signature stream_credit base_change resets
+BENCH_REV_FAULTS := stale_tags:stale_tags signature:signature stream_credit:credit base_change:base_change \
+  resets:resets
+
+.PHONY: bench-rev bench-rev-selftest
+$(BENCH_REV)/bench: $(RTL_FILES) $(BENCH_REV_FILES) $(MACRO_MODELS) $(CHECKS)/cells.v
+	@mkdir -p $(@D)
+	$(call verilate_bench,$(BENCH_REV),foehn_rev_tb,--assert --timescale 1ns/1ps --x-initial unique \
+	  --x-assign unique -j $(THREADS) -Itb -Irtl $(CHECKS)/cells.v $(MACRO_MODELS) $(RTL_FILES) \
+	  $(BENCH_REV_FILES)) > $(BENCH_REV)/build.log 2>&1
+
+bench-rev: $(BENCH_REV)/bench
+	$(call run_check,bench_rev,status=0; for test in $(BENCH_REV_TESTS); do \
+	  log=$(BENCH_REV)/$$test.log; start=$$(date +%s); \
+	  $(BENCH_REV)/bench +test=$$test +period_ns=1.176 > $$log 2>&1; \
+	  if grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL\|Assertion failed\|%Error' $$log; then \
+	    echo "PASS $$test ($$(( $$(date +%s) - start )) s)"; \
+	  else echo "FAIL $$test (log $$log)"; grep -m 5 '^ERROR' $$log; status=1; fi; done; exit $$status)
+
+bench-rev-selftest: $(BENCH_REV)/bench
+	$(call run_check,bench_rev_selftest,status=0; for pair in $(BENCH_REV_FAULTS); do \
+	  test=$${pair%%:*}; fault=$${pair##*:}; log=$(BENCH_REV)/$$test.fault.log; \
+	  $(BENCH_REV)/bench +test=$$test +fault=$$fault +period_ns=1.176 > $$log 2>&1; \
+	  if grep -q '^BENCH FAIL' $$log; then echo "PASS $$test fails with the fault $$fault"; grep -m 1 '^ERROR' $$log; \
+	  else echo "FAIL $$test passes with the fault $$fault (log $$log)"; status=1; fi; done; exit $$status)
 
 # control outputs known after reset, in the RTL and the synthesized netlist
 

@@ -1,0 +1,1187 @@
+`timescale 1ns / 1ps
+
+module foehn_rev_tb;
+  import foehn_model::*;
+  import foehn_workload::*;
+
+  localparam bit [39:0] WFST_BASE = 40'h10_0000_0000;
+  localparam bit [39:0] WFST_STEP = 40'h00_0100_0000;
+  localparam bit [39:0] BP_BASE = 40'h80_0000_0000;
+  localparam bit [39:0] BP_STEP = 40'h00_0010_0000;
+  localparam int STALL_LIMIT = 20000;
+
+  // clocks and resets
+  logic core_clk = 1'b0;
+  logic ring_clk = 1'b0;
+  logic core_rst_n = 1'b1;
+  logic ring_rst_n = 1'b1;
+  real period_ns = 1.176;
+  real ring_period_ns = 0.909;
+
+  // block ports
+  logic [15:0] scan_out;
+  logic score_valid;
+  logic score_ready;
+  logic [255:0] score_data;
+  logic score_cfg;
+  logic score_last;
+  logic status_idle;
+  logic status_done;
+  logic status_error;
+  logic status_dropped;
+  logic [7:0] status_frame;
+  logic [9:0] status_stat;
+  logic [1:0] status_stat_sel;
+  logic [8:0] arc_axi_arid;
+  logic [39:0] arc_axi_araddr;
+  logic [7:0] arc_axi_arlen;
+  logic arc_axi_arvalid;
+  logic arc_axi_arready;
+  logic [8:0] arc_axi_rid;
+  logic [255:0] arc_axi_rdata;
+  logic [1:0] arc_axi_rresp;
+  logic arc_axi_rlast;
+  logic arc_axi_rvalid;
+  logic arc_axi_rready;
+  logic [39:0] bp_axi_awaddr;
+  logic [7:0] bp_axi_awlen;
+  logic bp_axi_awvalid;
+  logic bp_axi_awready;
+  logic [255:0] bp_axi_wdata;
+  logic [31:0] bp_axi_wstrb;
+  logic bp_axi_wlast;
+  logic bp_axi_wvalid;
+  logic bp_axi_wready;
+  logic [1:0] bp_axi_bresp;
+  logic bp_axi_bvalid;
+  logic bp_axi_bready;
+  logic [271:0] ring_e_in;
+  logic [271:0] ring_e_out;
+  logic [271:0] ring_w_in;
+  logic [271:0] ring_w_out;
+
+  foehn_dec dut (
+    .core_clk,
+    .ring_clk,
+    .core_rst_n,
+    .ring_rst_n,
+    .test_mode(1'b0),
+    .scan_en(1'b0),
+    .scan_in(16'd0),
+    .scan_out,
+    .score_valid,
+    .score_ready,
+    .score_data,
+    .score_cfg,
+    .score_last,
+    .status_idle,
+    .status_done,
+    .status_error,
+    .status_dropped,
+    .status_frame,
+    .status_stat,
+    .status_stat_sel,
+    .arc_axi_arid,
+    .arc_axi_araddr,
+    .arc_axi_arlen,
+    .arc_axi_arvalid,
+    .arc_axi_arready,
+    .arc_axi_rid,
+    .arc_axi_rdata,
+    .arc_axi_rresp,
+    .arc_axi_rlast,
+    .arc_axi_rvalid,
+    .arc_axi_rready,
+    .bp_axi_awaddr,
+    .bp_axi_awlen,
+    .bp_axi_awvalid,
+    .bp_axi_awready,
+    .bp_axi_wdata,
+    .bp_axi_wstrb,
+    .bp_axi_wlast,
+    .bp_axi_wvalid,
+    .bp_axi_wready,
+    .bp_axi_bresp,
+    .bp_axi_bvalid,
+    .bp_axi_bready,
+    .ring_e_in,
+    .ring_e_out,
+    .ring_w_in,
+    .ring_w_out
+  );
+
+  foehn_score_source u_source (
+    .core_clk,
+    .core_rst_n,
+    .score_valid,
+    .score_cfg,
+    .score_last,
+    .score_data,
+    .score_ready
+  );
+
+  foehn_arc_memory u_arc (
+    .core_clk,
+    .core_rst_n,
+    .arc_axi_arid,
+    .arc_axi_araddr,
+    .arc_axi_arlen,
+    .arc_axi_arvalid,
+    .arc_axi_arready,
+    .arc_axi_rid,
+    .arc_axi_rdata,
+    .arc_axi_rresp,
+    .arc_axi_rlast,
+    .arc_axi_rvalid,
+    .arc_axi_rready
+  );
+
+  foehn_bp_memory u_bp (
+    .core_clk,
+    .core_rst_n,
+    .bp_axi_awaddr,
+    .bp_axi_awlen,
+    .bp_axi_awvalid,
+    .bp_axi_awready,
+    .bp_axi_wdata,
+    .bp_axi_wstrb,
+    .bp_axi_wlast,
+    .bp_axi_wvalid,
+    .bp_axi_wready,
+    .bp_axi_bresp,
+    .bp_axi_bvalid,
+    .bp_axi_bready
+  );
+
+  foehn_ring_check u_ring (
+    .ring_clk,
+    .ring_rst_n,
+    .ring_e_in,
+    .ring_w_in,
+    .ring_e_out,
+    .ring_w_out
+  );
+
+  typedef struct {
+    bit final_pass;
+    int utterance;
+    int frame;
+    longint from;
+    bit in_sync;
+    bit [23:0] found[int];
+  } sample_t;
+
+  string test_name;
+  string fault;
+  int seed = 0;
+  int errors = 0;
+  longint cycle = 0;
+  longint deadline = 0;
+  line_memory image;
+  decoder_model model;
+
+  // token store image from the macro pins
+  bit bank_seen[BANKS] = '{default: 1'b0};
+  bit [63:0] shadow[BANKS][256] = '{default: '{default: '0}};
+  longint written_at[BANKS][256] = '{default: '{default: -1}};
+  longint read_at[BANKS][256] = '{default: '{default: -1000}};
+  longint state_written[int];
+  bit row_watched[int];
+  longint row_reads[int][$];
+  longint open_at = 0;
+  int pin_writes = 0;
+
+  // arc reads at the port
+  longint read_cycle[bit [39:0]];
+  longint last_r_beat = -100;
+
+  // monitor state
+  bit in_reset = 1'b0;
+  int reset_edges = 0;
+  int release_edges = 0;
+  bit seen_score_ready = 1'b0;
+  bit seen_rready = 1'b0;
+  bit seen_bready = 1'b0;
+  longint first_offer_after_release = -1;
+  longint released_at = -1;
+  bit [1:0] previous_sel = '0;
+  bit [7:0] previous_frame = '0;
+  bit previous_done = 1'b0;
+  bit done_pending = 1'b0;
+  int done_count = 0;
+  int utterance_index = 0;
+  int frame_index = 0;
+  bit in_sync = 1'b1;
+  sample_t samples[$];
+  int sample_values[4] = '{0, 0, 0, 0};
+  bit [3:0] sample_have = '0;
+  longint last_progress = 0;
+  longint frame_end_at[int];
+  int dut_kept[int];
+  int dut_evictions[int];
+  int compared_frames = 0;
+  int compared_stores = 0;
+  int compared_records = 0;
+
+  // frame ends of the last utterance done
+  longint closed_end_at[int];
+
+  function automatic void fail(string text);
+    errors++;
+    if (errors <= 40)
+      $display("ERROR %0.1f ns, cycle %0d: %s", $realtime, cycle, text);
+  endfunction
+
+  function automatic int saturate(int value);
+    return (value > 1023) ? 1023 : value;
+  endfunction
+
+  function automatic frame_config_t make_settings(int beam, int lookahead, int shift, bit [39:0] wfst,
+                                                  bit [39:0] bp, int max_active, int start);
+    frame_config_t c;
+    c = CONFIG_RESET;
+    c.beam = 24'(beam);
+    c.lookahead = 24'(lookahead);
+    c.shift = 4'(shift);
+    c.wfst_base = wfst;
+    c.bp_base = bp;
+    c.max_active = 10'(max_active);
+    c.start_state = 16'(start);
+    return c;
+  endfunction
+
+  // state of the given probe 0 slot whose bits 15:10 are u
+  function automatic int state_with(int slot, int u);
+    bit [15:0] s;
+    bit [5:0] high;
+    high = 6'(u);
+    s[15:10] = high;
+    s[9:0] = 10'(slot) ^ {high[3:0], high};
+    return int'(s);
+  endfunction
+
+  // clocks
+
+  initial begin
+    real high;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    high = real'(int'(period_ns * 1000.0) / 2) / 1000.0;
+    #0.2;
+    forever begin
+      #(period_ns - high);
+      core_clk = 1'b1;
+      #(high);
+      core_clk = 1'b0;
+    end
+  end
+
+  initial begin
+    real high;
+    high = real'(int'(ring_period_ns * 1000.0) / 2) / 1000.0;
+    #0.37;
+    forever begin
+      #(ring_period_ns - high);
+      ring_clk = 1'b1;
+      #(high);
+      ring_clk = 1'b0;
+    end
+  end
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n)
+      reset_edges++;
+    else
+      release_edges++;
+  end
+
+  // token bank pins
+
+  function automatic bit fresh(int bank, int row);
+    return written_at[bank][row] >= open_at;
+  endfunction
+
+  // A write of state s at probe k needs live other states of this frame on probes 0 to k-1,
+  // and only probe 3 may take a slot from another live state.
+  function automatic void check_probe_order(int bank, bit [7:0] row, bit [63:0] data, bit [63:0] old,
+                                            bit old_fresh);
+    bit [15:0] state;
+    bit [9:0] h;
+    int k;
+    state = data[39:24];
+    h = slot_hash(state);
+    if (bank != int'(h[2:0])) begin
+      fail($sformatf("state %0d written in bank %0d, its hash gives bank %0d", state, bank, h[2:0]));
+      return;
+    end
+    k = (int'(row[6:0]) - int'(h[9:3]) + ROWS) % ROWS;
+    if (k >= PROBES) begin
+      fail($sformatf("state %0d written at row %0d, probe %0d of its window", state, row[6:0], k));
+      return;
+    end
+    for (int j = 0; j < k; j++) begin
+      bit [7:0] before_row;
+      bit [63:0] word;
+      before_row = {row[7], 7'(int'(h[9:3]) + j)};
+      word = shadow[bank][before_row];
+      if (!(fresh(bank, int'(before_row)) && word[55] && word[63:56] == data[63:56] && word[39:24] != state))
+        fail($sformatf("state %0d written at probe %0d while probe %0d (bank %0d row %0d) holds %s", state, k, j,
+                       bank, before_row, (fresh(bank, int'(before_row)) && word[55] && word[63:56] == data[63:56]) ?
+                       $sformatf("state %0d", word[39:24]) : "no live token of this frame"));
+    end
+    if (old_fresh && old[55] && old[63:56] == data[63:56] && old[39:24] != state && k != PROBES - 1)
+      fail($sformatf("state %0d replaced live state %0d at probe %0d", state, old[39:24], k));
+  endfunction
+
+  function automatic void token_access(int bank, bit write, bit [7:0] row, bit [63:0] data);
+    bit [63:0] old;
+    bit old_fresh;
+    int key;
+    key = bank * 256 + int'(row);
+    if (!write) begin
+      read_at[bank][row] = cycle;
+      if (row_watched.exists(key))
+        row_reads[key].push_back(cycle);
+      return;
+    end
+    old = shadow[bank][row];
+    old_fresh = fresh(bank, int'(row));
+    shadow[bank][row] = data;
+    written_at[bank][row] = cycle;
+    if (data == '0 || in_reset)
+      return;
+    pin_writes++;
+    if (cycle - read_at[bank][row] > 4)
+      fail($sformatf("token bank %0d row %0d written %0d cycles after its last read", bank, row,
+                     cycle - read_at[bank][row]));
+    check_probe_order(bank, row, data, old, old_fresh);
+    if (!state_written.exists(int'(data[39:24])))
+      state_written[int'(data[39:24])] = cycle;
+  endfunction
+
+  // live tokens of the next half written in this frame, within the model's cutoff
+  function automatic void collect_next(int frame, bit [23:0] cutoff, ref bit [23:0] found[int]);
+    bit [7:0] tag;
+    int half;
+    tag = 8'(frame + 1);
+    half = (frame + 1) % 2;
+    found.delete();
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      bit [7:0] row;
+      bit [63:0] word;
+      row = {1'(half), 7'(slot / BANKS)};
+      word = shadow[slot % BANKS][row];
+      if (!word[55] || word[63:56] != tag || !fresh(slot % BANKS, int'(row)))
+        continue;
+      if (word[23:0] <= cutoff) begin
+        if (found.exists(int'(word[39:24])))
+          fail($sformatf("frame %0d: state %0d live twice in the next half", frame, word[39:24]));
+        found[int'(word[39:24])] = word[23:0];
+      end
+    end
+  endfunction
+
+  // monitor
+
+  function automatic void begin_segment(string name);
+    model = new(image, name);
+    utterance_index = 0;
+    new_utterance_state();
+  endfunction
+
+  function automatic void new_utterance_state();
+    frame_index = 0;
+    in_sync = 1'b1;
+    frame_end_at.delete();
+    dut_kept.delete();
+    dut_evictions.delete();
+    state_written.delete();
+    foreach (row_reads[key])
+      row_reads[key].delete();
+  endfunction
+
+  function automatic utterance_result current_utterance();
+    if (model == null || utterance_index >= model.utterances.size())
+      return null;
+    return model.utterances[utterance_index];
+  endfunction
+
+  function automatic void send(stream s);
+    int errors_before;
+    errors_before = model.errors;
+    s.apply(model);
+    if (model.errors != errors_before)
+      fail("reference model reported errors on this stream");
+    u_source.add(s);
+  endfunction
+
+  function automatic void frame_end();
+    utterance_result u;
+    sample_t sample;
+    u = current_utterance();
+    if (u == null) begin
+      fail($sformatf("status_frame advanced to %0d with no utterance expected", status_frame));
+      return;
+    end
+    if (frame_index >= u.frames.size()) begin
+      fail($sformatf("utterance %0d: frame %0d ended, model decodes %0d frames", utterance_index, frame_index,
+                     u.frames.size()));
+      frame_index++;
+      return;
+    end
+    frame_end_at[frame_index] = cycle;
+    sample.final_pass = 1'b0;
+    sample.utterance = utterance_index;
+    sample.frame = frame_index;
+    sample.from = cycle + 4;
+    sample.in_sync = in_sync;
+    collect_next(frame_index, u.frames[frame_index].cutoff_next, sample.found);
+    samples.push_back(sample);
+    open_at = cycle - 16;
+    frame_index++;
+  endfunction
+
+  function automatic void check_frame(sample_t sample);
+    utterance_result u;
+    frame_result fr;
+    int f;
+    bit exact;
+    u = model.utterances[sample.utterance];
+    f = sample.frame;
+    fr = u.frames[f];
+    if (fault == "kept" && f == 2)
+      fr.kept++;
+    dut_kept[f] = sample_values[0];
+    dut_evictions[f] = sample_values[1];
+    if (!in_sync)
+      return;
+    compared_frames++;
+    if (sample_values[0] != saturate(fr.kept))
+      fail($sformatf("utterance %0d frame %0d: tokens kept %0d, model %0d", sample.utterance, f, sample_values[0],
+                     fr.kept));
+    if (u.deterministic_evictions) begin
+      if (sample_values[1] != saturate(fr.evictions))
+        fail($sformatf("utterance %0d frame %0d: evictions %0d, model %0d", sample.utterance, f, sample_values[1],
+                       fr.evictions));
+    end else if (!fr.evict_possible && sample_values[1] != 0) begin
+      fail($sformatf("utterance %0d frame %0d: %0d evictions where no order of updates evicts", sample.utterance, f,
+                     sample_values[1]));
+    end
+    exact = u.deterministic_evictions ? sample_values[1] == saturate(fr.evictions) :
+            (sample_values[1] == 0 && fr.evictions == 0);
+    if (!exact) begin
+      in_sync = 1'b0;
+      return;
+    end
+
+    // next half at the pins against the model
+    foreach (sample.found[state])
+      if (!fr.kept_next.exists(state) || fr.kept_next[state] != sample.found[state])
+        fail($sformatf("utterance %0d frame %0d: state %0d kept at cost %0d, model %s", sample.utterance, f, state,
+                       sample.found[state], fr.kept_next.exists(state) ? $sformatf("%0d", fr.kept_next[state]) :
+                       "none"));
+    foreach (fr.kept_next[state])
+      if (!sample.found.exists(state))
+        fail($sformatf("utterance %0d frame %0d: state %0d at cost %0d not written in this frame", sample.utterance,
+                       f, state, fr.kept_next[state]));
+    compared_stores++;
+  endfunction
+
+  // confirmed records against the model, as sets, without the destinations of ties
+  function automatic void check_records(utterance_result u);
+    record_t expected[$];
+    record_t seen[$];
+    bit addresses[bit [39:0]];
+    foreach (u_bp.written[i]) begin
+      record_t r;
+      r = u_bp.written[i].data;
+      if (addresses.exists(u_bp.written[i].address))
+        fail($sformatf("utterance %0d: record address %h written twice", u.index, u_bp.written[i].address));
+      addresses[u_bp.written[i].address] = 1'b1;
+      if (int'(r.frame) >= u.frames.size()) begin
+        fail($sformatf("utterance %0d: record %s of a frame not decoded", u.index, record_text(r)));
+        continue;
+      end
+      if (!u.frames[r.frame].tie_dest.exists(int'(r.dest)))
+        seen.push_back(r);
+    end
+    u_bp.written.delete();
+    foreach (u.records[i])
+      if (!u.frames[u.records[i].frame].tie_dest.exists(int'(u.records[i].dest)))
+        expected.push_back(u.records[i]);
+    if (!in_sync || u.drops != 0)
+      return;
+    foreach (seen[i]) begin
+      int at[$];
+      at = expected.find_first_index(x) with (x == seen[i]);
+      if (at.size() == 0)
+        fail($sformatf("utterance %0d: record %s not in the model", u.index, record_text(seen[i])));
+      else
+        expected.delete(at[0]);
+    end
+    foreach (expected[i])
+      fail($sformatf("utterance %0d: record %s missing", u.index, record_text(expected[i])));
+    compared_records += seen.size();
+  endfunction
+
+  function automatic void utterance_done();
+    utterance_result u;
+    sample_t sample;
+    u = current_utterance();
+    done_count++;
+    u_source.done_seen = done_count;
+    if (u == null) begin
+      fail("status_done rose with no utterance expected");
+      return;
+    end
+    if (!u.ended)
+      fail($sformatf("utterance %0d done, but the model has no end for it", utterance_index));
+    if (frame_index != u.frames.size())
+      fail($sformatf("utterance %0d done after %0d frames, model %0d", utterance_index, frame_index, u.frames.size()));
+    check_records(u);
+    sample.final_pass = 1'b1;
+    sample.utterance = utterance_index;
+    sample.frame = -1;
+    sample.from = cycle + 4;
+    sample.in_sync = in_sync;
+    samples.push_back(sample);
+    $display("utterance %0d of %s done: %0d frames, %0d records, %0d lines outstanding", utterance_index, model.name,
+             frame_index, u.records.size(), u_arc.outstanding.size());
+    closed_end_at = frame_end_at;
+    utterance_index++;
+    new_utterance_state();
+  endfunction
+
+  function automatic void core_reset_seen();
+    u_bp.written.delete();
+    samples.delete();
+    sample_have = '0;
+    done_pending = 1'b0;
+  endfunction
+
+  always @(negedge core_clk) begin
+    cycle++;
+    if (!core_rst_n) begin
+      if (!in_reset) begin
+        in_reset = 1'b1;
+        reset_edges = 0;
+        core_reset_seen();
+      end
+      if (reset_edges >= 1 && (status_idle !== 1'b1 || status_done !== 1'b0 || status_error !== 1'b0 ||
+                               status_dropped !== 1'b0 || status_frame !== 8'd0 || status_stat !== 10'd0 ||
+                               status_stat_sel !== 2'd0))
+        fail("status outputs not at their reset values in reset");
+    end else begin
+      if (in_reset) begin
+        in_reset = 1'b0;
+        release_edges = 0;
+        released_at = cycle;
+        first_offer_after_release = -1;
+        seen_score_ready = 1'b0;
+        seen_rready = 1'b0;
+        seen_bready = 1'b0;
+        previous_frame = 8'd0;
+        previous_done = 1'b0;
+        open_at = cycle;
+      end
+      monitor_step();
+    end
+  end
+
+  function automatic void monitor_step();
+    if (first_offer_after_release < 0 && score_valid)
+      first_offer_after_release = cycle;
+    if (release_edges <= 4) begin
+      seen_score_ready |= score_ready;
+      seen_rready |= arc_axi_rready;
+      seen_bready |= bp_axi_bready;
+      if (release_edges == 4 && !(seen_score_ready && seen_rready && seen_bready))
+        fail($sformatf("readies after release: score %0d r %0d b %0d", seen_score_ready, seen_rready, seen_bready));
+    end
+    if (release_edges >= 6 && status_stat_sel != previous_sel + 2'd1)
+      fail($sformatf("status_stat_sel went from %0d to %0d", previous_sel, status_stat_sel));
+    previous_sel = status_stat_sel;
+    if (status_error)
+      fail("status_error set");
+    if (arc_axi_rvalid && arc_axi_rready)
+      last_r_beat = cycle;
+    while (u_arc.fetched.size() != 0)
+      read_cycle[u_arc.fetched.pop_front()] = cycle;
+
+    if (status_frame != previous_frame) begin
+      last_progress = cycle;
+      if (status_frame == previous_frame + 8'd1)
+        frame_end();
+      else if (!(status_frame == 8'd0 && frame_index == 0))
+        fail($sformatf("status_frame jumped from %0d to %0d", previous_frame, status_frame));
+    end
+    previous_frame = status_frame;
+    if (status_done && !previous_done) begin
+      last_progress = cycle;
+      done_pending = 1'b1;
+      open_at = cycle;
+    end
+    previous_done = status_done;
+
+    if (done_pending && samples.size() == 0) begin
+      done_pending = 1'b0;
+      utterance_done();
+    end
+
+    if (samples.size() != 0 && cycle >= samples[0].from) begin
+      sample_values[status_stat_sel] = int'(status_stat);
+      sample_have[status_stat_sel] = 1'b1;
+      if (sample_have == 4'hF) begin
+        if (!samples[0].final_pass)
+          check_frame(samples[0]);
+        else if (samples[0].in_sync && sample_values[0] != saturate(model.utterances[samples[0].utterance].final_kept))
+          fail($sformatf("utterance %0d final pass: tokens kept %0d, model %0d", samples[0].utterance,
+                         sample_values[0], model.utterances[samples[0].utterance].final_kept));
+        void'(samples.pop_front());
+        sample_have = '0;
+      end
+    end
+
+    if (cycle - last_progress > STALL_LIMIT) begin
+      fail($sformatf("no frame ended and no utterance finished for %0d cycles", STALL_LIMIT));
+      finish_run();
+    end
+    if (cycle > deadline) begin
+      fail($sformatf("run passed its limit of %0d cycles", deadline));
+      finish_run();
+    end
+  endfunction
+
+  // sequencing
+
+  task automatic core_reset_assert();
+    @(posedge core_clk);
+    #(period_ns * 0.3);
+    core_rst_n = 1'b0;
+    wait (in_reset);
+  endtask
+
+  task automatic core_reset_release(int cycles);
+    repeat (cycles) @(posedge core_clk);
+    #(period_ns * 0.3);
+    core_rst_n = 1'b1;
+  endtask
+
+  task automatic ring_reset(int cycles);
+    @(negedge ring_clk);
+    #(ring_period_ns * 0.2);
+    ring_rst_n = 1'b0;
+    repeat (cycles) @(posedge ring_clk);
+    @(negedge ring_clk);
+    #(ring_period_ns * 0.1);
+    ring_rst_n = 1'b1;
+  endtask
+
+  task automatic wait_done(int count, int limit);
+    longint limit_cycle;
+    limit_cycle = cycle + limit;
+    while (done_count < count && cycle < limit_cycle)
+      @(negedge core_clk);
+    if (done_count < count) begin
+      fail($sformatf("%0d utterances done after %0d cycles, %0d expected", done_count, limit, count));
+      finish_run();
+    end
+  endtask
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(negedge core_clk);
+  endtask
+
+  // offered from the first cycle after release
+  task automatic restart_after_reset(stream s, string name, int cycles);
+    u_source.flush();
+    begin_segment(name);
+    send(s);
+    core_reset_release(cycles);
+    wait (!in_reset);
+    wait_cycles(2);
+    if (first_offer_after_release < 0 || first_offer_after_release > released_at + 1)
+      fail($sformatf("first score beat offered %0d cycles after release", first_offer_after_release - released_at));
+  endtask
+
+  function automatic void add_frames(stream s, rng random, int count, int low, int high);
+    bit [15:0] scores[];
+    repeat (count) begin
+      random_scores(random, low, high, scores);
+      s.frame(scores);
+    end
+  endfunction
+
+  function automatic stream utterance_stream(frame_config_t c, rng random, int frames, int low, int high);
+    stream s;
+    s = new();
+    s.configure(8'h7F, c);
+    add_frames(s, random, frames, low, high);
+    s.configure(8'h80, c);
+    return s;
+  endfunction
+
+  function automatic bit [15:0] gate(bit open, int value = 0);
+    return open ? 16'(value) : 16'hFFFF;
+  endfunction
+
+  // tests
+
+  // DR-29. P and P2 stay at cost 0 and, with at most two tokens kept, every other token is above
+  // the cutoff and is never expanded. A, B, C and D are written once early in the utterance and
+  // left in the store. 256 frames later their tags come round: A is reached again at the same
+  // cost, B at a higher one and C at a lower one, while the cap is lifted, so the model keeps
+  // all three. D is not reached again and must not come back. Y is written in most frames and
+  // stays above the cutoff throughout.
+  task automatic run_stale_tags();
+    graph g;
+    slot_pool pool;
+    stream s;
+    bit [15:0] scores[];
+    int start;
+    int p;
+    int p2;
+    int a;
+    int b;
+    int c;
+    int d;
+    int y;
+    int frames;
+    rng random;
+    frame_config_t settings;
+    utterance_result u;
+    random = new(64'(seed) + 91);
+    g = new(WFST_BASE, 64'(seed) ^ 64'h29);
+    pool = new(64'(seed) ^ 64'h2929);
+    start = pool.take();
+    p = pool.take();
+    p2 = pool.take();
+    a = pool.take();
+    b = pool.take();
+    c = pool.take();
+    d = pool.take();
+    y = pool.take();
+    g.emitting(start, p, 0, 0);
+    g.emitting(start, p2, 0, 0);
+    g.emitting(p, p, 0, 0);
+    g.emitting(p, a, 1, 1400, 1'b1, 101);
+    g.emitting(p, b, 2, 1400, 1'b1, 102);
+    g.emitting(p, c, 3, 1400, 1'b1, 103);
+    g.emitting(p2, p2, 0, 0);
+    g.emitting(p2, d, 4, 1400, 1'b1, 104);
+    g.emitting(p2, y, 5, 1400);
+    g.write(image);
+    begin_segment("stale tags");
+    frames = 264;
+    settings = make_settings(20000, 20000, 8, WFST_BASE, BP_BASE, 2, start);
+    s = new();
+    s.configure(8'h7F, settings);
+    for (int f = 0; f < frames; f++) begin
+      bit quiet;
+      if (f == 257) begin
+        settings.max_active = 10'd1023;
+        s.configure(8'h20, settings);
+      end
+      if (f == 261) begin
+        settings.max_active = 10'd2;
+        s.configure(8'h20, settings);
+      end
+      random_scores(random, 0, 3000, scores);
+      quiet = (f >= 1 && f <= 4) || (f >= 257 && f <= 260);
+      scores[0] = 16'd0;
+      scores[1] = gate(f == 1 || f == 257);
+      scores[2] = gate(f == 2 || f == 258, (f == 258) ? 100 : 0);
+      scores[3] = gate(f == 3 || f == 259, (f == 3) ? 100 : 0);
+      scores[4] = gate(f == 4);
+      scores[5] = gate(!quiet);
+      s.frame(scores);
+    end
+    s.configure(8'h80, settings);
+    send(s);
+    u = model.utterances[0];
+    if (u.frames.size() != frames || u.frames[2].kept != 2 || u.frames[10].kept != 2 || u.frames[258].kept != 3 ||
+        u.frames[259].kept != 3 || u.frames[260].kept != 3 || u.frames[261].kept != 2 ||
+        u.frames[257].confirmed.size() != 1)
+      fail("stale tag case: the model does not keep A, B and C after 256 frames and drop D");
+    if (fault == "stale_tags")
+      u.frames[261].kept = 3;
+    wait_done(1, 190000);
+  endtask
+
+  // Two states on one probe 0 slot whose signatures may be equal. Pair windows put A and B of
+  // a pair on one slot, each reached once, so B must go to probe 1 whatever its signature.
+  // Eviction windows put S0 (the first of the pair) on probe 0 and S1 to S3 on their own slots
+  // in the next three rows, so that E (the second of the pair), which arrives last through two
+  // epsilon arcs from S0, passes probes 0 to 2 and must read probe 3. In the first window E is
+  // cheaper than S3 and replaces it, in the second it is dropped.
+  localparam int MASKS[28] = '{1, 2, 4, 8, 16, 32, 3, 5, 6, 9, 10, 12, 17, 18, 20, 24, 33, 34, 36, 40, 48, 7, 14, 28,
+                               56, 11, 13, 21};
+
+  task automatic run_signature();
+    graph g;
+    slot_pool pool;
+    stream s;
+    bit [15:0] scores[];
+    rng random;
+    int start;
+    int leaves[$];
+    int pair_a;
+    int pair_b;
+    int home[2];
+    int window[2][4];
+    int late[2];
+    int hop[2];
+    bit [23:0] weights[2][4];
+    int watch_key[2];
+    utterance_result u;
+    random = new(64'(seed) + 17);
+    g = new(WFST_BASE, 64'(seed) ^ 64'h51);
+    pool = new(64'(seed) ^ 64'h5151);
+
+    // the pair, from the plusargs when given
+    home[0] = slot_of(2, 40);
+    pair_a = state_with(home[0], 5);
+    pair_b = state_with(home[0], 5 ^ 1);
+    if ($value$plusargs("pair_a=%d", pair_a) && $value$plusargs("pair_b=%d", pair_b)) begin
+      if (slot_hash(16'(pair_a)) != slot_hash(16'(pair_b)) || pair_a == pair_b)
+        fail($sformatf("pair %0d and %0d do not share a probe 0 slot", pair_a, pair_b));
+      home[0] = int'(slot_hash(16'(pair_a)));
+    end
+    home[1] = slot_of(5, 80);
+    if (home[1] % BANKS == home[0] % BANKS && (home[1] / BANKS - home[0] / BANKS + ROWS) % ROWS < 8)
+      home[1] = slot_of(6, 80);
+    weights = '{'{10, 20, 30, 3000}, '{10, 20, 30, 25}};
+    for (int w = 0; w < 2; w++) begin
+      for (int k = 0; k < 4; k++)
+        pool.reserve(slot_of(home[w] % BANKS, home[w] / BANKS + k));
+      window[w][0] = (w == 0) ? pair_a : state_with(home[1], 7);
+      late[w] = (w == 0) ? pair_b : state_with(home[1], 7 ^ 32);
+      for (int k = 1; k < 4; k++)
+        window[w][k] = state_with(slot_of(home[w] % BANKS, home[w] / BANKS + k), 9 + k);
+    end
+    for (int w = 0; w < $size(MASKS); w++) begin
+      pool.reserve(slot_of(w % BANKS, 8 + 2 * (w / BANKS)));
+      pool.reserve(slot_of(w % BANKS, 9 + 2 * (w / BANKS)));
+    end
+    start = pool.take();
+    emitting_tree(g, pool, random, start, 2, leaves);
+    for (int w = 0; w < 2; w++) begin
+      hop[w] = pool.take();
+      for (int k = 0; k < 4; k++)
+        g.emitting(leaves[w], window[w][k], 0, int'(weights[w][k]));
+      g.epsilon(window[w][0], hop[w], 10);
+      g.epsilon(hop[w], late[w], 10);
+      watch_key[w] = (home[w] % BANKS) * 256 + 128 + (home[w] / BANKS + 3) % ROWS;
+      row_watched[watch_key[w]] = 1'b1;
+    end
+    for (int w = 0; w < $size(MASKS); w++) begin
+      int slot;
+      int u0;
+      slot = slot_of(w % BANKS, 8 + 2 * (w / BANKS));
+      u0 = (11 * w) % 64;
+      g.emitting(leaves[2 + w / 2], state_with(slot, u0), 0, 50);
+      g.emitting(leaves[2 + w / 2], state_with(slot, u0 ^ MASKS[w]), 0, 60);
+    end
+    g.write(image);
+    begin_segment("signature");
+    model.deterministic_next = 1'b1;
+    s = new();
+    s.configure(8'h7F, make_settings(100000, 100000, 10, WFST_BASE, BP_BASE, 1023, start));
+    for (int f = 0; f < 4; f++) begin
+      random_scores(random, 0, 1000, scores);
+      scores[0] = 16'd0;
+      s.frame(scores);
+    end
+    s.configure(8'h80, make_settings(0, 0, 0, 0, 0, 0, 0));
+    send(s);
+    u = model.utterances[0];
+    if (u.frames.size() != 4 || u.frames[2].evictions != 2 || !u.frames[2].kept_next.exists(late[0]) ||
+        u.frames[2].kept_next.exists(late[1]) || u.frames[2].kept_next.exists(window[0][3]) ||
+        u.frames[2].kept_next.size() != 2 * $size(MASKS) + 10)
+      fail($sformatf("signature case: the model gives %0d evictions and %0d tokens in frame 3", u.frames[2].evictions,
+                     u.frames[2].kept_next.size()));
+    while (frame_index < 3 && done_count == 0)
+      @(negedge core_clk);
+
+    // probe 3 read by the late state of each window, after the window was full
+    for (int w = 0; w < 2; w++) begin
+      longint full_at;
+      int reads;
+      full_at = -1;
+      for (int k = 0; k < 4; k++)
+        if (!state_written.exists(window[w][k]))
+          fail($sformatf("window %0d: state %0d never written", w, window[w][k]));
+        else if (state_written[window[w][k]] > full_at)
+          full_at = state_written[window[w][k]];
+      if (w == 0 && (!state_written.exists(late[w]) || state_written[late[w]] <= full_at))
+        fail($sformatf("window 0: state %0d did not arrive after the window was full (case not reached)", late[w]));
+      if (w == 1 && state_written.exists(late[w]))
+        fail($sformatf("window 1: state %0d written over the cheaper probe 3 resident", late[w]));
+      reads = 0;
+      foreach (row_reads[watch_key[w]][i])
+        if (row_reads[watch_key[w]][i] > full_at && row_reads[watch_key[w]][i] <= frame_end_at[2])
+          reads++;
+      if (fault == "signature")
+        reads = 0;
+      if (reads == 0)
+        fail($sformatf("window %0d: probe 3 (bank %0d row %0d) not read after the window was full", w,
+                       watch_key[w] / 256, watch_key[w] % 256));
+      else
+        $display("window %0d: probe 3 read %0d times after the window was full", w, reads);
+    end
+    wait_done(1, 40000);
+  endtask
+
+  // Every update goes to token bank 3, so the lanes wait on the bank while lines land. A core
+  // reset cuts a frame with reads outstanding and a line just delivered, and the next utterance
+  // reads other weights for the same states at another base. The packet that ends it starts
+  // a third utterance at a third base at once.
+  task automatic run_stream_credit();
+    graph first;
+    graph second;
+    graph third;
+    int members[$];
+    frame_config_t c;
+    frame_config_t next;
+    rng random;
+    stream s;
+    longint limit_cycle;
+    random = new(64'(seed) + 23);
+    first = pressure_graph(64'(seed), WFST_BASE, 3, -1, 100, members);
+    second = reweighted(first, WFST_BASE + WFST_STEP, 64'(seed) + 1, 3000);
+    third = reweighted(first, WFST_BASE + 2 * WFST_STEP, 64'(seed) + 2, 3000);
+    first.write(image);
+    second.write(image);
+    third.write(image);
+    u_arc.latency = 20;
+    u_arc.latency_spread = 60;
+    c = make_settings(100000, 100000, 10, WFST_BASE, BP_BASE, 1023, members[0]);
+    begin_segment("credit");
+    send(utterance_stream(c, random, 10, 0, 2500));
+    limit_cycle = cycle + 40000;
+    while (cycle < limit_cycle && !(frame_index >= 3 && u_arc.outstanding.size() >= 4 && cycle - last_r_beat <= 1))
+      @(negedge core_clk);
+    $display("core reset at frame %0d: %0d reads outstanding, last line %0d cycles ago", frame_index,
+             u_arc.outstanding.size(), cycle - last_r_beat);
+    if (frame_index < 3 || u_arc.outstanding.size() < 4)
+      fail("credit case: no frame with lines in flight to cut");
+    core_reset_assert();
+
+    c.wfst_base = WFST_BASE + WFST_STEP;
+    c.bp_base = BP_BASE + BP_STEP;
+    next = c;
+    next.wfst_base = WFST_BASE + 2 * WFST_STEP;
+    next.bp_base = BP_BASE + 2 * BP_STEP;
+    s = new();
+    s.configure(8'h7F, c);
+    add_frames(s, random, 6, 0, 2500);
+    s.configure(8'hFF, next);
+    add_frames(s, random, 6, 0, 2500);
+    s.configure(8'h80, next);
+    restart_after_reset(s, "credit after reset", 5);
+    if (fault == "credit")
+      model.utterances[0].frames[3].kept++;
+    wait_done(done_count + 2, 60000);
+    u_arc.latency = 60;
+    u_arc.latency_spread = 20;
+  endtask
+
+  // WFST base changes between frames and inside a frame, and back to the first base. States
+  // stay active across the changes, so their lines were used in the frame before. Every state
+  // that a frame with a new base expands must have its line read at that base since.
+  task automatic run_base_change();
+    graph graphs[3];
+    int members[$];
+    rng random;
+    stream s;
+    bit [15:0] scores[];
+    bit [39:0] bases[4];
+    utterance_result u;
+    random = new(64'(seed) + 37);
+    graphs[0] = member_graph(64'(seed), WFST_BASE, 300, 20, 15, 2000, 1'b1, members);
+    graphs[1] = reweighted(graphs[0], WFST_BASE + WFST_STEP, 64'(seed) + 2, 2000);
+    graphs[2] = reweighted(graphs[0], WFST_BASE + 2 * WFST_STEP, 64'(seed) + 3, 2000);
+    foreach (graphs[i])
+      graphs[i].write(image);
+    u_arc.latency = 8;
+    u_arc.latency_spread = 8;
+    begin_segment("base change");
+    s = new();
+    s.configure(8'h7F, make_settings(20000, 8000, 9, WFST_BASE, BP_BASE, 400, members[0]));
+    add_frames(s, random, 4, 0, 2500);
+    s.configure(8'h08, make_settings(0, 0, 0, WFST_BASE + WFST_STEP, 0, 0, 0));
+    add_frames(s, random, 3, 0, 2500);
+    random_scores(random, 0, 2500, scores);
+    s.frame(scores, 100, config_beat(8'h08, make_settings(0, 0, 0, WFST_BASE + 2 * WFST_STEP, 0, 0, 0)));
+    add_frames(s, random, 2, 0, 2500);
+    s.configure(8'h08, make_settings(0, 0, 0, WFST_BASE, 0, 0, 0));
+    add_frames(s, random, 3, 0, 2500);
+    s.configure(8'h80, make_settings(0, 0, 0, 0, 0, 0, 0));
+    send(s);
+    u = model.utterances[0];
+    wait_done(1, 60000);
+    u_arc.latency = 60;
+    u_arc.latency_spread = 20;
+
+    begin
+      int changes;
+      int checked;
+      changes = 0;
+      checked = 0;
+      for (int f = 1; f < u.frames.size(); f++) begin
+        bit [39:0] base;
+        longint since;
+        base = u.frames[f].settings.wfst_base;
+        if (base == u.frames[f - 1].settings.wfst_base)
+          continue;
+        changes++;
+        since = (f >= 2) ? closed_end_at[f - 2] : 0;
+        if (fault == "base_change")
+          base = u.frames[f - 1].settings.wfst_base;
+        foreach (u.frames[f].kept_states[state]) begin
+          bit [39:0] address;
+          address = base + 40'(state) * 40'd32;
+          checked++;
+          if (!read_cycle.exists(address) || read_cycle[address] <= since)
+            fail($sformatf("frame %0d: state %0d expanded at base %h without a read of its line since frame %0d",
+                           f, state, base, f - 2));
+        end
+      end
+      $display("%0d base changes, %0d lines of expanded states checked", changes, checked);
+      if (changes != 3 || checked == 0)
+        fail("base change case: the model does not see three base changes");
+    end
+  endtask
+
+  // A core reset with every port in mid-transfer and a beat offered in the first cycle after
+  // it, then ring resets while the next utterance decodes. The ring stages are judged in every
+  // ring cycle, the first ones after each release included.
+  task automatic run_resets();
+    graph g;
+    int members[$];
+    rng random;
+    frame_config_t c;
+    longint limit_cycle;
+    g = member_graph(64'(seed), WFST_BASE, 400, 30, 10, 1500, 1'b1, members);
+    g.write(image);
+    random = new(64'(seed) + 5);
+    c = make_settings(20000, 8000, 9, WFST_BASE, BP_BASE, 300, members[0]);
+    u_bp.wready_percent = 35;
+    u_bp.response_delay = 40;
+    begin_segment("before core reset");
+    send(utterance_stream(c, random, 14, 0, 2500));
+    limit_cycle = cycle + 40000;
+    while (cycle < limit_cycle && !(u_bp.mid_burst && u_arc.outstanding.size() != 0 && u_source.mid_frame))
+      @(negedge core_clk);
+    $display("core reset at frame %0d: burst half sent %0d, reads outstanding %0d, frame half loaded %0d",
+             frame_index, u_bp.mid_burst, u_arc.outstanding.size(), u_source.mid_frame);
+    if (!(u_bp.mid_burst && u_arc.outstanding.size() != 0 && u_source.mid_frame))
+      fail("core reset: the traffic to cut was not seen");
+    core_reset_assert();
+    c.bp_base = BP_BASE + BP_STEP;
+    restart_after_reset(utterance_stream(c, random, 12, 0, 2500), "after core reset", 6);
+
+    for (int i = 0; i < 3; i++) begin
+      while (frame_index < 2 + 3 * i)
+        @(negedge core_clk);
+      wait_cycles(int'(random.range(20, 200)));
+      $display("ring reset %0d at frame %0d", i, frame_index);
+      ring_reset(int'(random.range(2, 9)));
+      if (fault == "resets" && i == 0) begin
+        repeat (6) @(posedge ring_clk);
+        force ring_e_out = '0;
+        @(posedge ring_clk);
+        release ring_e_out;
+      end
+    end
+    wait_done(1, 80000);
+  endtask
+
+  function automatic void finish_run();
+    errors += u_source.errors + u_arc.errors + u_bp.errors + u_ring.errors;
+    foreach (bank_seen[b])
+      if (!bank_seen[b])
+        fail($sformatf("no probe on token bank %0d", b));
+    if (pin_writes == 0)
+      fail("no token write seen at the bank pins");
+    if (u_ring.checks == 0)
+      fail("ring never checked");
+    $display("%0d cycles, %0d utterances done, %0d frames, %0d next halves and %0d records compared", cycle,
+             done_count, compared_frames, compared_stores, compared_records);
+    $display("%0d lines read, at most %0d outstanding, %0d ring cycles checked", u_arc.reads, u_arc.most_outstanding,
+             u_ring.checks);
+    if (errors == 0)
+      $display("BENCH PASS %s", test_name);
+    else
+      $display("BENCH FAIL %s (%0d errors)", test_name, errors);
+    $finish;
+  endfunction
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "stale_tags";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("fault=%s", fault))
+      fault = "";
+    image = new();
+    u_arc.memory = image;
+    deadline = 1000000;
+    begin_segment("idle");
+
+    // both resets, released apart
+    #0.1;
+    core_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    repeat (8) @(posedge ring_clk);
+    @(negedge ring_clk);
+    #(ring_period_ns * 0.1);
+    ring_rst_n = 1'b1;
+    core_reset_release(12);
+    wait_cycles(20);
+
+    case (test_name)
+      "stale_tags": begin
+        deadline = 200000;
+        run_stale_tags();
+      end
+      "signature": begin
+        deadline = 30000;
+        run_signature();
+      end
+      "stream_credit": begin
+        deadline = 100000;
+        run_stream_credit();
+      end
+      "base_change": begin
+        deadline = 60000;
+        run_base_change();
+      end
+      "resets": begin
+        deadline = 80000;
+        run_resets();
+      end
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    wait_cycles(1500);
+    if (u_source.busy())
+      fail("stream not fully taken");
+    if (u_arc.outstanding.size() != 0)
+      fail("reads still outstanding at the end");
+    if (u_bp.responses_pending() || u_bp.bursts.size() != 0 || u_bp.beats.size() != 0)
+      fail("writes still open at the end");
+    if (model.utterances.size() != utterance_index)
+      fail($sformatf("%0d utterances expected in the last segment, %0d done", model.utterances.size(),
+                     utterance_index));
+    if (!status_idle)
+      fail("status_idle low at the end");
+    finish_run();
+  end
+
+  initial begin
+    #400000;
+    fail("watchdog");
+    finish_run();
+  end
+
+endmodule
