@@ -194,6 +194,8 @@ module foehn_rev_tb;
   // arc reads at the port
   longint read_cycle[bit [39:0]];
   longint last_r_beat = -100;
+  longint r_held = 0;
+  longint bank_accesses[BANKS] = '{default: 0};
 
   // monitor state
   bit in_reset = 1'b0;
@@ -337,6 +339,7 @@ module foehn_rev_tb;
     bit old_fresh;
     int key;
     key = bank * 256 + int'(row);
+    bank_accesses[bank]++;
     if (!write) begin
       read_at[bank][row] = cycle;
       if (row_watched.exists(key))
@@ -604,6 +607,8 @@ module foehn_rev_tb;
       fail("status_error set");
     if (arc_axi_rvalid && arc_axi_rready)
       last_r_beat = cycle;
+    if (arc_axi_rvalid && !arc_axi_rready)
+      r_held++;
     while (u_arc.fetched.size() != 0)
       read_cycle[u_arc.fetched.pop_front()] = cycle;
 
@@ -931,7 +936,46 @@ module foehn_rev_tb;
     wait_done(1, 40000);
   endtask
 
-  // Every update goes to token bank 3, so the lanes wait on the bank while lines land. A core
+  // Pairs of states on one emitting line of the cache and on token bank 3. Both states of a pair
+  // are expanded in every frame, so the second misses a line used in the frame and its line is
+  // streamed, while every update waits on the one bank.
+  function automatic graph credit_graph(bit [63:0] seed, bit [39:0] base, int pairs, ref int members[$]);
+    graph g;
+    rng random;
+    bit slot_taken[int];
+    g = new(base, seed ^ 64'h3D);
+    random = new(seed);
+    members.delete();
+    while (members.size() < 2 * pairs) begin
+      int first;
+      int second;
+      first = int'(random.below(65536));
+      if (slot_hash(16'(first)) % BANKS != 3 || slot_taken.exists(int'(slot_hash(16'(first)))))
+        continue;
+      second = -1;
+      for (int attempt = 0; attempt < 2000 && second < 0; attempt++) begin
+        int s;
+        s = (int'(random.below(512)) << 7) | (first % 128);
+        if (s == first || (s >> 7) % 3 != (first >> 7) % 3 || slot_hash(16'(s)) % BANKS != 3 ||
+            slot_hash(16'(s)) == slot_hash(16'(first)) || slot_taken.exists(int'(slot_hash(16'(s)))))
+          continue;
+        second = s;
+      end
+      if (second < 0)
+        continue;
+      slot_taken[int'(slot_hash(16'(first)))] = 1'b1;
+      slot_taken[int'(slot_hash(16'(second)))] = 1'b1;
+      members.push_back(first);
+      members.push_back(second);
+    end
+    foreach (members[i])
+      for (int k = 0; k < 4; k++)
+        g.emitting(members[i], members[(4 * i + k + 1) % members.size()], int'(random.below(SCORES)),
+                   int'(random.below(400)), random.chance(5), int'(random.below(60000)));
+    return g;
+  endfunction
+
+  // Every update goes to token bank 3, so the lanes wait on the bank while streamed lines land. A core
   // reset cuts a frame with reads outstanding and a line just delivered, and the next utterance
   // reads other weights for the same states at another base. The packet that ends it starts
   // a third utterance at a third base at once.
@@ -946,7 +990,7 @@ module foehn_rev_tb;
     stream s;
     longint limit_cycle;
     random = new(64'(seed) + 23);
-    first = pressure_graph(64'(seed), WFST_BASE, 3, -1, 100, members);
+    first = credit_graph(64'(seed), WFST_BASE, 50, members);
     second = reweighted(first, WFST_BASE + WFST_STEP, 64'(seed) + 1, 3000);
     third = reweighted(first, WFST_BASE + 2 * WFST_STEP, 64'(seed) + 2, 3000);
     first.write(image);
@@ -1109,6 +1153,7 @@ module foehn_rev_tb;
              done_count, compared_frames, compared_stores, compared_records);
     $display("%0d lines read, at most %0d outstanding, %0d ring cycles checked", u_arc.reads, u_arc.most_outstanding,
              u_ring.checks);
+    $display("%0d cycles with a line offered and rready low, token bank accesses %p", r_held, bank_accesses);
     if (errors == 0)
       $display("BENCH PASS %s", test_name);
     else
