@@ -262,6 +262,12 @@ module foehn_rev_tb;
     return int'(s);
   endfunction
 
+  function automatic bit [2:0] signature_of(int state);
+    bit [15:0] s;
+    s = 16'(state);
+    return s[12:10] ^ s[15:13];
+  endfunction
+
   // clocks
 
   initial begin
@@ -732,7 +738,8 @@ module foehn_rev_tb;
   // tests
 
   // DR-29. P and P2 stay at cost 0 and, with at most two tokens kept, every other token is above
-  // the cutoff and is never expanded. A, B, C and D are written once early in the utterance and
+  // the cutoff and is never expanded. Their costs fall in the first histogram bin of a bin of the
+  // slot state, so the cutoff lies in the bin below and the walk passes over their slots. A, B, C and D are written once early in the utterance and
   // left in the store. 256 frames later their tags come round: A is reached again at the same
   // cost, B at a higher one and C at a lower one, while the cap is lifted, so the model keeps
   // all three. D is not reached again and must not come back. Y is written in most frames and
@@ -768,12 +775,12 @@ module foehn_rev_tb;
     g.emitting(start, p, 0, 0);
     g.emitting(start, p2, 0, 0);
     g.emitting(p, p, 0, 0);
-    g.emitting(p, a, 1, 1400, 1'b1, 101);
-    g.emitting(p, b, 2, 1400, 1'b1, 102);
-    g.emitting(p, c, 3, 1400, 1'b1, 103);
+    g.emitting(p, a, 1, 2100, 1'b1, 101);
+    g.emitting(p, b, 2, 2100, 1'b1, 102);
+    g.emitting(p, c, 3, 2100, 1'b1, 103);
     g.emitting(p2, p2, 0, 0);
-    g.emitting(p2, d, 4, 1400, 1'b1, 104);
-    g.emitting(p2, y, 5, 1400);
+    g.emitting(p2, d, 4, 2100, 1'b1, 104);
+    g.emitting(p2, y, 5, 2100);
     g.write(image);
     begin_segment("stale tags");
     frames = 264;
@@ -812,8 +819,10 @@ module foehn_rev_tb;
     wait_done(1, 190000);
   endtask
 
-  // Two states on one probe 0 slot whose signatures may be equal. Pair windows put A and B of
-  // a pair on one slot, each reached once, so B must go to probe 1 whatever its signature.
+  // Two states on one probe 0 slot. The specification's signature, s[12:10] ^ s[15:13], is equal
+  // for the pairs whose bits 15:10 differ by 9, 18 or 36, and the masks cover other short
+  // signatures of bits 15:10 too. Pair windows put A and B of a pair on one slot, each reached
+  // once, so B must go to probe 1 whatever its signature.
   // Eviction windows put S0 (the first of the pair) on probe 0 and S1 to S3 on their own slots
   // in the next three rows, so that E (the second of the pair), which arrives last through two
   // epsilon arcs from S0, passes probes 0 to 2 and must read probe 3. In the first window E is
@@ -845,7 +854,7 @@ module foehn_rev_tb;
     // the pair, from the plusargs when given
     home[0] = slot_of(2, 40);
     pair_a = state_with(home[0], 5);
-    pair_b = state_with(home[0], 5 ^ 1);
+    pair_b = state_with(home[0], 5 ^ 9);
     if ($value$plusargs("pair_a=%d", pair_a) && $value$plusargs("pair_b=%d", pair_b)) begin
       if (slot_hash(16'(pair_a)) != slot_hash(16'(pair_b)) || pair_a == pair_b)
         fail($sformatf("pair %0d and %0d do not share a probe 0 slot", pair_a, pair_b));
@@ -859,10 +868,13 @@ module foehn_rev_tb;
       for (int k = 0; k < 4; k++)
         pool.reserve(slot_of(home[w] % BANKS, home[w] / BANKS + k));
       window[w][0] = (w == 0) ? pair_a : state_with(home[1], 7);
-      late[w] = (w == 0) ? pair_b : state_with(home[1], 7 ^ 32);
+      late[w] = (w == 0) ? pair_b : state_with(home[1], 7 ^ 36);
       for (int k = 1; k < 4; k++)
         window[w][k] = state_with(slot_of(home[w] % BANKS, home[w] / BANKS + k), 9 + k);
     end
+    for (int w = 0; w < 2; w++)
+      if (signature_of(window[w][0]) != signature_of(late[w]))
+        $display("window %0d: signatures of %0d and %0d differ", w, window[w][0], late[w]);
     for (int w = 0; w < $size(MASKS); w++) begin
       pool.reserve(slot_of(w % BANKS, 8 + 2 * (w / BANKS)));
       pool.reserve(slot_of(w % BANKS, 9 + 2 * (w / BANKS)));
