@@ -1041,8 +1041,9 @@ module foehn_rev_tb;
     u_arc.latency_spread = 20;
   endtask
 
-  // WFST base changes between frames and inside a frame, and back to the first base. States
-  // stay active across the changes, so their lines were used in the frame before. Every state
+  // WFST base changes between frames and inside a frame, and back to the first base, with the
+  // bucket shift changed twice between them, so that a walk reads bins written with another
+  // shift. States stay active across the changes, so their lines were used in the frame before. Every state
   // that a frame with a new base expands must have its line read at that base since.
   task automatic run_base_change();
     graph graphs[3];
@@ -1063,9 +1064,13 @@ module foehn_rev_tb;
     begin_segment("base change");
     s = new();
     s.configure(8'h7F, make_settings(20000, 8000, 9, WFST_BASE, BP_BASE, 400, members[0]));
-    add_frames(s, random, 4, 0, 2500);
+    add_frames(s, random, 2, 0, 2500);
+    s.configure(8'h04, make_settings(0, 0, 7, 0, 0, 0, 0));
+    add_frames(s, random, 2, 0, 2500);
     s.configure(8'h08, make_settings(0, 0, 0, WFST_BASE + WFST_STEP, 0, 0, 0));
-    add_frames(s, random, 3, 0, 2500);
+    add_frames(s, random, 1, 0, 2500);
+    s.configure(8'h04, make_settings(0, 0, 10, 0, 0, 0, 0));
+    add_frames(s, random, 2, 0, 2500);
     random_scores(random, 0, 2500, scores);
     s.frame(scores, 100, config_beat(8'h08, make_settings(0, 0, 0, WFST_BASE + 2 * WFST_STEP, 0, 0, 0)));
     add_frames(s, random, 2, 0, 2500);
