@@ -948,9 +948,14 @@ module foehn_rev_tb;
     wait_done(1, 40000);
   endtask
 
-  // Pairs of states on one emitting line of the cache and on token bank 3. Both states of a pair
-  // are expanded in every frame, so the second misses a line used in the frame and its line is
-  // streamed, while every update waits on the one bank.
+  // Pairs of states on one emitting line of the cache. Both states of a pair are expanded in
+  // every frame, so the second misses a line used in the frame and its line is streamed. Every
+  // arc reads its score from bank 0 of its set, so the lanes take about one arc a cycle while the
+  // walk runs ahead of them and streamed lines land.
+  function automatic int column_label(rng random);
+    return int'(random.below(64)) * 64 + int'(random.below(16));
+  endfunction
+
   function automatic graph credit_graph(bit [63:0] seed, bit [39:0] base, int pairs, ref int members[$]);
     graph g;
     rng random;
@@ -962,14 +967,14 @@ module foehn_rev_tb;
       int first;
       int second;
       first = int'(random.below(65536));
-      if (slot_hash(16'(first)) % BANKS != 3 || slot_taken.exists(int'(slot_hash(16'(first)))))
+      if (slot_taken.exists(int'(slot_hash(16'(first)))))
         continue;
       second = -1;
       for (int attempt = 0; attempt < 2000 && second < 0; attempt++) begin
         int s;
         s = (int'(random.below(512)) << 7) | (first % 128);
-        if (s == first || (s >> 7) % 3 != (first >> 7) % 3 || slot_hash(16'(s)) % BANKS != 3 ||
-            slot_hash(16'(s)) == slot_hash(16'(first)) || slot_taken.exists(int'(slot_hash(16'(s)))))
+        if (s == first || (s >> 7) % 3 != (first >> 7) % 3 || slot_hash(16'(s)) == slot_hash(16'(first)) ||
+            slot_taken.exists(int'(slot_hash(16'(s)))))
           continue;
         second = s;
       end
@@ -982,12 +987,32 @@ module foehn_rev_tb;
     end
     foreach (members[i])
       for (int k = 0; k < 4; k++)
-        g.emitting(members[i], members[(4 * i + k + 1) % members.size()], int'(random.below(SCORES)),
+        g.emitting(members[i], members[(4 * i + k + 1) % members.size()], column_label(random),
                    int'(random.below(400)), random.chance(5), int'(random.below(60000)));
     return g;
   endfunction
 
-  // Every update goes to token bank 3, so the lanes wait on the bank while streamed lines land. A core
+  // same arcs, other weights and labels in the same score bank
+  function automatic graph credit_reweighted(graph from, bit [39:0] base, bit [63:0] seed);
+    graph g;
+    rng random;
+    g = new(base, seed);
+    random = new(seed ^ 64'h3);
+    g.used = from.used;
+    g.has_eps = from.has_eps;
+    g.emitting_count = from.emitting_count;
+    g.epsilon_count = from.epsilon_count;
+    foreach (from.arcs[i]) begin
+      arc_spec_t a;
+      a = from.arcs[i];
+      a.weight = 16'(random.below(3001));
+      a.ilabel = 12'(column_label(random));
+      g.arcs.push_back(a);
+    end
+    return g;
+  endfunction
+
+  // The lanes wait on one score bank while streamed lines land. A core
   // reset cuts a frame with reads outstanding and a line just delivered, and the next utterance
   // reads other weights for the same states at another base. The packet that ends it starts
   // a third utterance at a third base at once.
@@ -1002,9 +1027,9 @@ module foehn_rev_tb;
     stream s;
     longint limit_cycle;
     random = new(64'(seed) + 23);
-    first = credit_graph(64'(seed), WFST_BASE, 50, members);
-    second = reweighted(first, WFST_BASE + WFST_STEP, 64'(seed) + 1, 3000);
-    third = reweighted(first, WFST_BASE + 2 * WFST_STEP, 64'(seed) + 2, 3000);
+    first = credit_graph(64'(seed), WFST_BASE, 120, members);
+    second = credit_reweighted(first, WFST_BASE + WFST_STEP, 64'(seed) + 1);
+    third = credit_reweighted(first, WFST_BASE + 2 * WFST_STEP, 64'(seed) + 2);
     first.write(image);
     second.write(image);
     third.write(image);
