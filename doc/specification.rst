@@ -38,8 +38,9 @@ given in the Foehn-DEC interface description.
      - 512 lines of four arcs, tags in flops. Emitting, stream and epsilon
        regions (section 2).
    * - ``token_scheduler``
-     - Walks the current half of the token store, skips empty, stale and
-       out-of-beam tokens, prefetches arc lines, hands arcs to the lanes,
+     - Walks the slots of the current half that the slot state marks as
+       live and within reach of the cutoff, prefetches arc lines, hands arcs
+       to the lanes,
        runs the epsilon closure alongside the walk and the final pass of an
        utterance.
    * - ``relax_lane`` (``LANES`` copies)
@@ -47,8 +48,9 @@ given in the Foehn-DEC interface description.
        histogram cutoff, update request to the token store. Counts
        relaxations.
    * - ``token_store``, 8 ``token_bank``
-     - Hash-addressed token store. Each bank has a request queue and its own
-       read, compare and write pipeline with forwarding by row.
+     - Hash-addressed token store. Each bank has a request queue, its own
+       read, compare and write pipeline with forwarding by row, and the slot
+       state of its 256 slots in flops.
    * - ``eps_queue``
      - 16 buckets ordered by cost, one-cycle selection of the best nonempty
        bucket.
@@ -148,6 +150,36 @@ pinned flags in flops. The tags are cleared at each utterance start and at a
 frame start that changes the WFST base, and the used flags at every frame
 start.
 
+Beside each token macro, the bank holds a slot state in flops. Every slot of
+both halves has a bin, and every row has a signature that belongs to the
+next half:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 76
+
+   * - Field
+     - Bits
+     - Meaning
+   * - ``bin``
+     - 3
+     - 0 for a slot that holds no token of its half's frame. Else
+       1 + min(6, cost >> (shift + 2)) of the token last written, with the
+       bucket shift of the frame that wrote it. One bin spans four histogram
+       bins.
+   * - ``signature``
+     - 3
+     - ``s[12:10] ^ s[15:13]`` of the state last written into the row of the
+       next half.
+
+A slot is live when its bin is not 0. The bin of a next-half slot is set in
+the cycle in which an update decides to write it, so the next decision on
+that slot already sees it. At every parity flip the bins of the half that
+becomes the next half are cleared, and at an utterance start and after a core
+reset the bins of both halves. A WFST base change clears nothing more,
+because the tokens of the current frame stay valid across it and its next
+half is cleared by the flip before it.
+
 3 Formats
 ---------
 
@@ -189,8 +221,10 @@ start.
      - ``cost``
      - Unsigned, saturating at 0xFFFFFF (section 4.1)
 
-A slot is live for frame f when valid = 1 and tag = f mod 256. A word of all
-zeros is an empty slot, and clearing writes it.
+Whether a slot is live is decided by its bin in the slot state (section 2),
+not by the word. Every written word still has valid = 1 and the frame's tag,
+so that the macro contents can be read on their own. A word of all zeros is
+an empty slot, and clearing writes it.
 
 3.2 Arc
 ~~~~~~~
@@ -297,8 +331,9 @@ packet never changes a frame whose first beat has passed. A frame whose WFST
 base differs from the previous frame's clears the arc cache tags at its start.
 
 A frame with the start flag begins an utterance and waits until the previous
-utterance is done. Before it is decoded, the token store (both halves), the
-region counters of both record buffers and the arc cache tags are cleared,
+utterance is done. Before it is decoded, the token store (both halves) with
+its slot state, the region counters of both record buffers and the arc cache
+tags are cleared,
 which takes 256 cycles with all banks in parallel. The utterance frame
 counter is set to 0, and the start token (start state, cost 0, eps = 0) is
 written into half 0 at the probe 0 slot of its state with tag 0. It is
@@ -325,7 +360,9 @@ and its records go to buffer f mod 2. Frame f starts when its score_last has
 been accepted and frame f-1 is done (or the utterance-start clear is done).
 best(f) and cutoff(f) are fixed at the start.
 
-1. Emitting pass. The walk reads every slot of the current half. A live token
+1. Emitting pass. The walk reads the slots of the current half whose bin b
+   is not 0 and satisfies b - 1 <= min(6, cutoff(f) >> (shift + 2)), with the
+   shift that wrote the bins. Every such slot holds a live token. A token
    with cost c <= cutoff(f) is expanded with the relative cost
    r = c - best(f). Each valid arc of its emitting line gives
    ``new = sat(r + weight + score[ilabel])``. An arc with new > beam(f) is
@@ -345,9 +382,12 @@ with a whole read latency. These tokens are read before cutoff(f+1) is known,
 so a line may be read for a token that frame f+1 does not expand. A line that
 the current walk still needs is never replaced for them.
 
-A walk read of a slot with valid = 1 and (f - tag) mod 256 >= 128 rewrites
-the slot as empty. This scrub prevents tag aliasing in long utterances and
-never changes a result.
+Because the walk passes over slots, the word of a slot that is not written
+again keeps its old tag. At every frame start each bank therefore writes
+zeros into two rows of the current half whose bin is 0, taken in turn from a
+pointer of its own for each half, so that every row of a half is visited
+within 128 frames and no stale word reaches the age of 256 frames at which
+its tag would match again. This scrub never changes a result.
 
 4.4 Token update
 ~~~~~~~~~~~~~~~~
@@ -375,7 +415,7 @@ the slot of its probe and acts on the resident token:
 
    * - Resident
      - Action
-   * - Empty or stale (valid = 0 or tag other than (f+1) mod 256)
+   * - Not live (bin 0)
      - Write the new token with inq = 0.
    * - Live, same state
      - Write when new < cost. A tie keeps the resident.
@@ -384,8 +424,19 @@ the slot of its probe and acts on the resident token:
    * - Live, other state, k = 3
      - Count one eviction. Write when new < cost, else drop the update.
 
+When a bank takes an update from a lane, it looks up probes 0 to 2 in the
+slot state. A probe whose slot is live with a signature other than the
+update's holds another state, and it is passed over without a bank read, so
+the update starts at the first probe that is not passed over, or at probe 3.
+Probe 3 is always read, because an eviction compares costs. This is safe
+against updates in flight, since a live slot changes its state only through
+an eviction at probe 3, and no state has two probes on one slot. A probe that
+the slot state cannot rule out is read, and a live other state found there
+gives a retry as in the table.
+
 A written token has valid = 1, tag (f+1) mod 256, the state, cost new and
-eps = dest_eps of the arc. Over a live resident it keeps the slot's inq bit,
+eps = dest_eps of the arc. Its slot takes the bin of cost new and its row
+the signature of the state. Over a live resident it keeps the slot's inq bit,
 including when it replaces another state. A word-end arc allocates a record
 (section 4.7) and sets rec_valid and rec_idx, and any other arc clears
 rec_valid. A write with eps = 1 and inq = 0 pushes the slot address into the
@@ -513,7 +564,9 @@ on it too.
      - Action
    * - Q
      -
-     - Request queue, 4 deep, bypassed when empty. Retries go first, then
+     - Request queue, 4 deep, bypassed when empty. A lane update is taken
+       at the first of probes 0 to 2 that the slot state does not pass over,
+       or at probe 3, and a bypass grants that probe. Retries go first, then
        pops, the walk, and the lanes in round robin, which starts at lane 0
        after a reset. The scheduler hands a token's arcs to the lanes in arc
        order from a lane pointer that is 0 after a reset.
@@ -525,7 +578,9 @@ on it too.
      - SRAM data registered
    * - C
      - 2
-     - Forward by row, compare, decide, push and record allocation
+     - Forward by row, liveness from the slot state, compare, decide, push
+       and record allocation. A write sets the slot's bin and signature at
+       the end of the cycle.
    * - W
      - 3
      - Write back
@@ -685,12 +740,40 @@ Score bank conflicts are the next limit after the token banks and the
 closure, and score reads may have to be issued from the arc lines ahead of
 the lanes if the phase monitor shows them as the main stall.
 
-The token banks have 8 port cycles a cycle. A walk read takes one, an update
-that does not write one and an update that writes two. The first full pass
-spent two port cycles on every update and carried about 1,100 updates and 500
-probe retries a frame into a next half about 90% full. Pruning at relaxation
-removes an estimated 7% of the writes, because in hash order the running
-cutoff closes late.
+The token banks have 8 port cycles a cycle, 4,520 in a frame of 565 cycles.
+A walk read takes one, an update that does not write one, an update that
+writes two, and a pop two (a read, then the write that clears inq). The pop
+keeps its write because inq is held in the token word, where every update
+reads it for its push decision. Port cycles of a measured frame:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Use
+     - Every slot walked, every probe read
+     - With the slot state (estimate)
+   * - Walk reads
+     - 1,024
+     - about 630, the kept tokens and those in the bin of the cutoff
+   * - Update reads, probe 0 and retries
+     - about 1,250 and 850
+     - about 1,250 and 100
+   * - Writes
+     - about 1,000
+     - about 1,000
+   * - Pops, two each
+     - about 200
+     - about 200
+   * - Scrub writes
+     - in the walk
+     - 16
+   * - Total, load at 565 cycles
+     - about 4,300, 95%
+     - about 3,200, 71%
+
+Pruning at relaxation removes an estimated 7% of the writes, because in hash
+order the running cutoff closes late.
 
 With 64 reads outstanding against at most 80 cycles of latency the read
 channel sustains 0.8 lines a cycle, or about 450 in a frame of 565 cycles.
@@ -730,6 +813,23 @@ channel sustains 0.8 lines a cycle, or about 450 in a frame of 565 cycles.
      - 32 per bank
      - 256 records a frame. The workload has about 1,410 / 30 = 47 word-end
        relaxations a frame, about 6 for each bank.
+   * - Slot state
+     - 9,216 flops
+     - A 3-bit bin for each of the 2,048 slots (6,144) and a 3-bit signature
+       for each of the 1,024 rows of the next half (3,072). The signature
+       is shared by the halves, because only next-half slots are probed.
+   * - Bin width
+     - 4 histogram bins
+     - With the workload's shift of 8 a bin spans 1,024, and the beam of
+       7,000 falls in bin 6. A walk also reads the live tokens above
+       cutoff(f) in the bin that holds it, about half a bin of tokens.
+   * - Signature
+     - 3 bits
+     - A resident at the same probe depth as the update has the same hash
+       and differs in s[15:10], so the signature tells them apart exactly
+       when s[15:13] = 0 (states below 8,192, as in the workload). A
+       resident from another probe depth matches by chance in 1 of 8 cases.
+       A false match costs one read and a retry.
    * - Token slots
      - 1,024 per half
      - 600 tokens kept is about 60% of the slots, and up to four probes
