@@ -119,6 +119,7 @@ module foehn_dec
   logic [BANKS-1:0]            walk_rsp_valid;
   token_t [BANKS-1:0]          walk_rsp_token;
   logic [BANKS-1:0][SLOT_W-1:0] walk_rsp_slot;
+  logic [BANKS-1:0][127:0]     walk_live;
   logic                        pop_valid;
   logic [SLOT_W-1:0]           pop_slot;
   logic                        pop_ready;
@@ -411,6 +412,7 @@ module foehn_dec
     .walk_ready(walk_ready),
     .walk_rsp_valid(walk_rsp_valid),
     .walk_rsp_token(walk_rsp_token),
+    .walk_live(walk_live),
     .pop_valid(pop_valid),
     .pop_slot(pop_slot),
     .pop_ready(pop_ready),
@@ -485,6 +487,7 @@ module foehn_dec
     .walk_rsp_valid(walk_rsp_valid),
     .walk_rsp_token(walk_rsp_token),
     .walk_rsp_slot(walk_rsp_slot),
+    .walk_live(walk_live),
     .pop_valid(pop_valid),
     .pop_slot(pop_slot),
     .pop_ready(pop_ready),
@@ -512,6 +515,8 @@ module foehn_dec
     .utt_frame(utt_frame),
     .frame_start(frame_start),
     .clear_start(clear_start),
+    .bucket_shift(run_cfg.bucket_shift),
+    .cutoff(cutoff),
     .clear_busy(clear_busy),
     .evictions(evictions),
     .busy(store_busy)

@@ -95,4 +95,19 @@ package foehn_pkg;
     add_sat = sum[COST_W] ? COST_MAX : sum[COST_W-1:0];
   endfunction
 
+  // slot state of the token banks
+  localparam int SLOT_BIN_W = 3;
+  localparam int SIGNATURE_W = 3;
+
+  // 0 is an empty slot, so bin k of cost is k + 1, with the top bin open
+  function automatic logic [SLOT_BIN_W-1:0] slot_bin(input logic [COST_W-1:0] cost, input logic [3:0] shift);
+    logic [COST_W-1:0] scaled;
+    scaled = cost >> (5'(shift) + 5'd2);
+    slot_bin = scaled > COST_W'(6) ? 3'd7 : 3'(scaled) + 3'd1;
+  endfunction
+
+  function automatic logic [SIGNATURE_W-1:0] state_signature(input logic [STATE_W-1:0] state);
+    state_signature = state[12:10] ^ state[15:13];
+  endfunction
+
 endpackage

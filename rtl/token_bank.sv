@@ -31,6 +31,10 @@ module token_bank
   input  logic               frame_start,
   input  logic               clear_start,
   output logic               clearing,
+  input  logic [3:0]         bin_shift,
+  input  logic               half_flip,
+  input  logic [7:0]         walk_allow,
+  output logic [127:0]       walk_live,
 
   output logic               push_valid,
   output logic [SLOT_W-1:0]  push_slot,
@@ -106,11 +110,26 @@ module token_bank
   logic rec_leave;
   logic [5:0] rec_alloc;
 
+  // slot state: a bin for every slot of both halves, a signature for every row of the next half
+  logic [SLOT_BIN_W-1:0] bin [2][128];
+  logic [SIGNATURE_W-1:0] signature [128];
+  logic [127:0] next_live;
+  logic [127:0] current_live;
+  logic [1:0] half_clear;
+  logic [SLOT_BIN_W-1:0] write_bin;
+
+  // probes passed over at the lane
+  logic [SIGNATURE_W-1:0] lane_signature;
+  logic [127:0] lane_pass;
+  logic [6:0] lane_row0;
+  logic [1:0] lane_probe;
+  logic [6:0] lane_row;
+
   // scrub rows
   logic [7:0] scrub_row [2];
+  logic [1:0] scrub_want;
   logic scrub_read;
-  logic scrub_write;
-  logic [1:0] scrub_count;
+  logic [6:0] scrub_next [2];
 
   // macro registers
   logic ram_ce;
@@ -173,8 +192,7 @@ module token_bank
   logic rec_room;
   logic rec_take;
   logic c_write;
-  logic scrub_now;
-  logic [TAG_W-1:0] age;
+  logic scrub_done;
   token_t new_token;
   token_t popped;
   token_t c_wdata;
@@ -207,7 +225,7 @@ module token_bank
 
   // grant, in priority order: retry, pop, walk, lanes
   assign c_reserve = c_valid && c_op != OP_WALK;
-  assign scrub_pending = scrub_count != 2'd0;
+  assign scrub_pending = scrub_want != 2'd0;
   assign blocked = clearing || c_reserve || scrub_pending;
 
   // An update in C decides its write too late to steer the grant, so a retry or lane update may take
@@ -248,7 +266,7 @@ module token_bank
       grant_row = {cur_half, walk_row};
     end else if (bypass) begin
       grant_op = OP_UPDATE;
-      grant_row = {~cur_half, lane_upd.slot[SLOT_W-1:3]};
+      grant_row = {~cur_half, lane_row};
     end else begin
       grant_op = OP_UPDATE;
       grant_row = {~cur_half, entry[grant_index].row};
@@ -371,7 +389,7 @@ module token_bank
 
   assign request = entry[c_index];
   assign resident = c_forward && ram_we ? ram_wdata : ram_rdata;
-  assign live = resident.valid && resident.tag == next_tag;
+  assign live = next_live[c_row[6:0]];
   assign same_state = resident.state == request.state;
   assign lower = request.cost < resident.cost;
   assign last_probe = request.probe == 2'(PROBES - 1);
@@ -406,9 +424,6 @@ module token_bank
   end
 
   assign c_wdata = c_op == OP_POP ? popped : new_token;
-
-  assign age = cur_tag - resident.tag;
-  assign scrub_now = c_valid && c_op == OP_WALK && resident.valid && age[TAG_W-1];
 
   assign pop_rsp_valid = c_valid && c_op == OP_POP;
   assign pop_rsp_token = popped;
@@ -468,8 +483,8 @@ module token_bank
           dest_eps: lane_upd.dest_eps,
           word_end: lane_upd.word_end,
           label: lane_label,
-          row: lane_upd.slot[SLOT_W-1:3],
-          probe: 2'd0
+          row: lane_row,
+          probe: lane_probe
         };
       end else if (retry_now && c_index == 2'(i)) begin
         entry[i].row <= c_row[6:0] + 7'd1;
@@ -478,28 +493,91 @@ module token_bank
     end
   end
 
-  // scrub of rows older than 128 frames
+  // Walks read only live slots, so a word that is not written again keeps its tag. Every frame
+  // start zeroes two empty rows of the current half, so every row is visited within 128 frames and
+  // no stale tag comes round again.
+  assign scrub_done = !clearing && !c_reserve && scrub_pending;
+  assign scrub_read = !scrub_want[0];
+
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      scrub_read <= 1'b0;
-      scrub_write <= 1'b0;
-      scrub_count <= 2'd0;
-    end else begin
-      if (scrub_now) begin
-        scrub_write <= !scrub_write;
-      end
-      if (!clearing && !c_reserve && scrub_pending) begin
-        scrub_read <= !scrub_read;
-      end
-      scrub_count <= scrub_count + {1'b0, scrub_now} - {1'b0, !clearing && !c_reserve && scrub_pending};
+    if (!rst_n || clear_start) begin
+      scrub_want <= 2'd0;
+      scrub_next[0] <= 7'd0;
+      scrub_next[1] <= 7'd0;
+    end else if (frame_start) begin
+      scrub_want[0] <= !current_live[scrub_next[cur_half]];
+      scrub_want[1] <= !current_live[scrub_next[cur_half] + 7'd1];
+      scrub_next[cur_half] <= scrub_next[cur_half] + 7'd2;
+    end else if (scrub_done) begin
+      scrub_want[scrub_read] <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (scrub_now) begin
-      scrub_row[scrub_write] <= c_row;
+    if (frame_start) begin
+      scrub_row[0] <= {cur_half, scrub_next[cur_half]};
+      scrub_row[1] <= {cur_half, scrub_next[cur_half] + 7'd1};
     end
   end
+
+  // slot state
+  always_comb begin
+    for (int r = 0; r < 128; r++) begin
+      next_live[r] = bin[~cur_half][r] != '0;
+      current_live[r] = bin[cur_half][r] != '0;
+      walk_live[r] = walk_allow[bin[cur_half][r]];
+    end
+  end
+
+  // a flip clears the half that becomes the next one
+  assign half_clear[0] = !rst_n || clear_start || (half_flip && cur_half);
+  assign half_clear[1] = !rst_n || clear_start || (half_flip && !cur_half);
+  assign write_bin = slot_bin(request.cost, bin_shift);
+
+  always_ff @(posedge clk) begin
+    for (int h = 0; h < 2; h++) begin
+      for (int r = 0; r < 128; r++) begin
+        if (half_clear[h]) begin
+          bin[h][r] <= '0;
+        end else if (update_write && c_row == {1'(h), 7'(r)}) begin
+          bin[h][r] <= write_bin;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int r = 0; r < 128; r++) begin
+      if (update_write && c_row[6:0] == 7'(r)) begin
+        signature[r] <= state_signature(request.state);
+      end
+    end
+  end
+
+  // A live next-half slot whose signature differs holds another state, which can change only by an
+  // eviction at probe 3, so probes 0 to 2 on such slots are passed over without a read.
+  assign lane_signature = state_signature(lane_upd.dest);
+  assign lane_row0 = lane_upd.slot[SLOT_W-1:3];
+
+  always_comb begin
+    for (int r = 0; r < 128; r++) begin
+      lane_pass[r] = next_live[r] && signature[r] != lane_signature;
+    end
+  end
+
+  always_comb begin
+    if (!lane_pass[lane_row0]) begin
+      lane_probe = 2'd0;
+    end else if (!lane_pass[lane_row0 + 7'd1]) begin
+      lane_probe = 2'd1;
+    end else if (!lane_pass[lane_row0 + 7'd2]) begin
+      lane_probe = 2'd2;
+    end else begin
+      lane_probe = 2'd3;
+    end
+  end
+
+  assign lane_row = lane_row0 + 7'(lane_probe);
 
   // pushes in decision order
   always_ff @(posedge clk) begin
@@ -637,8 +715,16 @@ module token_bank
   retry_kept: assert property (@(posedge clk) disable iff (!rst_n)
     is_update |-> entry_used[c_index] && !entry_retry[c_index]);
 
-  scrub_kept: assert property (@(posedge clk) disable iff (!rst_n)
-    scrub_now |-> scrub_count != 2'd2);
+  // a scrub never hits a live slot of the current half
+  scrub_empty: assert property (@(posedge clk) disable iff (!rst_n)
+    scrub_done |-> !current_live[scrub_row[scrub_read][6:0]] && scrub_row[scrub_read][7] == cur_half);
+
+  // the slot state and the word agree on every live slot that an update or pop reads
+  live_word: assert property (@(posedge clk) disable iff (!rst_n)
+    c_valid && c_op != OP_WALK && live |-> resident.valid && resident.tag == next_tag);
+
+  walk_word: assert property (@(posedge clk) disable iff (!rst_n)
+    c_valid && c_op == OP_WALK |-> resident.valid && resident.tag == cur_tag);
 
   arrival_kept: assert property (@(posedge clk) disable iff (!rst_n)
     lane_take |-> !entry_used[free_index]);

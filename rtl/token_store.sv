@@ -20,6 +20,7 @@ module token_store
   output logic [BANKS-1:0]                walk_rsp_valid,
   output token_t [BANKS-1:0]              walk_rsp_token,
   output logic [BANKS-1:0][SLOT_W-1:0]    walk_rsp_slot,
+  output logic [BANKS-1:0][127:0]         walk_live,
 
   input  logic                            pop_valid,
   input  logic [SLOT_W-1:0]               pop_slot,
@@ -52,6 +53,8 @@ module token_store
   input  logic [15:0]                     utt_frame,
   input  logic                            frame_start,
   input  logic                            clear_start,
+  input  logic [3:0]                      bucket_shift,
+  input  logic [COST_W-1:0]               cutoff,
   output logic                            clear_busy,
   output logic [9:0]                      evictions,
   output logic                            busy
@@ -213,6 +216,39 @@ module token_store
 
   assign seed_ready = lane_ready[0] && seed_valid;
 
+  // The walk takes the bins of the current half with the shift that wrote them, which is the
+  // shift of the frame before the flip.
+  logic half_seen;
+  logic half_flip;
+  logic [3:0] walk_shift;
+  logic [COST_W-1:0] walk_scaled;
+  logic [2:0] walk_top;
+  logic [7:0] walk_allow;
+
+  assign half_flip = cur_half != half_seen;
+  assign walk_scaled = cutoff >> (5'(walk_shift) + 5'd2);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      half_seen <= 1'b0;
+      walk_shift <= '0;
+      walk_top <= '0;
+    end else begin
+      half_seen <= cur_half;
+      if (half_flip) begin
+        walk_shift <= bucket_shift;
+      end
+      walk_top <= walk_scaled > COST_W'(6) ? 3'd6 : 3'(walk_scaled);
+    end
+  end
+
+  always_comb begin
+    walk_allow = '0;
+    for (int c = 1; c < 8; c++) begin
+      walk_allow[c] = 3'(c - 1) <= walk_top;
+    end
+  end
+
   // banks
   logic [BANKS-1:0] bank_pop_valid;
   logic [BANKS-1:0] bank_pop_ready;
@@ -262,6 +298,10 @@ module token_store
       .frame_start(frame_start),
       .clear_start(clear_start),
       .clearing(bank_clearing[b]),
+      .bin_shift(bucket_shift),
+      .half_flip(half_flip),
+      .walk_allow(walk_allow),
+      .walk_live(walk_live[b]),
       .push_valid(push_valid[b]),
       .push_slot(push_slot[b]),
       .push_cost(push_cost[b]),
