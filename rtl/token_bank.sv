@@ -73,6 +73,8 @@ module token_bank
     logic [1:0] label;
     logic [6:0] row;
     logic [1:0] probe;
+    logic [SLOT_BIN_W-1:0] bin;
+    logic [SIGNATURE_W-1:0] signature;
   } request_t;
 
   // Four request entries serve as queue, retry buffer and push and record buffers. An entry is held
@@ -110,13 +112,13 @@ module token_bank
   logic rec_leave;
   logic [5:0] rec_alloc;
 
-  // slot state: a bin for every slot of both halves, a signature for every row of the next half
-  logic [SLOT_BIN_W-1:0] bin [2][128];
-  logic [SIGNATURE_W-1:0] signature [128];
+  // slot state: bin and signature of every next-half row, and the current-half rows that the walk
+  // has still to read
+  logic [SLOT_BIN_W-1:0] next_bin [128];
+  logic [SIGNATURE_W-1:0] next_signature [128];
   logic [127:0] next_live;
-  logic [127:0] current_live;
-  logic [1:0] half_clear;
-  logic [SLOT_BIN_W-1:0] write_bin;
+  logic [127:0] walk_left;
+  logic next_clear;
 
   // probes passed over at the lane
   logic [SIGNATURE_W-1:0] lane_signature;
@@ -484,7 +486,9 @@ module token_bank
           word_end: lane_upd.word_end,
           label: lane_label,
           row: lane_row,
-          probe: lane_probe
+          probe: lane_probe,
+          bin: slot_bin(lane_upd.cost, bin_shift),
+          signature: lane_signature
         };
       end else if (retry_now && c_index == 2'(i)) begin
         entry[i].row <= c_row[6:0] + 7'd1;
@@ -494,8 +498,8 @@ module token_bank
   end
 
   // Walks read only live slots, so a word that is not written again keeps its tag. Every frame
-  // start zeroes two empty rows of the current half, so every row is visited within 128 frames and
-  // no stale tag comes round again.
+  // start zeroes two rows of the current half that the walk will not read, so every row is visited
+  // within 128 frames and no stale tag comes round.
   assign scrub_done = !clearing && !c_reserve && scrub_pending;
   assign scrub_read = !scrub_want[0];
 
@@ -505,8 +509,8 @@ module token_bank
       scrub_next[0] <= 7'd0;
       scrub_next[1] <= 7'd0;
     end else if (frame_start) begin
-      scrub_want[0] <= !current_live[scrub_next[cur_half]];
-      scrub_want[1] <= !current_live[scrub_next[cur_half] + 7'd1];
+      scrub_want[0] <= !walk_left[scrub_next[cur_half]];
+      scrub_want[1] <= !walk_left[scrub_next[cur_half] + 7'd1];
       scrub_next[cur_half] <= scrub_next[cur_half] + 7'd2;
     end else if (scrub_done) begin
       scrub_want[scrub_read] <= 1'b0;
@@ -520,36 +524,37 @@ module token_bank
     end
   end
 
-  // slot state
+  // At a parity flip the next half becomes the current one: its rows within reach of the new
+  // cutoff are left for the walk, and its bins are cleared for the new next half.
+  assign next_clear = !rst_n || clear_start || half_flip;
+  assign walk_live = walk_left;
+
   always_comb begin
     for (int r = 0; r < 128; r++) begin
-      next_live[r] = bin[~cur_half][r] != '0;
-      current_live[r] = bin[cur_half][r] != '0;
-      walk_live[r] = walk_allow[bin[cur_half][r]];
+      next_live[r] = next_bin[r] != '0;
     end
   end
 
-  // a flip clears the half that becomes the next one
-  assign half_clear[0] = !rst_n || clear_start || (half_flip && cur_half);
-  assign half_clear[1] = !rst_n || clear_start || (half_flip && !cur_half);
-  assign write_bin = slot_bin(request.cost, bin_shift);
-
   always_ff @(posedge clk) begin
-    for (int h = 0; h < 2; h++) begin
-      for (int r = 0; r < 128; r++) begin
-        if (half_clear[h]) begin
-          bin[h][r] <= '0;
-        end else if (update_write && c_row == {1'(h), 7'(r)}) begin
-          bin[h][r] <= write_bin;
-        end
+    for (int r = 0; r < 128; r++) begin
+      if (next_clear) begin
+        next_bin[r] <= '0;
+        next_signature[r] <= '0;
+      end else if (update_write && c_row[6:0] == 7'(r)) begin
+        next_bin[r] <= request.bin;
+        next_signature[r] <= request.signature;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int r = 0; r < 128; r++) begin
-      if (update_write && c_row[6:0] == 7'(r)) begin
-        signature[r] <= state_signature(request.state);
+      if (!rst_n || clear_start) begin
+        walk_left[r] <= 1'b0;
+      end else if (half_flip) begin
+        walk_left[r] <= walk_allow[next_bin[r]];
+      end else if (grant_walk && walk_row == 7'(r)) begin
+        walk_left[r] <= 1'b0;
       end
     end
   end
@@ -561,7 +566,7 @@ module token_bank
 
   always_comb begin
     for (int r = 0; r < 128; r++) begin
-      lane_pass[r] = next_live[r] && signature[r] != lane_signature;
+      lane_pass[r] = next_live[r] && next_signature[r] != lane_signature;
     end
   end
 
@@ -715,9 +720,13 @@ module token_bank
   retry_kept: assert property (@(posedge clk) disable iff (!rst_n)
     is_update |-> entry_used[c_index] && !entry_retry[c_index]);
 
-  // a scrub never hits a live slot of the current half
-  scrub_empty: assert property (@(posedge clk) disable iff (!rst_n)
-    scrub_done |-> !current_live[scrub_row[scrub_read][6:0]] && scrub_row[scrub_read][7] == cur_half);
+  // a scrub writes a current-half row that the walk does not read, and a walk reads only rows left
+  // for it
+  scrub_current: assert property (@(posedge clk) disable iff (!rst_n)
+    scrub_done |-> scrub_row[scrub_read][7] == cur_half && !walk_left[scrub_row[scrub_read][6:0]]);
+
+  walk_left_only: assert property (@(posedge clk) disable iff (!rst_n)
+    grant_walk |-> walk_left[walk_row]);
 
   // the slot state and the word agree on every live slot that an update or pop reads
   live_word: assert property (@(posedge clk) disable iff (!rst_n)

@@ -170,11 +170,10 @@ module token_scheduler
   logic  popping;
 
   // walk
+  logic               walk_on;
+  logic [2:0]         walk_wait;
   logic [BANKS-1:0]   row_left;
   logic [6:0]         row_next [BANKS];
-  logic [BANKS-1:0]   walk_seek;
-  logic [6:0]         row_after [BANKS];
-  logic [BANKS-1:0]   row_after_any;
   logic [BANKS-1:0]   acc_d1;
   logic [BANKS-1:0]   acc_d2;
   logic [BANKS-1:0]   walk_take;
@@ -387,15 +386,37 @@ module token_scheduler
   assign popping = emitting | closing;
 
   // walk requests: one per bank and cycle while the fifos have room for
-  // every response on its way, to the slots that the store marks live and
-  // within reach of the cutoff
-  assign walk_busy = (row_left != '0) | (acc_d1 != '0) | (acc_d2 != '0) | (walk_rsp_valid != '0) | (w_valid != '0);
+  // every response on its way, to the lowest row that the store has left
+  // for the walk
+  assign walk_busy = (row_left != '0) | (walk_wait != 3'd0) | (acc_d1 != '0) | (acc_d2 != '0) | (walk_rsp_valid != '0) | (w_valid != '0);
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       logic [4:0] pending;
+      logic [15:0] group_any;
+      logic [2:0]  group_first [16];
+      logic [3:0]  group;
+
+      for (int g = 0; g < 16; g++) begin
+        group_any[g] = walk_live[b][8*g +: 8] != 8'd0;
+        group_first[g] = 3'd0;
+        for (int i = 7; i >= 0; i--) begin
+          if (walk_live[b][8*g + i]) begin
+            group_first[g] = 3'(i);
+          end
+        end
+      end
+      group = 4'd0;
+      for (int g = 15; g >= 0; g--) begin
+        if (group_any[g]) begin
+          group = 4'(g);
+        end
+      end
+      row_next[b] = {group, group_first[group]};
+      row_left[b] = walk_on & (group_any != 16'd0);
+
       pending = {4'd0, acc_d1[b]} + {4'd0, acc_d2[b]} + {4'd0, walk_rsp_valid[b]} + {4'd0, w_valid[b]};
-      walk_valid[b] = row_left[b] & ~walk_seek[b]
+      walk_valid[b] = row_left[b]
         & (({1'b0, la_count[b]} + (FIFO_W + 2)'(pending)) < (FIFO_W + 2)'(FIFO_DEPTH))
         & (({2'b00, cf_count[b]} + pending) < 5'(CONF_DEPTH));
       walk_row[b] = row_next[b];
@@ -404,88 +425,35 @@ module token_scheduler
 
   assign walk_take = walk_valid & walk_ready;
 
-  // first live row above the current one, in groups of eight rows
-  always_comb begin
-    for (int b = 0; b < BANKS; b++) begin
-      logic [15:0] group_above;
-      logic [15:0] group_equal;
-      logic [7:0]  low_above;
-      logic [15:0] group_any;
-      logic [2:0]  group_first [16];
-      logic [3:0]  group;
-
-      for (int g = 0; g < 16; g++) begin
-        group_above[g] = 4'(g) > row_next[b][6:3];
-        group_equal[g] = 4'(g) == row_next[b][6:3];
-      end
-      for (int i = 0; i < 8; i++) begin
-        low_above[i] = 3'(i) > row_next[b][2:0];
-      end
-
-      for (int g = 0; g < 16; g++) begin
-        logic [7:0] rows;
-        rows = walk_live[b][8*g +: 8] & (group_above[g] ? 8'hff : group_equal[g] ? low_above : 8'h00);
-        group_any[g] = rows != 8'd0;
-        group_first[g] = 3'd0;
-        for (int i = 7; i >= 0; i--) begin
-          if (rows[i]) begin
-            group_first[g] = 3'(i);
-          end
-        end
-      end
-
-      group = 4'd0;
-      for (int g = 15; g >= 0; g--) begin
-        if (group_any[g]) begin
-          group = 4'(g);
-        end
-      end
-
-      row_after_any[b] = group_any != 16'd0;
-      row_after[b] = {group, group_first[group]};
-    end
-  end
-
-  // A pass starts with a seek cycle, in which row 0 is tested and the
-  // search runs from it.
+  // The store clears a row as its read is taken, and a pass ends when no
+  // row is left. The final pass waits 7 cycles before its first read, so
+  // that even a pass that finds no token leaves the last frame's kept count
+  // on the status port for two turns of the status rotation.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      row_left <= '0;
-      walk_seek <= '0;
+      walk_on <= 1'b0;
+      walk_wait <= 3'd0;
       acc_d1 <= '0;
       acc_d2 <= '0;
-      for (int b = 0; b < BANKS; b++) begin
-        row_next[b] <= '0;
-      end
     end else begin
       acc_d1 <= walk_take;
       acc_d2 <= acc_d1;
-      if (start_emit | start_final) begin
-        row_left <= '1;
-        walk_seek <= '1;
-        for (int b = 0; b < BANKS; b++) begin
-          row_next[b] <= '0;
-        end
-      end else begin
-        walk_seek <= '0;
-        for (int b = 0; b < BANKS; b++) begin
-          if (walk_seek[b]) begin
-            row_left[b] <= walk_live[b][0] | row_after_any[b];
-            if (!walk_live[b][0]) begin
-              row_next[b] <= row_after[b];
-            end
-          end else if (walk_take[b]) begin
-            row_left[b] <= row_after_any[b];
-            row_next[b] <= row_after[b];
-          end
-        end
+      if (start_final) begin
+        walk_wait <= 3'd7;
+      end else if (walk_wait != 3'd0) begin
+        walk_wait <= walk_wait - 3'd1;
+      end
+      if (start_emit | (walk_wait == 3'd1)) begin
+        walk_on <= 1'b1;
+      end else if (row_left == '0) begin
+        walk_on <= 1'b0;
       end
     end
   end
 
-  // the live rows hold still from the seek to the end of a pass
-  walk_live_steady: assert property (@(posedge clk) disable iff (!rst_n)
-    (walk_seek != '0 || row_left != '0) && $past(walk_seek != '0 || row_left != '0) |-> $stable(walk_live));
+  // rows are only taken away while a pass walks
+  walk_live_falls: assert property (@(posedge clk) disable iff (!rst_n)
+    walk_on && $past(walk_on) |-> (walk_live & ~$past(walk_live)) == '0);
 
   // walk filters, registered before the fifos; every slot read is live
   always_ff @(posedge clk) begin

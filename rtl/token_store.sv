@@ -216,29 +216,23 @@ module token_store
 
   assign seed_ready = lane_ready[0] && seed_valid;
 
-  // The walk takes the bins of the current half with the shift that wrote them, which is the
-  // shift of the frame before the flip.
+  // At a parity flip the new cutoff and the shift of the frame that wrote the bins are both in
+  // place, so the rows within reach are picked in that cycle.
   logic half_seen;
   logic half_flip;
-  logic [3:0] walk_shift;
   logic [COST_W-1:0] walk_scaled;
   logic [2:0] walk_top;
   logic [7:0] walk_allow;
 
   assign half_flip = cur_half != half_seen;
-  assign walk_scaled = cutoff >> (5'(walk_shift) + 5'd2);
+  assign walk_scaled = cutoff >> (5'(bucket_shift) + 5'd2);
+  assign walk_top = walk_scaled > COST_W'(6) ? 3'd6 : 3'(walk_scaled);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       half_seen <= 1'b0;
-      walk_shift <= '0;
-      walk_top <= '0;
     end else begin
       half_seen <= cur_half;
-      if (half_flip) begin
-        walk_shift <= bucket_shift;
-      end
-      walk_top <= walk_scaled > COST_W'(6) ? 3'd6 : 3'(walk_scaled);
     end
   end
 
