@@ -150,9 +150,8 @@ pinned flags in flops. The tags are cleared at each utterance start and at a
 frame start that changes the WFST base, and the used flags at every frame
 start.
 
-Beside each token macro, the bank holds a slot state in flops. Every slot of
-both halves has a bin, and every row has a signature that belongs to the
-next half:
+Beside each token macro, the bank holds a slot state in flops for each of
+its 128 rows:
 
 .. list-table::
    :header-rows: 1
@@ -163,22 +162,27 @@ next half:
      - Meaning
    * - ``bin``
      - 3
-     - 0 for a slot that holds no token of its half's frame. Else
+     - Next half. 0 for a slot that holds no token of the next frame, else
        1 + min(6, cost >> (shift + 2)) of the token last written, with the
-       bucket shift of the frame that wrote it. One bin spans four histogram
-       bins.
+       frame's bucket shift. One bin spans four histogram bins.
    * - ``signature``
      - 3
-     - ``s[12:10] ^ s[15:13]`` of the state last written into the row of the
-       next half.
+     - Next half. ``s[12:10] ^ s[15:13]`` of the state last written.
+   * - ``walk``
+     - 1
+     - Current half. The slot holds a live token that the walk has still to
+       read.
 
-A slot is live when its bin is not 0. The bin of a next-half slot is set in
-the cycle in which an update decides to write it, so the next decision on
-that slot already sees it. At every parity flip the bins of the half that
-becomes the next half are cleared, and at an utterance start and after a core
-reset the bins of both halves. A WFST base change clears nothing more,
-because the tokens of the current frame stay valid across it and its next
-half is cleared by the flip before it.
+A next-half slot is live when its bin is not 0. Its bin and signature are
+set in the cycle in which an update decides to write it, so the next
+decision on that slot already sees them. At a parity flip the next half
+becomes the current one, and every row takes walk = 1 when its bin b is not
+0 and b - 1 <= min(6, cutoff >> (shift + 2)), with the new cutoff and the
+shift that wrote the bins. The bins and signatures are then cleared for the
+new next half. A walk read clears the walk bit of its row. At an utterance
+start and after a core reset every field is cleared. A WFST base change
+clears nothing more, because the tokens of the current frame stay valid
+across it and its next half is cleared by the flip before it.
 
 3 Formats
 ---------
@@ -360,10 +364,10 @@ and its records go to buffer f mod 2. Frame f starts when its score_last has
 been accepted and frame f-1 is done (or the utterance-start clear is done).
 best(f) and cutoff(f) are fixed at the start.
 
-1. Emitting pass. The walk reads the slots of the current half whose bin b
-   is not 0 and satisfies b - 1 <= min(6, cutoff(f) >> (shift + 2)), with the
-   shift that wrote the bins. Every such slot holds a live token. A token
-   with cost c <= cutoff(f) is expanded with the relative cost
+1. Emitting pass. The walk reads the slots of the current half whose walk
+   bit is set (section 2), lowest row first in each bank. Every such slot
+   holds a live token, and every live token with cost c <= cutoff(f) is
+   among them. A token with cost c <= cutoff(f) is expanded with the relative cost
    r = c - best(f). Each valid arc of its emitting line gives
    ``new = sat(r + weight + score[ilabel])``. An arc with new > beam(f) is
    dropped, and any other becomes an update of its destination in the next
@@ -384,8 +388,8 @@ the current walk still needs is never replaced for them.
 
 Because the walk passes over slots, the word of a slot that is not written
 again keeps its old tag. At every frame start each bank therefore writes
-zeros into two rows of the current half whose bin is 0, taken in turn from a
-pointer of its own for each half, so that every row of a half is visited
+zeros into two rows of the current half whose walk bit is clear, taken in
+turn from a pointer of its own for each half, so that every row of a half is visited
 within 128 frames and no stale word reaches the age of 256 frames at which
 its tag would match again. This scrub never changes a result.
 
@@ -415,7 +419,7 @@ the slot of its probe and acts on the resident token:
 
    * - Resident
      - Action
-   * - Not live (bin 0)
+   * - Not live (bin 0 in the slot state)
      - Write the new token with inq = 0.
    * - Live, same state
      - Write when new < cost. A tie keeps the resident.
@@ -435,8 +439,8 @@ the slot state cannot rule out is read, and a live other state found there
 gives a retry as in the table.
 
 A written token has valid = 1, tag (f+1) mod 256, the state, cost new and
-eps = dest_eps of the arc. Its slot takes the bin of cost new and its row
-the signature of the state. Over a live resident it keeps the slot's inq bit,
+eps = dest_eps of the arc. Its slot takes the bin of cost new and the
+signature of the state. Over a live resident it keeps the slot's inq bit,
 including when it replaces another state. A word-end arc allocates a record
 (section 4.7) and sets rec_valid and rec_idx, and any other arc clears
 rec_valid. A write with eps = 1 and inq = 0 pushes the slot address into the
@@ -514,7 +518,9 @@ utterance, the most recent frame whose score_last was accepted before the
 packet, whether or not frame N has started. After frame N is decoded, a final
 pass walks the frame N+1 tokens with cutoff(N+1) and lookahead(N). It
 confirms records under the same two limits and counts tokens kept, and reads
-no arcs. When the drain
+no arcs. Its first walk read is issued no earlier than 8 cycles after it
+starts, so that frame N's figures stay on the status port for two turns of
+the status rotation even when the pass finds no token. When the drain
 has finished and every write response has been received, ``status_done`` is
 set and the utterance ends. When the utterance has no complete frame, it ends
 at once without a pass. An end packet with no utterance in progress sets
@@ -580,7 +586,7 @@ on it too.
      - 2
      - Forward by row, liveness from the slot state, compare, decide, push
        and record allocation. A write sets the slot's bin and signature at
-       the end of the cycle.
+       the end of the cycle. A walk read has cleared its walk bit at grant.
    * - W
      - 3
      - Write back
@@ -814,10 +820,11 @@ channel sustains 0.8 lines a cycle, or about 450 in a frame of 565 cycles.
      - 256 records a frame. The workload has about 1,410 / 30 = 47 word-end
        relaxations a frame, about 6 for each bank.
    * - Slot state
-     - 9,216 flops
-     - A 3-bit bin for each of the 2,048 slots (6,144) and a 3-bit signature
-       for each of the 1,024 rows of the next half (3,072). The signature
-       is shared by the halves, because only next-half slots are probed.
+     - 7,168 flops
+     - 7 bits for each of the 1,024 rows: the bin and signature of the next
+       half and the walk bit of the current half. The current half needs no
+       bin, because the cutoff is known at the flip, and no signature,
+       because only next-half slots are probed.
    * - Bin width
      - 4 histogram bins
      - With the workload's shift of 8 a bin spans 1,024, and the beam of
