@@ -25,6 +25,7 @@ module token_scheduler
   input  logic [BANKS-1:0]         walk_ready,
   input  logic [BANKS-1:0]         walk_rsp_valid,
   input  token_t [BANKS-1:0]       walk_rsp_token,
+  input  logic [BANKS-1:0][127:0]  walk_live,
 
   // token store pop
   output logic                     pop_valid,
@@ -169,6 +170,8 @@ module token_scheduler
   logic  popping;
 
   // walk
+  logic               walk_on;
+  logic [2:0]         walk_wait;
   logic [BANKS-1:0]   row_left;
   logic [6:0]         row_next [BANKS];
   logic [BANKS-1:0]   acc_d1;
@@ -383,12 +386,35 @@ module token_scheduler
   assign popping = emitting | closing;
 
   // walk requests: one per bank and cycle while the fifos have room for
-  // every response on its way
-  assign walk_busy = (row_left != '0) | (acc_d1 != '0) | (acc_d2 != '0) | (walk_rsp_valid != '0) | (w_valid != '0);
+  // every response on its way, to the lowest row that the store has left
+  // for the walk
+  assign walk_busy = (row_left != '0) | (walk_wait != 3'd0) | (acc_d1 != '0) | (acc_d2 != '0) | (walk_rsp_valid != '0) | (w_valid != '0);
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       logic [4:0] pending;
+      logic [15:0] group_any;
+      logic [2:0]  group_first [16];
+      logic [3:0]  group;
+
+      for (int g = 0; g < 16; g++) begin
+        group_any[g] = walk_live[b][8*g +: 8] != 8'd0;
+        group_first[g] = 3'd0;
+        for (int i = 7; i >= 0; i--) begin
+          if (walk_live[b][8*g + i]) begin
+            group_first[g] = 3'(i);
+          end
+        end
+      end
+      group = 4'd0;
+      for (int g = 15; g >= 0; g--) begin
+        if (group_any[g]) begin
+          group = 4'(g);
+        end
+      end
+      row_next[b] = {group, group_first[group]};
+      row_left[b] = walk_on & (group_any != 16'd0);
+
       pending = {4'd0, acc_d1[b]} + {4'd0, acc_d2[b]} + {4'd0, walk_rsp_valid[b]} + {4'd0, w_valid[b]};
       walk_valid[b] = row_left[b]
         & (({1'b0, la_count[b]} + (FIFO_W + 2)'(pending)) < (FIFO_W + 2)'(FIFO_DEPTH))
@@ -399,36 +425,37 @@ module token_scheduler
 
   assign walk_take = walk_valid & walk_ready;
 
+  // The store clears a row as its read is taken, and a pass ends when no
+  // row is left. The final pass waits 7 cycles before its first read, so
+  // that even a pass that finds no token leaves the last frame's kept count
+  // on the status port for two turns of the status rotation.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      row_left <= '0;
+      walk_on <= 1'b0;
+      walk_wait <= 3'd0;
       acc_d1 <= '0;
       acc_d2 <= '0;
-      for (int b = 0; b < BANKS; b++) begin
-        row_next[b] <= '0;
-      end
     end else begin
       acc_d1 <= walk_take;
       acc_d2 <= acc_d1;
-      if (start_emit | start_final) begin
-        row_left <= '1;
-        for (int b = 0; b < BANKS; b++) begin
-          row_next[b] <= '0;
-        end
-      end else begin
-        for (int b = 0; b < BANKS; b++) begin
-          if (walk_take[b]) begin
-            row_next[b] <= row_next[b] + 7'd1;
-            if (row_next[b] == 7'd127) begin
-              row_left[b] <= 1'b0;
-            end
-          end
-        end
+      if (start_final) begin
+        walk_wait <= 3'd7;
+      end else if (walk_wait != 3'd0) begin
+        walk_wait <= walk_wait - 3'd1;
+      end
+      if (start_emit | (walk_wait == 3'd1)) begin
+        walk_on <= 1'b1;
+      end else if (row_left == '0) begin
+        walk_on <= 1'b0;
       end
     end
   end
 
-  // walk filters, registered before the fifos
+  // rows are only taken away while a pass walks
+  walk_live_falls: assert property (@(posedge clk) disable iff (!rst_n)
+    walk_on && $past(walk_on) |-> (walk_live & ~$past(walk_live)) == '0);
+
+  // walk filters, registered before the fifos; every slot read is live
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       w_valid <= '0;
@@ -437,13 +464,12 @@ module token_scheduler
       w_beam <= '0;
     end else begin
       for (int b = 0; b < BANKS; b++) begin
-        logic live;
-        live = walk_rsp_valid[b] & walk_rsp_token[b].valid & (walk_rsp_token[b].tag == cur_tag);
+        logic beam;
+        beam = walk_rsp_valid[b] & (walk_rsp_token[b].cost <= cutoff);
         w_valid[b] <= walk_rsp_valid[b];
-        w_beam[b] <= live & (walk_rsp_token[b].cost <= cutoff);
-        w_expand[b] <= live & (walk_rsp_token[b].cost <= cutoff) & emitting;
-        w_confirm[b] <= live & walk_rsp_token[b].rec_valid & (walk_rsp_token[b].cost <= conf_limit)
-          & (walk_rsp_token[b].cost <= cutoff);
+        w_beam[b] <= beam;
+        w_expand[b] <= beam & emitting;
+        w_confirm[b] <= beam & walk_rsp_token[b].rec_valid & (walk_rsp_token[b].cost <= conf_limit);
       end
     end
   end
