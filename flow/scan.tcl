@@ -97,31 +97,65 @@ proc place_of {inst} {
   return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
 }
 
-# flops in bands of 5 um, alternately west to east and back
-proc snake {flops} {
+# The scan pins stand on the west edge at mid height. A chain runs east
+# along one half of its flops and comes back west along the other, the half
+# nearer the pins in height, so that it ends near its scan_out pin rather
+# than at the far end of its strip. Each half goes in columns of 5 um,
+# alternately up and down.
+proc columns {flops direction {end_y ""}} {
   set keyed {}
   foreach inst $flops {
     lassign [place_of $inst] x y
-    set band [expr {int($y / 5.0)}]
-    lappend keyed [list $band [expr {$band % 2 ? -$x : $x}] $inst]
+    lappend keyed [list [expr {$direction * int($x / 5.0)}] $y $inst]
   }
-  return [lmap entry [lsort -real -index 1 [lsort -integer -index 0 $keyed]] {lindex $entry 2}]
+  # the last column runs towards end_y
+  set flip 0
+  if {$end_y ne ""} {
+    set last [tcl::mathfunc::max {*}[lmap entry $keyed {lindex $entry 0}]]
+    set ys [lmap entry $keyed {expr {[lindex $entry 0] == $last ? [lindex $entry 1] : [continue]}}]
+    set downward [expr {$end_y < ([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]
+    set flip [expr {($last + $downward) % 2}]
+  }
+  set keyed [lmap entry $keyed {
+    lassign $entry column y inst
+    list $column [expr {($column + $flip) % 2 ? -$y : $y}] $inst
+  }]
+  return [lmap entry [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {lindex $entry 2}]
 }
 
-# core flops in 14 strips of equal count from west to east, one chain each
-set by_x {}
-foreach inst $core_flops {
-  lappend by_x [list [lindex [place_of $inst] 0] $inst]
+proc out_and_back {flops pin_y} {
+  set by_y [lmap entry [lsort -real -index 0 [lmap inst $flops {list [lindex [place_of $inst] 1] $inst}]] {lindex $entry 1}]
+  set half [expr {[llength $by_y] / 2}]
+  set south [lrange $by_y 0 [expr {$half - 1}]]
+  set north [lrange $by_y $half end]
+  set south_y [lindex [place_of [lindex $south end]] 1]
+  set north_y [lindex [place_of [lindex $north 0]] 1]
+  if {abs($south_y - $pin_y) < abs($north_y - $pin_y)} {
+    return [concat [columns $north 1] [columns $south -1 $pin_y]]
+  }
+  return [concat [columns $south 1] [columns $north -1 $pin_y]]
 }
-set by_x [lmap entry [lsort -real -index 0 $by_x] {lindex $entry 1}]
+
+proc pin_height {name} {
+  set box [[lindex [[[ord::get_db_block] findBTerm $name] getBPins] 0] getBBox]
+  return [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# core flops in 14 strips of equal count from south to north, one chain each
+set by_y {}
+foreach inst $core_flops {
+  lappend by_y [list [lindex [place_of $inst] 1] $inst]
+}
+set by_y [lmap entry [lsort -real -index 0 $by_y] {lindex $entry 1}]
 set chains {}
-set total [llength $by_x]
+set total [llength $by_y]
 for {set chain 0} {$chain < $core_chains} {incr chain} {
   set first [expr {$chain * $total / $core_chains}]
   set last [expr {($chain + 1) * $total / $core_chains - 1}]
-  lappend chains [snake [lrange $by_x $first $last]]
+  lappend chains [out_and_back [lrange $by_y $first $last] [pin_height "scan_out\[$chain\]"]]
 }
-lappend chains [snake $eastbound] [snake $westbound]
+lappend chains [out_and_back $eastbound [pin_height "scan_out\[14\]"]] \
+  [out_and_back $westbound [pin_height "scan_out\[15\]"]]
 
 # stitching
 
@@ -163,7 +197,10 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   }
   $out connect $net
   set clock [expr {$chain < $core_chains ? "core_clk" : "ring_clk"}]
-  puts $report "chain $chain $clock scan_in\[$chain\] scan_out\[$chain\] [llength $flops]"
+  lassign [place_of [lindex $flops end]] end_x end_y
+  set reach [expr {$end_x + abs($end_y - [pin_height "scan_out\[$chain\]"])}]
+  puts $report [format "chain %d %s scan_in\[%d\] scan_out\[%d\] %d flops, last %.1f um from its pin" \
+    $chain $clock $chain $chain [llength $flops] $reach]
   foreach inst $flops {
     puts $report "  [$inst getName]"
   }
