@@ -113,16 +113,33 @@ proc repair_design_rules {sdc} {
 # as M8 and M9 carry the supply alone and M1 holds the cells' pins and rails.
 # The lanes, scheduler and token store cross the center band west to east,
 # where the epsilon queue's register files block M2 and M4, so the upper
-# layers carry that traffic. A quarter of M2 and M3 stays reserved for pin
-# access, a tenth of M4 to M7.
+# layers carry that traffic.
+#
+# A quarter of M2 and M3 and a tenth of M5 and M7 stay reserved, for the
+# vias down to the cells' pins. M2's reserve holds inside the core alone:
+# the score banks stand on the core's south edge, and the die's margin
+# beneath them, which has no pins, carries M2 wires between their channels.
+# M4 and M6 keep none. The macros block M1 to M4, so over a macro M6 is the
+# only layer across, and at a macro's pin edge each M4 track leads to a pin.
+# With those reserves the global router ended one track over the reserve,
+# with free tracks, in the margin at the score channels and on M4 and M6 at
+# the pin edges of the score banks and register files.
 proc routing_settings {} {
   global platform
   source $platform/setRC.tcl
   set_wire_rc -clock -layer M5
   set_dont_use {DFFHQx4_ASAP7_75t_* DFFLQ*_ASAP7_75t_* *x1p*_ASAP7_75t_* *xp*_ASAP7_75t_*}
   set_routing_layers -signal M2-M7 -clock M4-M7
-  set_global_routing_layer_adjustment M2-M3 0.25
-  set_global_routing_layer_adjustment M4-M7 0.1
+  set_global_routing_layer_adjustment M2 0
+  set_global_routing_layer_adjustment M3 0.25
+  set_global_routing_layer_adjustment M4 0
+  set_global_routing_layer_adjustment M5 0.1
+  set_global_routing_layer_adjustment M6 0
+  set_global_routing_layer_adjustment M7 0.1
+  set core [[ord::get_db_block] getCoreArea]
+  set_global_routing_region_adjustment \
+    [list [microns [$core xMin]] [microns [$core yMin]] [microns [$core xMax]] [microns [$core yMax]]] \
+    -layer M2 -adjustment 0.25
 }
 
 # Decaps take most of the fill, as fillers alone would need some 1.5 million
