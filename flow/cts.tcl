@@ -249,7 +249,7 @@ report_worst_slack -min -digits 1
 # between the two.
 repair_timing -setup
 repair_design_rules $::env(SDC)
-repair_timing -hold -hold_margin 15
+repair_hold $::env(SDC) 15
 
 detailed_placement
 check_placement -verbose

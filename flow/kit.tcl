@@ -106,6 +106,24 @@ proc repair_design_rules {sdc} {
   read_both_modes $sdc
 }
 
+# Hold repair with a margin, in both modes. The late change moves the arc
+# read port's pins beside their registers and keeps the cells of the port's
+# ways, so its R inputs lose the wire from the base's pins. On base6 their
+# hold at the fast corner fell from +11.9 ps in the base to +3.2 ps in the
+# change (arc_axi_rdata[79]). The read port's inputs are therefore repaired
+# as if they arrived 10 ps early, and the constraints are read again after.
+proc repair_hold {sdc margin} {
+  set inputs [get_ports -quiet -filter "direction == input" {arc_axi_ar* arc_axi_r*}]
+  foreach mode {shift func} {
+    set_mode $mode
+    if {[llength $inputs]} {
+      set_input_delay {*}[at_mean_arrival core_clk] -min -10 $inputs
+    }
+  }
+  repair_timing -hold -hold_margin $margin
+  read_both_modes $sdc
+}
+
 # Wire RC, cells kept out and routing layers of the routing stage, shared by
 # every script that routes or estimates routes on the placed block. The tree
 # is routed on M5 and up, whose resistance is well below the platform's

@@ -39,7 +39,7 @@ report_worst_slack -min -digits 1
 global_route -start_incremental
 repair_design_rules $::env(SDC)
 repair_timing -setup
-repair_timing -hold -hold_margin 15
+repair_hold $::env(SDC) 15
 detailed_placement
 file delete $congestion
 global_route -end_incremental -congestion_report_file $congestion
