@@ -149,11 +149,12 @@ proc release_clock_wires {held} {
 }
 
 # A net that still stops the router is named in its message; it loses its
-# wires and the route runs again. Clock nets keep theirs.
+# wires and the route runs again. Clock nets keep theirs, and stay held
+# through every call, as the global router passes over special nets.
 set drc $::env(OUT_DB)_drc.rpt
 set violations ""
+set held [hold_clock_wires]
 for {set call 0} {$call < 4} {incr call} {
-  set held [hold_clock_wires]
   set stopped [catch {
     detailed_route \
       -bottom_routing_layer M2 \
@@ -161,7 +162,6 @@ for {set call 0} {$call < 4} {incr call} {
       -output_drc $drc \
       -verbose 1
   } message]
-  release_clock_wires $held
   if {$stopped} {
     puts "detailed route stopped: $message"
     set stuck {}
@@ -187,6 +187,7 @@ for {set call 0} {$call < 4} {incr call} {
     break
   }
 }
+release_clock_wires $held
 
 check_placement
 
