@@ -8,12 +8,19 @@ foreach macro {fakeram_256x64 fakeram_256x128 fakeram7_64x256 fakeregfile_128x64
 }
 read_def $::env(IN_DEF)
 
-# cells, macros and the signal wires up to M3. The supply grid, the fill and
-# the long wires above M3 would cover the rest at this scale.
+# standard cells, macros, the fences and port regions, and no wires: at
+# this scale the wires of any layer cover the placement. Fill and tap cells
+# would fill every gap between the cells.
 set options {}
-foreach control {Nets/Power Nets/Ground {Instances/Physical/Fill cell} Layers/M4 Layers/M5 Layers/M6 Layers/M7 Layers/M8 Layers/M9
-    Misc/Instances/Names Misc/Instances/Pins Misc/Regions} {
+foreach control {Nets/Signal Nets/Power Nets/Ground Nets/Clock {Instances/Physical/Fill cell} Instances/Physical/Welltap
+    Misc/Instances/Names Misc/Instances/Pins} {
   lappend options -display_option [list $control false]
 }
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer getType] in {ROUTING CUT}} {
+    lappend options -display_option [list Layers/[$layer getName] false]
+  }
+}
+lappend options -display_option [list Misc/Regions true]
 set width [expr {[info exists ::env(IMAGE_WIDTH)] ? $::env(IMAGE_WIDTH) : 800}]
 save_image -width $width {*}$options $::env(IMAGE)
