@@ -193,6 +193,17 @@ $(BUILD)/reports/timing_%.txt: $(BUILD)/place.odb flow/report_timing.tcl $(FLOW_
 	IN_DB=$(BUILD)/place.odb SDC=$(SDC) SIGNOFF_MODE=$* REPORT=$@ \
 	  $(call layout,flow/report_timing.tcl,$(BUILD)/reports/timing_$*.log) > /dev/null
 
+# cells from the synthesized netlist to the routed block, by the stage that
+# added them and their kind; fails unless the rows sum to the routed count
+.PHONY: cell-breakdown
+cell-breakdown: $(BUILD)/reports/cells.txt
+
+$(BUILD)/reports/cells.txt: $(foreach stage,floorplan scan place cts route,$(BUILD)/$(stage).odb) scripts/cell_breakdown.tcl
+	@mkdir -p $(@D)
+	tclsh scripts/cell_breakdown.tcl $@.new $(BUILD)/route.txt \
+	  $(foreach stage,floorplan scan place cts route,$(BUILD)/$(stage).def) > $(BUILD)/reports/cells.log 2>&1; \
+	  status=$$?; cat $(BUILD)/reports/cells.log; mv -f $@.new $@; exit $$status
+
 # picture of the routed block for the README
 image: doc/images/layout.png
 
