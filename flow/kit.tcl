@@ -77,14 +77,12 @@ proc read_both_modes {sdc} {
 # The cell on each port stays as placed: timing repair would otherwise merge
 # some of them into the logic behind, and every port needs a buffer of its
 # own. Clock ports, which meet many pins until the tree stands, are left out.
+# Note that the repair during placement rebuffers ports too, so the cell kept
+# is the one that drives the port after placement. In base6 that was a
+# rebuffer cell beside the last flop of scan chain 11, which then drove a
+# 355 um wire to scan_out[11]; the chains now end near their pins.
 proc keep_port_buffers {} {
   foreach bterm [[ord::get_db_block] getBTerms] {
-    # The scan outputs are timed only in shift, and the placer leaves their
-    # buffers by the chains' last flops, up to 355 um from the west edge.
-    # Repair may buffer those wires, which otherwise break the slew limit.
-    if {[string match {scan_out*} [$bterm getName]]} {
-      continue
-    }
     set net [$bterm getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] != 1} {
       continue
