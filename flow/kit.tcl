@@ -77,14 +77,12 @@ proc read_both_modes {sdc} {
 # The cell on each port stays as placed: timing repair would otherwise merge
 # some of them into the logic behind, and every port needs a buffer of its
 # own. Clock ports, which meet many pins until the tree stands, are left out.
+# Note that the repair during placement rebuffers ports too, so the cell kept
+# is the one that drives the port after placement. In base6 that was a
+# rebuffer cell beside the last flop of scan chain 11, which then drove a
+# 355 um wire to scan_out[11]; the chains now end near their pins.
 proc keep_port_buffers {} {
   foreach bterm [[ord::get_db_block] getBTerms] {
-    # The scan outputs are timed only in shift, and the placer leaves their
-    # buffers by the chains' last flops, up to 355 um from the west edge.
-    # Repair may buffer those wires, which otherwise break the slew limit.
-    if {[string match {scan_out*} [$bterm getName]]} {
-      continue
-    }
     set net [$bterm getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] != 1} {
       continue
@@ -106,6 +104,24 @@ proc repair_design_rules {sdc} {
   read_both_modes $sdc
 }
 
+# Hold repair with a margin, in both modes. The late change moves the arc
+# read port's pins beside their registers and keeps the cells of the port's
+# ways, so its R inputs lose the wire from the base's pins. On base6 their
+# hold at the fast corner fell from +11.9 ps in the base to +3.2 ps in the
+# change (arc_axi_rdata[79]). The read port's inputs are therefore repaired
+# as if they arrived 10 ps early, and the constraints are read again after.
+proc repair_hold {sdc margin} {
+  set inputs [get_ports -quiet -filter "direction == input" {arc_axi_ar* arc_axi_r*}]
+  foreach mode {shift func} {
+    set_mode $mode
+    if {[llength $inputs]} {
+      set_input_delay {*}[at_mean_arrival core_clk] -min -10 $inputs
+    }
+  }
+  repair_timing -hold -hold_margin $margin
+  read_both_modes $sdc
+}
+
 # Wire RC, cells kept out and routing layers of the routing stage, shared by
 # every script that routes or estimates routes on the placed block. The tree
 # is routed on M5 and up, whose resistance is well below the platform's
@@ -113,16 +129,36 @@ proc repair_design_rules {sdc} {
 # as M8 and M9 carry the supply alone and M1 holds the cells' pins and rails.
 # The lanes, scheduler and token store cross the center band west to east,
 # where the epsilon queue's register files block M2 and M4, so the upper
-# layers carry that traffic. A quarter of M2 and M3 stays reserved for pin
-# access, a tenth of M4 to M7.
+# layers carry that traffic.
+#
+# A quarter of M2 and M3 and a tenth of M5 and M7 stay reserved, for the
+# vias down to the cells' pins. M2's reserve holds inside the core alone,
+# from its second row up: the score banks stand on the core's south edge,
+# and the die's margin beneath them, which has no pins, carries M2 wires
+# between their channels. A region from the core's edge also cut the gcells
+# that the edge crosses, which are mostly margin, and left one edge over
+# where such a gcell meets a channel.
+# M4 and M6 keep none. The macros block M1 to M4, so over a macro M6 is the
+# only layer across, and at a macro's pin edge each M4 track leads to a pin.
+# With those reserves the global router ended one track over the reserve,
+# with free tracks, in the margin at the score channels and on M4 and M6 at
+# the pin edges of the score banks and register files.
 proc routing_settings {} {
   global platform
   source $platform/setRC.tcl
   set_wire_rc -clock -layer M5
   set_dont_use {DFFHQx4_ASAP7_75t_* DFFLQ*_ASAP7_75t_* *x1p*_ASAP7_75t_* *xp*_ASAP7_75t_*}
   set_routing_layers -signal M2-M7 -clock M4-M7
-  set_global_routing_layer_adjustment M2-M3 0.25
-  set_global_routing_layer_adjustment M4-M7 0.1
+  set_global_routing_layer_adjustment M2 0
+  set_global_routing_layer_adjustment M3 0.25
+  set_global_routing_layer_adjustment M4 0
+  set_global_routing_layer_adjustment M5 0.1
+  set_global_routing_layer_adjustment M6 0
+  set_global_routing_layer_adjustment M7 0.1
+  set core [[ord::get_db_block] getCoreArea]
+  set_global_routing_region_adjustment \
+    [list [microns [$core xMin]] [expr {[microns [$core yMin]] + 0.27}] [microns [$core xMax]] [microns [$core yMax]]] \
+    -layer M2 -adjustment 0.25
 }
 
 # Decaps take most of the fill, as fillers alone would need some 1.5 million
