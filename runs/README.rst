@@ -183,4 +183,5 @@ checks that compare the layout with the committed RTL cannot pass on it.
 Records of bench runs without a layout: 07-throughput and
 10-throughput-revision (throughput of the workload and its revision), and
 15-memory-budget (port cycles of every shared memory, channel and lookup of
-release 1.0 against a 565-cycle frame).
+release 1.0 against a 565-cycle frame), and 17-second-revision (the token
+banks' slot state, kept, and the arc supply changes, not kept).
