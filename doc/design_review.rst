@@ -8,7 +8,11 @@ revision after the first full pass. DR-21 to DR-28 come from a review of
 the revised plan by a reader who had only the requirements and the plan.
 Every finding held against the plan, DR-11 included, which the trial timing
 run showed. The RTL as built already excludes the cases of DR-21 and DR-22,
-and the case of DR-23 cannot arise, as their rows say. Runs are testbench runs and trial flow runs, whose
+and the case of DR-23 cannot arise, as their rows say. DR-29 to DR-33 come
+from the review of the second revision after release 1.0, and DR-34 onward
+from a review by a reader who had only the requirements and the revised
+specification. The RTL as built excludes the cases of DR-38 and DR-44, and
+the findings on parts that were not built say so in their rows. Runs are testbench runs and trial flow runs, whose
 records are kept with the runs. The assertions are in the RTL
 and are active in every run.
 
@@ -321,3 +325,191 @@ and are active in every run.
        too.
      - Sign-off's IR check. The floorplan check's ring pin rule and the
        global route's overflow.
+   * - DR-29
+     - The walk passes over slot X, whose token stays above the cutoff and is
+       never written again. 256 frames later its tag comes round, an update
+       at no lower cost finds a live resident of the same state and does not
+       write, and the next frame drops a token that the model keeps.
+     - high
+     - Liveness is taken from the slot state's bin, not from the tag. The
+       next half's bins and signatures are cleared at every flip and every
+       field at an utterance start and a core reset. A base change clears
+       nothing more, because the current frame's tokens must stay.
+     - ``stale_tags`` of ``make bench-rev`` (264-frame utterance with tokens
+       above the cutoff, compared with the model), failed by its fault in
+       ``make bench-rev-selftest``.
+   * - DR-30
+     - The emitting tags answer one lookup a cycle, and about 470 tokens in a
+       walk window of about 465 cycles load that port to about 100%. Marking
+       kept lines from next-half writes would add a lookup for each write.
+     - high
+     - Not built. A second lookup belongs with the line buffer and kept
+       lines of DR-31 and DR-33, which were left out. The lookups are in the
+       budget at 122.9% of the walk window (``make budget``, seeds 1 to 6),
+       one of the two limits with the arc macro pairs.
+     - ``make budget`` (lookups in the walk window). The run record of the
+       second revision.
+   * - DR-31
+     - Streamed lines held in flops need a line buffer of 32 to 64 lines of
+       256 bits and a wide read multiplexer, which with the slot state comes
+       close to the cell headroom under the size limit.
+     - high
+     - Not built. A 64-line buffer with kept lines cut the arc macro pair
+       load from 113.5% to 54.9% but gained 1% of cycles and failed the
+       fetch check on seed 1. Synthesis gave 135,243 cells with it and
+       144,546 with the slot state, each against 112,573, so both would pass
+       the limit of 159,000. The pairs stay at 113.9%.
+     - Synthesis cell counts and the bench with probes, in the run record
+       of the second revision.
+   * - DR-32
+     - The score-bank load was taken over the whole frame. Over the walk
+       window of about 465 cycles it is about 2.8 reads a cycle against
+       about 3.3, above the 75% line.
+     - high
+     - Budgeted over the walk window, where the score banks run at 100.6%
+       (``make budget``, seeds 1 to 6). Spreading the reads over the banks
+       was not built, because a second score read of a lane, tried with the
+       line buffer, lowered the mean of the seeds.
+     - ``make budget`` (score reads and refusals in the walk window). The
+       run record of the second revision.
+   * - DR-33
+     - Requesting frame f+1's lines before cutoff(f+1) is known reads lines
+       for up to 450 tokens that are never expanded, raising the demand from
+       about 485 lines to between 615 and 935.
+     - medium
+     - No line is requested before cutoff(f+1). Keeping lines across frames
+       was not built (see DR-31). The read channel runs at 96.3% of a
+       565-cycle frame with an emitting hit rate of 29.8%.
+     - ``make budget`` (read channel lines and hit rate). The run record of
+       the second revision.
+   * - DR-34
+     - Two emitting lookups in one cycle choose line 0 for states of two
+       banks. Both replace it, so two reads with one arid are outstanding, or
+       one lookup hits a line that the other replaces.
+     - high
+     - Not built: the cache takes one emitting lookup a cycle, so the case
+       cannot arise.
+     - ``stream_credit`` of ``make bench-rev`` (two states on one emitting
+       line, the second streamed). The run record of the second revision.
+   * - DR-35
+     - A 32-line buffer sized at the whole-frame rate holds too few lines for
+       the walk window and the 80-cycle latency, and caps the lookahead and
+       the streamed reads outstanding.
+     - high
+     - Not built. The stream region keeps its 64 lines in the arc macros. A trial
+       buffer of 32 lines lost throughput against 64 (seed 1, 1.433 against
+       1.580).
+     - ``stream_credit`` of ``make bench-rev``. The run record of the second
+       revision.
+   * - DR-36
+     - The read channel load is counted over 565 cycles although reads issue
+       in about 480, which puts it over 100% there. A frame whose first
+       tokens miss waits a whole latency at its head.
+     - high
+     - Open as a limit. Without kept lines the hits cannot rise as assumed.
+       The read channel runs at 96.3% with a hit rate of 29.8%, measured
+       rather than estimated. The head of the frame has no row of its own.
+     - ``make budget`` (read channel lines, hit rate). The run record of the
+       second revision.
+   * - DR-37
+     - 6 lanes on 4 score banks find about 3.04 reads a cycle, not 3.3,
+       because a refused lane keeps its bank, so the demand is about 93% of
+       what the banks give.
+     - medium
+     - Not built, like the other ways of spreading the score reads (see
+       DR-32). The figure of 3.3 stands in the specification. The banks run
+       at 100.6% of the walk window.
+     - ``make budget`` (score reads and refusals). ``stream_credit`` (every
+       arc on one score bank).
+   * - DR-38
+     - The walk must use the shift that wrote the bins, but that frame's
+       shadow set can be overwritten while the next frame runs, so a token
+       within the cutoff is never expanded.
+     - medium
+     - None needed in the RTL: the walk bits are set at the flip, in the
+       cycle in which the new cutoff and the shift of the frame that wrote
+       the bins are both in place, and need no shift later.
+     - ``base_change`` of ``make bench-rev`` (two bucket-shift changes, so a
+       walk reads bins written with another shift), compared with the model.
+   * - DR-39
+     - A streamed miss marks its line used, and a line that is not valid is
+       kept, so a second state on the line streams in every frame, and after
+       a base change the emitting region stays empty.
+     - medium
+     - Not built: lines are not kept across frames, and the used flags are
+       cleared at every frame start.
+     - ``base_change`` of ``make bench-rev`` (every state expanded at a new
+       base has its line read at that base). The run record of the second
+       revision.
+   * - DR-40
+     - A queued epsilon state is evicted before its pop, its prefetch is
+       still outstanding at the frame end, and the next frame's base change
+       clears the tags. The late fill installs a line of the old base or
+       lets a second read of the line go out.
+     - medium
+     - Open. The epsilon prefetch is that of release 1.0, and the tag clear
+       resets the valid flags only. Whether a fill landing after the clear
+       can set its line valid was not settled by this review.
+     - ``base_change`` of ``make bench-rev``. No test forces the eviction of
+       a queued epsilon state before a base change.
+   * - DR-41
+     - The revision's flops and multiplexers double the cell estimate of the
+       requirements and raise utilization on the fixed outline.
+     - high
+     - The slot state as built has 7,168 flops, and the line buffer was not
+       built. Synthesis gives 144,546 cells against the limit of 159,000.
+       Utilization and the north row's density were not measured for this
+       revision.
+     - Synthesis of the revised RTL, in the run record of the second
+       revision. The floorplan check on the next layout.
+   * - DR-42
+     - The interface description's contention section has no row for the
+       new meetings: a slot-state lookup in the cycle in which C sets a bin,
+       scrub writes against walk reads, and those of the parts not built.
+     - medium
+     - Open in the interface description. In the RTL a bin and signature set
+       in C are seen by the next decision, a scrub takes only rows whose
+       walk bit is clear, and the port goes to the clear, the write of C,
+       the scrub and then the grant, in that order.
+     - ``signature`` and ``stale_tags`` of ``make bench-rev``.
+   * - DR-43
+     - A scrub writes zeros with no read before it, so the check that every
+       token write follows its read within 4 cycles fails, or exempts every
+       zero write, stray ones included.
+     - medium
+     - The testbench's image of the banks takes every all-zero write as a
+       clear and leaves it out of that check, so a stray zero write is not
+       caught there. The testbench is locked, so the exemption stays. No run
+       with the scrub disabled was made.
+     - ``stale_tags`` of ``make bench-rev`` (264 frames, every row
+       scrubbed, compared with the model). ``make bench-probes``.
+   * - DR-44
+     - The start token is not an update, so its slot may keep bin 0 and frame
+       0 expands nothing. A scrub, clear or pop that set a signature would
+       overwrite a live next-half slot's.
+     - low
+     - None needed in the RTL: the start token enters lane 0 as an update of
+       cost 0, which sets its bin and signature, and only an update's write
+       sets a bin and a signature.
+     - Every bench run (frame 0 expands the start token). ``signature`` of
+       ``make bench-rev``.
+   * - DR-45
+     - An epsilon arc handed to a lane that holds two emitting arcs refused
+       on a score bank waits, and its push comes after 8 cycles although the
+       line hit and no token bank waited.
+     - low
+     - Open. Whether a lane held by score refusals counts as a wait in the
+       bound's condition was not settled by this review.
+     - The RTL assertion of the 8-cycle bound in every run. No directed
+       test holds a lane on score refusals during a pop.
+   * - DR-46
+     - A retry after a false signature match reads every further probe, so
+       the retries exceed the estimate of 100. The lookup sits in the grant
+       path ahead of the SRAM address.
+     - low
+     - A retry is not looked up again: it steps to the next probe. Retries
+       fell from 853 to 143 a frame and walk waits from 1,576 to 439
+       bank-cycles a frame (seed 1). The lookup is made as the bank takes
+       the update, with no register added.
+     - ``make budget`` (probe retries and token bank ports, 72.8% against
+       95.8% at release 1.0). ``signature`` of ``make bench-rev``.
