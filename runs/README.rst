@@ -175,6 +175,10 @@ extracted parasitics). Area is the standard-cell area without macros.
      - 24,476
      - 12-eco-late-change
 
+The layout 1.1 row is in run record 16-layout-1-1: RTL 45e0850, LANES 6,
+routed with views and the late change, setup +60.2 ps, hold +11.8 ps, no
+overflow, no router violations, 144,527 cells.
+
 The base1 database is the one that the whole sign-off run of record
 05-base1-signoff judged. Its netlist was synthesized from the RTL of the
 working tree at 05:57, between commits 2941a36 and 727613e, so the sign-off
