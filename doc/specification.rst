@@ -380,11 +380,11 @@ best(f) and cutoff(f) are fixed at the start.
    best(f+1) and cutoff(f+1) are then computed, the status figures of the
    frame are published and the parity flips.
 
-Before frame f ends, the arc lines of the first live tokens in each bank's
-walk order of the next half are requested, so that frame f+1 does not begin
-with a whole read latency. These tokens are read before cutoff(f+1) is known,
-so a line may be read for a token that frame f+1 does not expand. A line that
-the current walk still needs is never replaced for them.
+No arc line of frame f+1 is requested before frame f ends, so the first
+line reads of a walk wait a whole read latency. Requests before cutoff(f+1)
+is known would read lines for tokens that frame f+1 does not expand, and a
+warm start after the cutoff is not built, since the first read already goes
+out about 13 cycles into a frame.
 
 Because the walk passes over slots, the word of a slot that is not written
 again keeps its old tag. At every frame start each bank therefore writes
@@ -728,13 +728,13 @@ Budget of a measured frame:
    * - Item
      - Figure
    * - Tokens kept, since the histogram keeps whole bins
-     - about 470
-   * - Relaxations
-     - about 1,410
-   * - Of these, emitting
-     - about 1,310
+     - about 564
+   * - Relaxations that the reference model makes
+     - about 1,714
+   * - Score reads of the walk
+     - about 1,519
    * - Cycles allowed at 2.5 a cycle, head and tail included
-     - about 565
+     - about 686
    * - Cutoff computation
      - at most 16 cycles
    * - Score reads a cycle needed during the walk
@@ -742,41 +742,78 @@ Budget of a measured frame:
    * - Score reads a cycle that 6 lanes find on 4 banks with random labels
      - about 3.3
 
-Score bank conflicts are the next limit after the token banks and the
-closure, and score reads may have to be issued from the arc lines ahead of
-the lanes if the phase monitor shows them as the main stall.
+The figures above are the phase monitor's means over the workload's seeds 1
+to 6 (run record 15). Frames hold more work than the first estimate of about
+1,410 relaxations, so at 2.5 a cycle a frame may take about 686 cycles. The
+loads of the shared resources are given at 565 cycles, the earlier figure,
+and at the goal's 686 beside it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Resource
+     - Demand a frame
+     - Load at 565 cycles
+     - Load at 686 cycles
+   * - Token bank ports, 8 single-port macros
+     - about 3,290
+     - 73%
+     - 60%
+   * - Arc macro pair ports, 2 pairs
+     - about 1,290
+     - 114%
+     - 94%
+   * - Emitting tag lookups, one a cycle in the walk
+     - about 562
+     - 123%
+     - 97%
+   * - Read channel lines
+     - about 487
+     - 96%
+     - 79%
+   * - Score bank reads in the walk
+     - about 1,512
+     - 101%
+     - 80%
+   * - Lane relaxations
+     - about 1,700
+     - 50%
+     - 41%
+
+The arc macro pairs and the emitting tag lookups limit the design. A line
+buffer for streamed lines halves the pair load, and two lookups a cycle
+would halve the lookup load, but neither is built (run record 17).
 
 The token banks have 8 port cycles a cycle, 4,520 in a frame of 565 cycles.
 A walk read takes one, an update that does not write one, an update that
 writes two, and a pop two (a read, then the write that clears inq). The pop
 keeps its write because inq is held in the token word, where every update
-reads it for its push decision. Port cycles of a measured frame:
+reads it for its push decision. Port cycles of a frame of the workload's
+seed 1, counted at the macro pins:
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
    * - Use
-     - Every slot walked, every probe read
-     - With the slot state (estimate)
+     - Every slot walked, every probe read (release 1.0, mean of seeds 1 to 6)
+     - With the slot state
    * - Walk reads
      - 1,024
-     - about 630, the kept tokens and those in the bin of the cutoff
-   * - Update reads, probe 0 and retries
-     - about 1,250 and 850
-     - about 1,250 and 100
+     - 630
+   * - Update reads and retries
+     - 1,254 and 806
+     - 1,091 and 315
    * - Writes
-     - about 1,000
-     - about 1,000
+     - 1,005
+     - 1,014
    * - Pops, two each
-     - about 200
-     - about 200
-   * - Scrub writes
-     - in the walk
-     - 16
+     - 240
+     - 230
    * - Total, load at 565 cycles
-     - about 4,300, 95%
-     - about 3,200, 71%
+     - 4,329, 96%
+     - 3,289, 73%
 
 Pruning at relaxation removes an estimated 7% of the writes, because in hash
 order the running cutoff closes late.
@@ -958,10 +995,10 @@ height is an even number of rows and its width whole sites.
    * - Core, at a 2.16 um margin on every side
      - 441.234 x 220.320 um (97,213 um2), 816 rows of 0.27 um and 8,171
        sites of 0.054 um
-   * - Starting utilization, base6 (run record 13)
-     - 47.1%
-   * - Standard cells after routing, base6 (run record 13)
-     - 24,449 um2
+   * - Starting utilization, layout 1.1 (run record 18)
+     - 50.2%, synthesized cells 23,119 um2 with the macros
+   * - Standard cells after routing, layout 1.1 (run record 18)
+     - 30,304 um2, 183,849 cells
 
 The last two rows are figures of a layout, not of the outline. They come
 from the floorplan check and the whole sign-off run of the layout named in
