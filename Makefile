@@ -204,12 +204,13 @@ $(BUILD)/reports/cells.txt: $(foreach stage,floorplan scan place cts route,$(BUI
 	  $(foreach stage,floorplan scan place cts route,$(BUILD)/$(stage).def) > $(BUILD)/reports/cells.log 2>&1; \
 	  status=$$?; cat $(BUILD)/reports/cells.log; mv -f $@.new $@; exit $$status
 
-# picture of the routed block for the README
+# picture of the routed block for the README: cell density, macros and
+# fences drawn from the DEF, since at this scale the layout viewer draws no
+# standard cell and any wire layer covers the placement
 image: doc/images/layout.png
 
-doc/images/layout.png: $(BUILD)/route.def flow/image.tcl
-	QT_QPA_PLATFORM=offscreen IN_DEF=$(BUILD)/route.def IMAGE=$@ IMAGE_WIDTH=800 \
-	  openroad -no_splash -exit flow/image.tcl > $(BUILD)/image.log 2>&1
+doc/images/layout.png: $(BUILD)/route.def scripts/draw_placement.py
+	IMAGE_WIDTH=800 python3 scripts/draw_placement.py $(BUILD)/route.def $@ > $(BUILD)/image.log 2>&1
 
 versions:
 	@$(tool_versions)
