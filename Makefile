@@ -229,13 +229,16 @@ signoff: views
 	$(MAKE) signoff-runs || status=1; \
 	exit $$status
 
-# Both runs apply the release bars, under which an open item fails, and
-# write their figures to runs/signoff.csv. Each prints its verdict line as
-# the run ends, the base's before the late change's run starts.
+# The command takes the release bars and the record in runs of their own, so
+# each revision gets a whole run that writes its figures to runs/signoff.csv
+# and then a release run, under which an open item fails. Each prints its
+# verdict line as it ends.
 signoff-runs:
 	@status=0; \
-	signoff run signoff/$(TOP).toml --release --record --out build/signoff/$(TOP) || status=1; \
-	signoff run signoff/$(TOP)_eco.toml --release --record --out build/signoff/$(TOP)_eco || status=1; \
+	for config in $(TOP) $(TOP)_eco; do \
+	  signoff run signoff/$$config.toml --record --out build/signoff/$$config || status=1; \
+	  signoff run signoff/$$config.toml --release --out build/signoff/$${config}_release || status=1; \
+	done; \
 	exit $$status
 
 clean:
