@@ -458,10 +458,11 @@ and are active in every run.
      - high
      - The slot state as built has 7,168 flops, and the line buffer was not
        built. Synthesis gives 144,546 cells against the limit of 159,000.
-       Utilization and the north row's density were not measured for this
-       revision.
+       On the fixed outline the 1.1 base starts at 50.2% and routes at
+       57.6% utilization with 183,849 cells.
      - Synthesis of the revised RTL, in the run record of the second
-       revision. The floorplan check on the next layout.
+       revision. The size check and floorplan check of the 1.1 base (run
+       record 18).
    * - DR-42
      - The interface description's contention section has no row for the
        new meetings: a slot-state lookup in the cycle in which C sets a bin,
