@@ -1,8 +1,10 @@
-Layout 1.1: routing reserves, scan order and read port hold
-===========================================================
+Flow of release 1.1: routing reserves, scan order and read port hold
+====================================================================
 
-Layout 1.1 is the RTL of release 1.0 (45e0850) built by ``make views`` at
-the commit of this record, base and late change. It is not signed off.
+The flow changes of release 1.1 were first built on the RTL of release 1.0
+(45e0850) by ``make views``, base and late change. That build is not
+signed off. The layout of release 1.1 on the revised RTL is in run record
+18.
 
 Global route overflow
 ---------------------
@@ -42,7 +44,7 @@ inputs as if they arrived 10 ps early.
 
    * - figure
      - base6
-     - layout 1.1
+     - flow of 1.1, RTL of 1.0
    * - global route overflow, first and final route
      - 3 and 3 edges
      - 0 and 0
@@ -112,6 +114,9 @@ the whole row by a quarter. This is the case that was fixed at the south
 edge for release 1.0. The nets of the vertical edge are the ring stages'
 scan and data nets within the column, whose cells crowd towards the north
 end. That edge appeared only after repair.
+
+The two changes below came after the layout of release 1.1 was built and
+signed off, so that layout still has the three edges.
 
 M2's reserve now ends one row inside the core's north edge as well. A
 global route of the clean build's tree database with that region, outside
