@@ -116,7 +116,7 @@ scan and data nets within the column, whose cells crowd towards the north
 end. That edge appeared only after repair.
 
 The two changes below came after the layout of release 1.1 was built and
-signed off, so that layout still has the three edges.
+judged by the sign-off run, so that layout still has the three edges.
 
 M2's reserve now ends one row inside the core's north edge as well. A
 global route of the clean build's tree database with that region, outside
