@@ -189,3 +189,8 @@ Records of bench runs without a layout: 07-throughput and
 15-memory-budget (port cycles of every shared memory, channel and lookup of
 release 1.0 against a 565-cycle frame), and 17-second-revision (the token
 banks' slot state, kept, and the arc supply changes, not kept).
+
+18-release-1-1 holds the layout of release 1.1 on the revised RTL, built by
+``make signoff`` in a clean checkout of fb50605 (183,849 cells, 3 edges of
+global route overflow, no router violations), its own checks, and the whole
+sign-off runs of its base.
