@@ -104,5 +104,16 @@ checks, a 32 GB swap file was added, and a second whole run of the base
 was started alone in the same checkout at that commit, whose flow,
 constraints, RTL and benches equal those of fb50605.
 
-The second run had passed every check it had reported by 20:40, with
-the timing audits still running.
+The second run reported, in order, lock, size, design, bench, structure,
+placement, coverage, grid, equiv, crossings, lvs, gatesim, drc, rtl,
+electrical, parasitics, slack, corners and power, all passing, and the
+mutant draw open on its pending row. The rtl check took 4,115 s and passed
+7 of 7 items. The slack check read, at func SS / TT / FF, setup +46.3 /
++286.2 / +357.4 ps and hold +30.4 / +19.6 / +11.9 ps, and in shift setup
++6.03 ns at SS and hold +35.4 ps at FF (from the run's setup and hold
+reports). After 2 hours 40 minutes the timing audits of func and shift at
+SS were still running on one core each, and the routing, drop and goal
+checks had not reported, when the release was landed. The run therefore
+gave no verdict and wrote no record row, and the static drop, power figure,
+and clock skew of this run are not known. Its bench printed 1.622
+relaxations a cycle on the workload run (seed 1) and 1,803 evictions.
