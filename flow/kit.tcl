@@ -133,11 +133,13 @@ proc repair_hold {sdc margin} {
 #
 # A quarter of M2 and M3 and a tenth of M5 and M7 stay reserved, for the
 # vias down to the cells' pins. M2's reserve holds inside the core alone,
-# from its second row up: the score banks stand on the core's south edge,
-# and the die's margin beneath them, which has no pins, carries M2 wires
-# between their channels. A region from the core's edge also cut the gcells
-# that the edge crosses, which are mostly margin, and left one edge over
-# where such a gcell meets a channel.
+# one row in from its south and north edges. The score banks stand on the
+# south edge and the store banks and arc caches on the north edge, and the
+# die's margins beside them, which have no cells, carry M2 wires between the
+# channels. A region to the core's edge also cuts the gcells that the edge
+# crosses, which are mostly margin. At the north edge that left the wires
+# from the arc read pins over the caches one track over at the caches'
+# corners.
 # M4 and M6 keep none. The macros block M1 to M4, so over a macro M6 is the
 # only layer across, and at a macro's pin edge each M4 track leads to a pin.
 # With those reserves the global router ended one track over the reserve,
@@ -157,7 +159,7 @@ proc routing_settings {} {
   set_global_routing_layer_adjustment M7 0.1
   set core [[ord::get_db_block] getCoreArea]
   set_global_routing_region_adjustment \
-    [list [microns [$core xMin]] [expr {[microns [$core yMin]] + 0.27}] [microns [$core xMax]] [microns [$core yMax]]] \
+    [list [microns [$core xMin]] [expr {[microns [$core yMin]] + 0.27}] [microns [$core xMax]] [expr {[microns [$core yMax]] - 0.27}]] \
     -layer M2 -adjustment 0.25
 }
 
