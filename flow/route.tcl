@@ -41,6 +41,14 @@ repair_design_rules $::env(SDC)
 repair_timing -setup
 repair_hold $::env(SDC) 15
 detailed_placement
+
+# The router writes its report from the markers it holds, and a route that
+# ends with no overflow leaves those of the first route in place, so the
+# report would repeat them. They are removed before the final route.
+set markers [[ord::get_db_block] findMarkerCategory "Global route"]
+if {$markers ne "NULL"} {
+  odb::dbMarkerCategory_destroy $markers
+}
 file delete $congestion
 global_route -end_incremental -congestion_report_file $congestion
 lassign [route_overflow $congestion] overflow overflow_edges
