@@ -504,9 +504,9 @@ budget-selftest: $(BUDGET)/bench
 BENCH_REV := $(BUILD)/bench_rev
 BENCH_REV_FILES := tb/foehn_model.sv tb/foehn_workload.sv tb/foehn_score_source.sv tb/foehn_arc_memory.sv \
   tb/foehn_bp_memory.sv tb/foehn_ring_check.sv tb/foehn_rev_probes.sv tb/foehn_rev_tb.sv
-BENCH_REV_TESTS := stale_tags signature stream_credit base_change resets
+BENCH_REV_TESTS := stale_tags signature stream_credit base_change resets epsilon_lines
 BENCH_REV_FAULTS := stale_tags:stale_tags signature:signature stream_credit:credit base_change:base_change \
-  resets:resets
+  resets:resets epsilon_lines:epsilon_lines signature:start_gap
 
 .PHONY: bench-rev bench-rev-selftest
 $(BENCH_REV)/bench: $(RTL_FILES) $(BENCH_REV_FILES) $(MACRO_MODELS) $(CHECKS)/cells.v
@@ -525,7 +525,7 @@ bench-rev: $(BENCH_REV)/bench
 
 bench-rev-selftest: $(BENCH_REV)/bench
 	$(call run_check,bench_rev_selftest,status=0; for pair in $(BENCH_REV_FAULTS); do \
-	  test=$${pair%%:*}; fault=$${pair##*:}; log=$(BENCH_REV)/$$test.fault.log; \
+	  test=$${pair%%:*}; fault=$${pair##*:}; log=$(BENCH_REV)/$$test.$$fault.fault.log; \
 	  $(BENCH_REV)/bench +test=$$test +fault=$$fault +period_ns=1.176 > $$log 2>&1; \
 	  if grep -q '^BENCH FAIL' $$log; then echo "PASS $$test fails with the fault $$fault"; grep -m 1 '^ERROR' $$log; \
 	  else echo "FAIL $$test passes with the fault $$fault (log $$log)"; status=1; fi; done; exit $$status)

@@ -191,14 +191,22 @@ module foehn_rev_tb;
   longint open_at = 0;
   int pin_writes = 0;
 
+  // clear rows at the pins ahead of the start token
+  int zero_rows[BANKS] = '{default: 0};
+  longint last_zero_write = -1;
+  int start_tokens = 0;
+
   // arc reads at the port
   longint read_cycle[bit [39:0]];
+  int read_count[bit [39:0]];
+  bit no_epsilon_miss = 1'b0;
   longint last_r_beat = -100;
   longint r_held = 0;
   longint bank_accesses[BANKS] = '{default: 0};
 
   // monitor state
   bit in_reset = 1'b0;
+  bit reset_applied = 1'b0;
   int reset_edges = 0;
   int release_edges = 0;
   bit seen_score_ready = 1'b0;
@@ -340,10 +348,37 @@ module foehn_rev_tb;
       fail($sformatf("state %0d replaced live state %0d at probe %0d", state, old[39:24], k));
   endfunction
 
+  // The first token after a clear of every row is the start token, which may only be offered once
+  // the store is idle and so reaches the pins at least 8 cycles after the last row of the clear.
+  function automatic void check_start_token(bit [63:0] data);
+    bit cleared;
+    cleared = 1'b1;
+    foreach (zero_rows[b])
+      if (zero_rows[b] < 256)
+        cleared = 1'b0;
+    zero_rows = '{default: 0};
+    if (!cleared)
+      return;
+    start_tokens++;
+    if (data[63:56] != 8'd0 || !data[55] || data[23:0] != 24'd0)
+      fail($sformatf("first token after the clear is state %0d at cost %0d tag %0d, not a start token", data[39:24],
+                     data[23:0], data[63:56]));
+    if (fault == "start_gap")
+      last_zero_write = cycle - 7;
+    if (cycle - last_zero_write < 8)
+      fail($sformatf("start token written %0d cycles after the last row of the clear", cycle - last_zero_write));
+    else
+      $display("start token written %0d cycles after the last row of the clear", cycle - last_zero_write);
+  endfunction
+
+  // Pin activity before the first reset is left out, as the macros and flops start from any
+  // value and the bank pins are undefined until the reset has acted.
   function automatic void token_access(int bank, bit write, bit [7:0] row, bit [63:0] data);
     bit [63:0] old;
     bit old_fresh;
     int key;
+    if (!reset_applied)
+      return;
     key = bank * 256 + int'(row);
     bank_accesses[bank]++;
     if (!write) begin
@@ -356,9 +391,14 @@ module foehn_rev_tb;
     old_fresh = fresh(bank, int'(row));
     shadow[bank][row] = data;
     written_at[bank][row] = cycle;
+    if (data == '0) begin
+      zero_rows[bank]++;
+      last_zero_write = cycle;
+    end
     if (data == '0 || in_reset)
       return;
     pin_writes++;
+    check_start_token(data);
     if (cycle - read_at[bank][row] > 4)
       fail($sformatf("token bank %0d row %0d written %0d cycles after its last read", bank, row,
                      cycle - read_at[bank][row]));
@@ -461,6 +501,9 @@ module foehn_rev_tb;
       fr.kept++;
     dut_kept[f] = sample_values[0];
     dut_evictions[f] = sample_values[1];
+    if (no_epsilon_miss && f >= 2 && sample_values[2] != 0)
+      fail($sformatf("utterance %0d frame %0d: %0d epsilon misses with at most two epsilon states in each set",
+                     sample.utterance, f, sample_values[2]));
     if (!in_sync)
       return;
     compared_frames++;
@@ -572,6 +615,7 @@ module foehn_rev_tb;
     if (!core_rst_n) begin
       if (!in_reset) begin
         in_reset = 1'b1;
+        reset_applied = 1'b1;
         reset_edges = 0;
         core_reset_seen();
       end
@@ -615,8 +659,12 @@ module foehn_rev_tb;
       last_r_beat = cycle;
     if (arc_axi_rvalid && !arc_axi_rready)
       r_held++;
-    while (u_arc.fetched.size() != 0)
-      read_cycle[u_arc.fetched.pop_front()] = cycle;
+    while (u_arc.fetched.size() != 0) begin
+      bit [39:0] address;
+      address = u_arc.fetched.pop_front();
+      read_cycle[address] = cycle;
+      read_count[address]++;
+    end
 
     if (status_frame != previous_frame) begin
       last_progress = cycle;
@@ -1138,6 +1186,91 @@ module foehn_rev_tb;
     end
   endtask
 
+  // Sixteen epsilon states, one in each of sixteen sets of the epsilon region and two in each
+  // token bank, are expanded through a self-loop in every frame, so each is pushed and popped in
+  // every frame. With at most two epsilon states in a set no epsilon line is read twice in the
+  // utterance, so from frame 2 on every pop finds its line in the cache and no frame has a miss.
+  task automatic run_epsilon_lines();
+    graph g;
+    slot_pool pool;
+    stream s;
+    bit [15:0] scores[];
+    rng random;
+    int start;
+    int middle[4];
+    int holders[16];
+    int targets[16];
+    bit set_used[int];
+    int frames;
+    utterance_result u;
+    random = new(64'(seed) + 43);
+    g = new(WFST_BASE, 64'(seed) ^ 64'h43);
+    pool = new(64'(seed) ^ 64'h4343);
+    for (int i = 0; i < 16; i++) begin
+      int slot;
+      slot = slot_of(i % BANKS, 12 + 5 * i);
+      pool.reserve(slot);
+      holders[i] = -1;
+      for (int high = 0; high < 64 && holders[i] < 0; high++) begin
+        int candidate;
+        candidate = state_with(slot, high);
+        if (!set_used.exists((candidate % 64) / 2)) begin
+          holders[i] = candidate;
+          set_used[(candidate % 64) / 2] = 1'b1;
+        end
+      end
+    end
+    start = pool.take();
+    foreach (middle[m]) begin
+      middle[m] = pool.take();
+      g.emitting(start, middle[m], 0, 10 * m);
+    end
+    foreach (holders[i]) begin
+      targets[i] = pool.take();
+      g.emitting(middle[i / 4], holders[i], 0, 20 + i);
+      g.emitting(holders[i], holders[i], 0, 30);
+      g.epsilon(holders[i], targets[i], 40 + i);
+    end
+    g.write(image);
+    begin_segment("epsilon lines");
+    frames = 8;
+    s = new();
+    s.configure(8'h7F, make_settings(100000, 100000, 10, WFST_BASE, BP_BASE, 1023, start));
+    for (int f = 0; f < frames; f++) begin
+      random_scores(random, 0, 1000, scores);
+      scores[0] = 16'd0;
+      s.frame(scores);
+    end
+    s.configure(8'h80, make_settings(0, 0, 0, 0, 0, 0, 0));
+    send(s);
+    u = model.utterances[0];
+    begin
+      bit reached;
+      reached = u.frames.size() == frames;
+      for (int f = 2; f < frames && reached; f++)
+        foreach (targets[i])
+          if (!u.frames[f].kept_next.exists(targets[i]))
+            reached = 1'b0;
+      if (!reached)
+        fail("epsilon line case: the model does not relax every epsilon state in frames 2 on");
+    end
+    read_count.delete();
+    no_epsilon_miss = 1'b1;
+    wait_done(1, 40000);
+    no_epsilon_miss = 1'b0;
+    if (fault == "epsilon_lines")
+      read_count[WFST_BASE + 40'h20_0000 + 40'(holders[0]) * 40'd32]++;
+    foreach (holders[i]) begin
+      bit [39:0] address;
+      address = WFST_BASE + 40'h20_0000 + 40'(holders[i]) * 40'd32;
+      if (!read_count.exists(address))
+        fail($sformatf("epsilon line of state %0d never read", holders[i]));
+      else if (read_count[address] != 1)
+        fail($sformatf("epsilon line of state %0d read %0d times in the utterance", holders[i], read_count[address]));
+    end
+    $display("%0d epsilon lines checked, %0d lines read in all", $size(holders), read_count.size());
+  endtask
+
   // A core reset with every port in mid-transfer and a beat offered in the first cycle after
   // it, then ring resets while the next utterance decodes. The ring stages are judged in every
   // ring cycle, the first ones after each release included.
@@ -1189,6 +1322,8 @@ module foehn_rev_tb;
         fail($sformatf("no probe on token bank %0d", b));
     if (pin_writes == 0)
       fail("no token write seen at the bank pins");
+    if (start_tokens == 0)
+      fail("no start token seen after a clear");
     if (u_ring.checks == 0)
       fail("ring never checked");
     $display("%0d cycles, %0d utterances done, %0d frames, %0d next halves and %0d records compared", cycle,
@@ -1215,6 +1350,10 @@ module foehn_rev_tb;
     deadline = 1000000;
     begin_segment("idle");
 
+    // The design's assertions are held off until the first reset has acted, since its flops may
+    // start at any value.
+    $assertoff;
+
     // both resets, released apart
     #0.1;
     core_rst_n = 1'b0;
@@ -1225,6 +1364,7 @@ module foehn_rev_tb;
     ring_rst_n = 1'b1;
     core_reset_release(12);
     wait_cycles(20);
+    $asserton;
 
     case (test_name)
       "stale_tags": begin
@@ -1246,6 +1386,10 @@ module foehn_rev_tb;
       "resets": begin
         deadline = 80000;
         run_resets();
+      end
+      "epsilon_lines": begin
+        deadline = 40000;
+        run_epsilon_lines();
       end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
