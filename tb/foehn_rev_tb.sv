@@ -770,6 +770,21 @@ module foehn_rev_tb;
     end
   endfunction
 
+  // label 0 scores 0 in every frame, so the arcs on it always pass the beam
+  function automatic stream label_zero_stream(int start, rng random, int frames);
+    stream s;
+    bit [15:0] scores[];
+    s = new();
+    s.configure(8'h7F, make_settings(100000, 100000, 10, WFST_BASE, BP_BASE, 1023, start));
+    repeat (frames) begin
+      random_scores(random, 0, 1000, scores);
+      scores[0] = 16'd0;
+      s.frame(scores);
+    end
+    s.configure(8'h80, make_settings(0, 0, 0, 0, 0, 0, 0));
+    return s;
+  endfunction
+
   function automatic stream utterance_stream(frame_config_t c, rng random, int frames, int low, int high);
     stream s;
     s = new();
@@ -882,7 +897,6 @@ module foehn_rev_tb;
     graph g;
     slot_pool pool;
     stream s;
-    bit [15:0] scores[];
     rng random;
     int start;
     int leaves[$];
@@ -949,14 +963,7 @@ module foehn_rev_tb;
     g.write(image);
     begin_segment("signature");
     model.deterministic_next = 1'b1;
-    s = new();
-    s.configure(8'h7F, make_settings(100000, 100000, 10, WFST_BASE, BP_BASE, 1023, start));
-    for (int f = 0; f < 4; f++) begin
-      random_scores(random, 0, 1000, scores);
-      scores[0] = 16'd0;
-      s.frame(scores);
-    end
-    s.configure(8'h80, make_settings(0, 0, 0, 0, 0, 0, 0));
+    s = label_zero_stream(start, random, 4);
     send(s);
     u = model.utterances[0];
     if (u.frames.size() != 4 || u.frames[2].evictions != 2 || !u.frames[2].kept_next.exists(late[0]) ||
@@ -1194,7 +1201,6 @@ module foehn_rev_tb;
     graph g;
     slot_pool pool;
     stream s;
-    bit [15:0] scores[];
     rng random;
     int start;
     int middle[4];
@@ -1234,14 +1240,7 @@ module foehn_rev_tb;
     g.write(image);
     begin_segment("epsilon lines");
     frames = 8;
-    s = new();
-    s.configure(8'h7F, make_settings(100000, 100000, 10, WFST_BASE, BP_BASE, 1023, start));
-    for (int f = 0; f < frames; f++) begin
-      random_scores(random, 0, 1000, scores);
-      scores[0] = 16'd0;
-      s.frame(scores);
-    end
-    s.configure(8'h80, make_settings(0, 0, 0, 0, 0, 0, 0));
+    s = label_zero_stream(start, random, frames);
     send(s);
     u = model.utterances[0];
     begin
