@@ -174,6 +174,50 @@ extracted parasitics). Area is the standard-cell area without macros.
      - 149,360
      - 24,476
      - 12-eco-late-change
+   * - flow of 1.1 on the RTL of 1.0
+     - 45e0850, 6
+     - routed, views, late change
+     - +60.2
+     - 0
+     - +11.8
+     - 0
+     - 0
+     - 144,527
+     - 23,975
+     - 16-layout-1-1
+   * - base of 1.1, make signoff in a clean checkout
+     - 19b678a, 6
+     - routed, views, own checks; whole sign-off without verdict
+     - +37.7 (sign-off +46.3)
+     - 0
+     - +11.9 (sign-off +11.9)
+     - 3 edges
+     - 0
+     - 183,849
+     - 30,304
+     - 18-release-1-1
+   * - late change of 1.1
+     - 19b678a, 6
+     - ECO routed, views, ECO checks; no whole sign-off
+     - +28.7
+     - 0
+     - +10.3
+     - not counted by the incremental route
+     - 0
+     - 184,145
+     -
+     - 18-release-1-1
+   * - north-edge reserve on 1.1, after the tag
+     - 19b678a, 6
+     - routed
+     - +33.9
+     - 0
+     - +11.6
+     - 1 first, 0 final
+     - 0
+     - 184,056
+     -
+     - 16-layout-1-1
 
 The layout 1.1 row is in run record 16-layout-1-1: RTL 45e0850, LANES 6,
 routed with views and the late change, setup +60.2 ps, hold +11.8 ps, no
