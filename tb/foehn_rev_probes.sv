@@ -43,3 +43,21 @@ module foehn_rev_token_probe (
 endmodule
 
 bind fakeram_256x64 foehn_rev_token_probe u_rev_token_probe (.*);
+
+// Arc cache line flags, for fills that land after a tag clear. The flags are read before the edge.
+module foehn_rev_cache_probe (
+  input logic         clk,
+  input logic         rst_n,
+  input logic         tag_clear,
+  input logic         fill_ready,
+  input logic [8:0]   fill_line,
+  input logic [511:0] line_pending,
+  input logic [383:0] emit_line_valid,
+  input logic [63:0]  eps_line_valid
+);
+  always @(posedge clk)
+    foehn_rev_tb.cache_step(rst_n === 1'b1, tag_clear === 1'b1, fill_ready === 1'b1, fill_line, line_pending,
+                            emit_line_valid, eps_line_valid);
+endmodule
+
+bind arc_cache foehn_rev_cache_probe u_rev_cache_probe (.*);

@@ -204,6 +204,25 @@ module foehn_rev_tb;
   longint r_held = 0;
   longint bank_accesses[BANKS] = '{default: 0};
 
+  // arc read latency by address, for the reads that a test holds back
+  int held_latency[bit [39:0]];
+  int plain_latency = 20;
+
+  // arc cache lines pending at a tag clear, and their fills after it
+  typedef struct {
+    int line;
+    bit [39:0] address;
+    bit at_port;
+    longint cleared;
+    longint filled;
+  } late_fill_t;
+
+  late_fill_t pending_at_clear[int];
+  late_fill_t late_fills[$];
+  int late_checks[$];
+  int tag_clears = 0;
+  int clears_in_flight = 0;
+
   // monitor state
   bit in_reset = 1'b0;
   bit reset_applied = 1'b0;
@@ -406,6 +425,88 @@ module foehn_rev_tb;
     if (!state_written.exists(int'(data[39:24])))
       state_written[int'(data[39:24])] = cycle;
   endfunction
+
+  // arc cache probe
+
+  function automatic bit line_valid(int line, bit [383:0] emit_valid, bit [63:0] eps_valid);
+    if (line < 384)
+      return emit_valid[line];
+    return eps_valid[line - 448];
+  endfunction
+
+  // A line that was pending at a tag clear and is filled after it must stay invalid, since its
+  // data may belong to the old WFST base. Stream lines have no valid flag and are only counted.
+  function automatic void cache_step(bit running, bit tag_clear, bit fill, bit [8:0] fill_line, bit [511:0] pending,
+                                     bit [383:0] emit_valid, bit [63:0] eps_valid);
+    int line;
+    if (!running || !reset_applied) begin
+      pending_at_clear.delete();
+      late_checks.delete();
+      return;
+    end
+
+    // flags after the edge of a late fill
+    foreach (late_checks[i]) begin
+      bit valid;
+      valid = line_valid(late_checks[i], emit_valid, eps_valid);
+      if (fault == "late_fill")
+        valid = 1'b1;
+      if (valid)
+        fail($sformatf("arc cache line %0d valid after a fill that landed after the tag clear", late_checks[i]));
+    end
+    late_checks.delete();
+
+    line = int'(fill_line);
+    if (fill && !tag_clear && pending_at_clear.exists(line)) begin
+      late_fill_t late;
+      late = pending_at_clear[line];
+      late.filled = cycle;
+      late_fills.push_back(late);
+      pending_at_clear.delete(line);
+      if (line < 384 || line >= 448)
+        late_checks.push_back(line);
+      if (late_fills.size() <= 8)
+        $display("cycle %0d: line %0d filled %0d cycles after the tag clear of cycle %0d (address %s)", cycle, line,
+                 cycle - late.cleared, late.cleared, late.at_port ? $sformatf("%h", late.address) : "not seen");
+    end
+
+    if (tag_clear) begin
+      int at_port;
+      tag_clears++;
+      at_port = 0;
+      pending_at_clear.delete();
+      for (int l = 0; l < 512; l++) begin
+        late_fill_t late;
+        if (!pending[l] || (fill && l == line))
+          continue;
+        late.line = l;
+        late.address = '0;
+        late.at_port = 1'b0;
+        late.cleared = cycle;
+        late.filled = -1;
+        foreach (u_arc.outstanding[i])
+          if (int'(u_arc.outstanding[i].id) == l) begin
+            late.address = u_arc.outstanding[i].address;
+            late.at_port = 1'b1;
+          end
+        if (late.at_port)
+          at_port++;
+        pending_at_clear[l] = late;
+      end
+      if (pending_at_clear.size() != 0) begin
+        clears_in_flight++;
+        $display("cycle %0d: tag clear with %0d lines pending, %0d of them read at the port", cycle,
+                 pending_at_clear.size(), at_port);
+      end
+    end
+  endfunction
+
+  always @(posedge core_clk) begin
+    #(period_ns * 0.25);
+    if (held_latency.size() != 0)
+      u_arc.latency = (arc_axi_arvalid && held_latency.exists(arc_axi_araddr)) ? held_latency[arc_axi_araddr] :
+                      plain_latency;
+  end
 
   // live tokens of the next half written in this frame, within the model's cutoff
   function automatic void collect_next(int frame, bit [23:0] cutoff, ref bit [23:0] found[int]);
@@ -1270,6 +1371,210 @@ module foehn_rev_tb;
     $display("%0d epsilon lines checked, %0d lines read in all", $size(holders), read_count.size());
   endtask
 
+  // DR-40. In frame 2, sixteen epsilon states Q are pushed first and their pops wait aside on slow
+  // lines, which holds every further pop. S is then pushed, its epsilon line is requested, and T,
+  // cheaper and on the same probe window behind A0 to A2, evicts S from its slot before the pop,
+  // which then finds T and ends. S's line read is held past the end of frame 2, frame 3 changes the
+  // WFST base, so the read is outstanding at the tag clear and fills after it. Early in frame 3 R,
+  // whose home epsilon line is S's, is pushed while that read is out, and late in frame 3 S is
+  // pushed again after the fill, with other epsilon arcs at the new base.
+  task automatic run_late_fill();
+    graph old_graph;
+    graph new_graph;
+    slot_pool pool;
+    stream s;
+    rng random;
+    bit [15:0] scores[];
+    frame_config_t settings;
+    int start;
+    int middle[2];
+    int source_a;
+    int source_q[4];
+    int source_s;
+    int source_t;
+    int window[3];
+    int state_s;
+    int state_t;
+    int state_r;
+    int queued[16];
+    int sinks[16];
+    int old_target;
+    int new_target;
+    int r_target;
+    bit set_used[int];
+    bit [39:0] old_base;
+    bit [39:0] new_base;
+    bit [39:0] s_old_line;
+    bit [39:0] s_new_line;
+    bit [39:0] r_new_line;
+    utterance_result u;
+    random = new(64'(seed) + 53);
+    pool = new(64'(seed) ^ 64'h4040);
+    old_base = WFST_BASE;
+    new_base = WFST_BASE + WFST_STEP;
+    old_graph = new(old_base, 64'(seed) ^ 64'h40);
+    new_graph = new(new_base, 64'(seed) ^ 64'h41);
+
+    // probe window of bank 5 at rows 60 to 63, and the sources in slot order A, Q, S, T
+    for (int row = 60; row <= 64; row++)
+      pool.reserve(slot_of(5, row));
+    window[0] = state_on_slot(slot_of(5, 60), 0);
+    window[1] = state_on_slot(slot_of(5, 61), 0);
+    window[2] = state_on_slot(slot_of(5, 62), 0);
+    state_s = state_on_slot(slot_of(5, 63), 0);
+    state_t = state_on_slot(slot_of(5, 60), 1);
+    pool.reserve(slot_of(0, 10));
+    source_a = state_on_slot(slot_of(0, 10), 0);
+    foreach (source_q[k]) begin
+      pool.reserve(slot_of(k + 1, 10));
+      source_q[k] = state_on_slot(slot_of(k + 1, 10), 0);
+    end
+    pool.reserve(slot_of(5, 20));
+    source_s = state_on_slot(slot_of(5, 20), 0);
+    pool.reserve(slot_of(6, 30));
+    source_t = state_on_slot(slot_of(6, 30), 0);
+
+    // R shares S's home epsilon line, and every Q has an epsilon set of its own
+    state_r = -1;
+    for (int k = 1; k < 1024 && state_r < 0; k++) begin
+      int candidate;
+      candidate = state_s ^ (k << 6);
+      if (!pool.taken.exists(int'(slot_hash(16'(candidate))))) begin
+        state_r = candidate;
+        pool.reserve(int'(slot_hash(16'(candidate))));
+      end
+    end
+    set_used[(state_s % 64) / 2] = 1'b1;
+    foreach (queued[i]) begin
+      do
+        queued[i] = pool.take();
+      while (set_used.exists((queued[i] % 64) / 2));
+      set_used[(queued[i] % 64) / 2] = 1'b1;
+      sinks[i] = pool.take();
+    end
+    start = pool.take();
+    middle[0] = pool.take();
+    middle[1] = pool.take();
+    old_target = pool.take();
+    new_target = pool.take();
+    r_target = pool.take();
+
+    // WFST at the old base
+    old_graph.emitting(start, middle[0], 0, 0);
+    old_graph.emitting(start, middle[1], 0, 0);
+    old_graph.emitting(middle[0], source_a, 0, 0);
+    for (int k = 0; k < 3; k++)
+      old_graph.emitting(middle[0], source_q[k], 0, 0);
+    old_graph.emitting(middle[1], source_q[3], 0, 0);
+    old_graph.emitting(middle[1], source_s, 0, 0);
+    old_graph.emitting(middle[1], source_t, 0, 0);
+    foreach (window[i])
+      old_graph.emitting(source_a, window[i], 0, 100);
+    foreach (queued[i]) begin
+      old_graph.emitting(source_q[i / 4], queued[i], 0, 10 + i);
+      old_graph.epsilon(queued[i], sinks[i], 50);
+    end
+    old_graph.emitting(source_s, state_s, 0, 2000);
+    old_graph.emitting(source_t, state_t, 0, 1500);
+    old_graph.epsilon(state_s, old_target, 3);
+    old_graph.write(image);
+
+    // WFST at the new base: the frame 3 tokens, R from A0 and S again from A1
+    foreach (window[i])
+      new_graph.state(window[i]);
+    new_graph.state(state_t);
+    foreach (queued[i]) begin
+      new_graph.state(queued[i]);
+      new_graph.state(sinks[i]);
+    end
+    new_graph.emitting(window[0], state_r, 0, 10);
+    new_graph.emitting(window[1], state_s, 0, 20);
+    new_graph.epsilon(state_r, r_target, 5);
+    new_graph.epsilon(state_s, new_target, 7);
+    new_graph.write(image);
+
+    // reads held back: the Q lines past the push of S, the lines of S's and T's sources so that
+    // they come in that order, S's epsilon line past the end of frame 2, and A1's line at the
+    // new base past the late fill
+    s_old_line = old_base + EPS_OFFSET + 40'(state_s) * 40'd32;
+    s_new_line = new_base + EPS_OFFSET + 40'(state_s) * 40'd32;
+    r_new_line = new_base + EPS_OFFSET + 40'(state_r) * 40'd32;
+    foreach (queued[i])
+      held_latency[old_base + EPS_OFFSET + 40'(queued[i]) * 40'd32] = 400;
+    held_latency[old_base + 40'(source_s) * 40'd32] = 120;
+    held_latency[old_base + 40'(source_t) * 40'd32] = 180;
+    held_latency[s_old_line] = 900;
+    held_latency[new_base + 40'(window[1]) * 40'd32] = 1000;
+    plain_latency = 20;
+    u_arc.latency_spread = 0;
+
+    begin_segment("late fill");
+    model.deterministic_next = 1'b1;
+    settings = make_settings(100000, 100000, 10, old_base, BP_BASE, 1023, start);
+    s = new();
+    s.configure(8'h7F, settings);
+    for (int f = 0; f < 4; f++) begin
+      if (f == 3) begin
+        settings.wfst_base = new_base;
+        s.configure(8'h08, settings);
+      end
+      random_scores(random, 0, 1000, scores);
+      scores[0] = 16'd0;
+      s.frame(scores);
+    end
+    s.configure(8'h80, settings);
+    send(s);
+    u = model.utterances[0];
+    if (u.frames.size() != 4 || u.frames[2].evictions != 1 || !u.frames[2].kept_next.exists(state_t) ||
+        u.frames[2].kept_next.exists(state_s) || u.frames[2].kept_next.exists(old_target) ||
+        !u.frames[3].kept_next.exists(state_s) || !u.frames[3].kept_next.exists(new_target) ||
+        !u.frames[3].kept_next.exists(r_target) || u.frames[3].kept_next.exists(old_target))
+      fail("late fill case: the model does not evict S in frame 2 and relax it at the new base in frame 3");
+    read_count.delete();
+    wait_done(1, 20000);
+    held_latency.delete();
+    u_arc.latency = 60;
+    u_arc.latency_spread = 20;
+
+    // the case: S evicted by T, and S's line read at the old base out at the tag clear of frame 3
+    // and filled after it
+    if (shadow[5][{1'b1, 7'd63}][39:24] != 16'(state_t))
+      fail($sformatf("slot of state %0d holds state %0d after frame 2, not state %0d", state_s,
+                     shadow[5][{1'b1, 7'd63}][39:24], state_t));
+    else
+      $display("slot of state %0d (bank 5 row 63) taken by state %0d in frame 2", state_s, state_t);
+    begin
+      late_fill_t found;
+      bit reached;
+      reached = 1'b0;
+      foreach (late_fills[i])
+        if (late_fills[i].at_port && late_fills[i].address == s_old_line) begin
+          found = late_fills[i];
+          reached = 1'b1;
+        end
+      if (!reached) begin
+        fail($sformatf("epsilon line of state %0d at the old base was not outstanding at a tag clear (case not reached)",
+                       state_s));
+      end else begin
+        $display("epsilon line %0d of state %0d read at the old base at cycle %0d, tag clear at cycle %0d, filled at cycle %0d",
+                 found.line, state_s, read_cycle[s_old_line], found.cleared, found.filled);
+        if (!read_cycle.exists(r_new_line) || read_cycle[r_new_line] >= found.filled)
+          fail($sformatf("epsilon line of state %0d not read while the old line of state %0d was outstanding", state_r,
+                         state_s));
+        else
+          $display("epsilon line of state %0d, on the same set, read at cycle %0d while the old read was outstanding",
+                   state_r, read_cycle[r_new_line]);
+        if (!read_cycle.exists(s_new_line) || read_cycle[s_new_line] <= found.filled)
+          fail($sformatf("epsilon line of state %0d not read at the new base after the late fill", state_s));
+        else
+          $display("epsilon line of state %0d read at the new base at cycle %0d", state_s, read_cycle[s_new_line]);
+      end
+      foreach (read_count[address])
+        if (read_count[address] != 1)
+          fail($sformatf("line %h read %0d times in the utterance", address, read_count[address]));
+    end
+  endtask
+
   // A core reset with every port in mid-transfer and a beat offered in the first cycle after
   // it, then ring resets while the next utterance decodes. The ring stages are judged in every
   // ring cycle, the first ones after each release included.
@@ -1330,6 +1635,8 @@ module foehn_rev_tb;
     $display("%0d lines read, at most %0d outstanding, %0d ring cycles checked", u_arc.reads, u_arc.most_outstanding,
              u_ring.checks);
     $display("%0d cycles with a line offered and rready low, token bank accesses %p", r_held, bank_accesses);
+    $display("%0d tag clears, %0d with lines pending, %0d fills after a clear", tag_clears, clears_in_flight,
+             late_fills.size());
     if (errors == 0)
       $display("BENCH PASS %s", test_name);
     else
@@ -1389,6 +1696,10 @@ module foehn_rev_tb;
       "epsilon_lines": begin
         deadline = 40000;
         run_epsilon_lines();
+      end
+      "late_fill": begin
+        deadline = 30000;
+        run_late_fill();
       end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
