@@ -629,6 +629,40 @@ section 5.
    * - Updates to one state
      - Only a strictly lower cost is written. A tie keeps the resident and its
        record.
+   * - A lane update taken by a bank in the cycle in which the update in C sets
+       a slot's bin and signature
+     - The lookup over probes 0 to 2 sees the slot state as it was before that
+       cycle. A slot that the write makes live is not passed over, so it is
+       read after the write, and the update's C stage sees the new token and
+       bin. A slot passed over on its old signature still holds another state
+       after the write, because a live slot changes its state only by an
+       eviction at the writer's probe 3, and an update of the writer's own
+       state always reads that probe. Every C stage after the write sees the
+       new bin and signature. No test aims at this meeting. The sign-off
+       bench's ``collisions`` and the ``signature`` and ``base_change`` runs of
+       ``make bench-rev`` meet it, and the latter check at the bank pins that a
+       state written at probe k finds live other states on probes 0 to k-1.
+   * - A scrub and walk reads of one bank
+     - They never meet on a row. At a frame start each bank scrubs two rows of
+       the current half whose walk bit is clear, and the walk reads only rows
+       whose walk bit is set. While a scrub is pending the bank grants nothing,
+       tentative grants included, so a walk read waits for the scrub, at most
+       two cycles. Tested by ``stale_tags`` of ``make bench-rev`` (264 frames,
+       every row scrubbed, compared with the model), and in every run by the
+       RTL assertions that a scrub writes only a current-half row with its walk
+       bit clear and that a walk reads only rows whose bit is set.
+   * - A clear, the write of C, a scrub and a grant on one token macro port
+     - The port goes to the clear, then the write of the update or pop in C,
+       then a pending scrub, then the new grant. A scrub waits while C holds
+       the port, and while C holds it only a retry or a lane update is granted,
+       tentatively. A clear starts only with the store idle, at an utterance
+       start or after a core reset, and a scrub only at a frame start, when no
+       update is in flight, so neither meets a write of C. The clear would
+       otherwise take the port and the write would be lost. The order of a
+       write of C and a grant is tested by ``collisions`` of the sign-off
+       bench, the clear by ``core_reset`` of the sign-off bench and ``resets``
+       of ``make bench-rev``, and the scrub by ``stale_tags``. No test can make
+       a clear or a scrub meet a write of C.
    * - A push to a full bucket
      - The nearest bucket with room takes it (b+1, b-1, b+2, b-2 and so on).
    * - Pushes from several banks in one cycle
@@ -649,6 +683,16 @@ section 5.
    * - A pop lookup and a push prefetch for epsilon lines
      - The pop lookup goes first. A prefetch that finds no room is dropped,
        and the line is fetched at the pop.
+   * - A line read outstanding when a frame start clears the arc cache tags
+     - The clear drops the line's valid flag and keeps its pending flag. The
+       fill writes the line's macros and clears pending, and the line stays
+       invalid, so its data, which may be of the old WFST base, is never used.
+       Until the fill no request takes the line, so no second read with its
+       ``arid`` goes out. An emitting miss on it streams, and a pushed epsilon
+       state takes the other way of its set, or its pop reads the line into a
+       stream line. A request still queued at the base change goes out at the
+       new base, into a line that the clear has also left invalid. Tested by
+       ``late_fill`` of ``make bench-rev``.
    * - Records from several banks
      - One a cycle in round robin. Each bank allocates in its own region.
    * - A record for a full region
