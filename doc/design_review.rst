@@ -11,10 +11,10 @@ run showed. The RTL as built already excludes the cases of DR-21 and DR-22,
 and the case of DR-23 cannot arise, as their rows say. DR-29 to DR-33 come
 from the review of the second revision after release 1.0, and DR-34 onward
 from a review by a reader who had only the requirements and the revised
-specification. The RTL as built excludes the cases of DR-38 and DR-44, and
-the findings on parts that were not built say so in their rows. Runs are testbench runs and trial flow runs, whose
-records are kept with the runs. The assertions are in the RTL
-and are active in every run.
+specification. The RTL as built excludes the cases of DR-38, DR-40 and
+DR-44, and the findings on parts that were not built say so in their rows.
+Runs are testbench runs and trial flow runs, whose records are kept with
+the runs. The assertions are in the RTL and are active in every run.
 
 .. list-table::
    :header-rows: 1
@@ -447,11 +447,20 @@ and are active in every run.
        clears the tags. The late fill installs a line of the old base or
        lets a second read of the line go out.
      - medium
-     - Open. The epsilon prefetch is that of release 1.0, and the tag clear
-       resets the valid flags only. Whether a fill landing after the clear
-       can set its line valid was not settled by this review.
-     - ``base_change`` of ``make bench-rev``. No test forces the eviction of
-       a queued epsilon state before a base change.
+     - None needed in the RTL. A line's valid flag is set when the line is
+       requested, and a fill only clears its pending flag, so a fill that
+       lands after the tag clear leaves the line invalid and its data unused.
+       The clear keeps the pending flag, which holds the line out of every
+       request until that fill, so no second read with its ``arid`` goes out.
+       The late read is wasted work only.
+     - ``late_fill`` of ``make bench-rev``: a queued epsilon state is
+       evicted before its pop, and its epsilon line, read at the old base,
+       fills 520 cycles after the tag clear of the base change. Meanwhile
+       another state of the set is read into the other way, and the evicted
+       state's line is read again at the new base after the fill. It passes,
+       compared with the model, and is failed by its fault in ``make
+       bench-rev-selftest``. A copy of the RTL whose late fill sets the line
+       valid failed it, and so did one whose clear drops the pending flag.
    * - DR-41
      - The revision's flops and multiplexers double the cell estimate of the
        requirements and raise utilization on the fixed outline.
@@ -468,11 +477,19 @@ and are active in every run.
        new meetings: a slot-state lookup in the cycle in which C sets a bin,
        scrub writes against walk reads, and those of the parts not built.
      - medium
-     - Open in the interface description. In the RTL a bin and signature set
-       in C are seen by the next decision, a scrub takes only rows whose
-       walk bit is clear, and the port goes to the clear, the write of C,
-       the scrub and then the grant, in that order.
-     - ``signature`` and ``stale_tags`` of ``make bench-rev``.
+     - Section 9 of the Foehn-DEC interface description has rows for them.
+       A lane lookup sees the slot state from before the cycle, which can
+       cost a read but never passes over a slot that holds the update's own
+       state, and every later decision sees the new bin and signature. A
+       scrub takes only rows whose walk bit is clear and holds every grant
+       while pending. The port goes to the clear, the write of C, the scrub
+       and then the grant, and a clear or a scrub never meets a write of C.
+       The parts not built add no meeting.
+     - The lookup in C's cycle: no directed test, met by ``signature`` and
+       ``base_change`` of ``make bench-rev`` and ``collisions`` of the
+       sign-off bench. The scrub: ``stale_tags`` of ``make bench-rev``. The
+       port order: ``collisions`` and ``core_reset`` of the sign-off bench
+       and ``resets`` of ``make bench-rev``.
    * - DR-43
      - A scrub writes zeros with no read before it, so the check that every
        token write follows its read within 4 cycles fails, or exempts every
