@@ -508,13 +508,16 @@ module foehn_rev_tb;
                       plain_latency;
   end
 
-  // live tokens of the next half written in this frame, within the model's cutoff
-  function automatic void collect_next(int frame, bit [23:0] cutoff, ref bit [23:0] found[int]);
+  // live tokens of the next half written in this frame, within the model's cutoff. They go to
+  // next_found and not to a ref argument, which keeps the simulator from inlining the function.
+  bit [23:0] next_found[int];
+
+  function automatic void collect_next(int frame, bit [23:0] cutoff);
     bit [7:0] tag;
     int half;
     tag = 8'(frame + 1);
     half = (frame + 1) % 2;
-    found.delete();
+    next_found.delete();
     for (int slot = 0; slot < SLOTS; slot++) begin
       bit [7:0] row;
       bit [63:0] word;
@@ -523,9 +526,9 @@ module foehn_rev_tb;
       if (!word[55] || word[63:56] != tag || !fresh(slot % BANKS, int'(row)))
         continue;
       if (word[23:0] <= cutoff) begin
-        if (found.exists(int'(word[39:24])))
+        if (next_found.exists(int'(word[39:24])))
           fail($sformatf("frame %0d: state %0d live twice in the next half", frame, word[39:24]));
-        found[int'(word[39:24])] = word[23:0];
+        next_found[int'(word[39:24])] = word[23:0];
       end
     end
   endfunction
@@ -584,7 +587,8 @@ module foehn_rev_tb;
     sample.frame = frame_index;
     sample.from = cycle + 4;
     sample.in_sync = in_sync;
-    collect_next(frame_index, u.frames[frame_index].cutoff_next, sample.found);
+    collect_next(frame_index, u.frames[frame_index].cutoff_next);
+    sample.found = next_found;
     samples.push_back(sample);
     open_at = cycle - 16;
     frame_index++;
@@ -1637,10 +1641,11 @@ module foehn_rev_tb;
     $display("%0d cycles with a line offered and rready low, token bank accesses %p", r_held, bank_accesses);
     $display("%0d tag clears, %0d with lines pending, %0d fills after a clear", tag_clears, clears_in_flight,
              late_fills.size());
+    $display("test %s, %0d errors", test_name, errors);
     if (errors == 0)
-      $display("BENCH PASS %s", test_name);
+      $display("BENCH PASS");
     else
-      $display("BENCH FAIL %s (%0d errors)", test_name, errors);
+      $display("BENCH FAIL (%0d errors)", errors);
     $finish;
   endfunction
 
