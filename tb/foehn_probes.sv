@@ -1,4 +1,5 @@
-// Probes bound into the design. The macro probes see the memory pins, which every form of the
+// Probes bound into the design. The memory probes start at the bench's first reset, as a start
+// from random register values drives the pins before it. The macro probes see the memory pins, which every form of the
 // design keeps, the RTL one as well as a flattened or synthesized netlist. The others read
 // signals inside RTL modules and exist only where those modules are instantiated, so every
 // check that rests on them is skipped in a netlist. Each probe samples at the rising edge and
@@ -32,12 +33,15 @@ module foehn_token_ram_probe (
   input logic [63:0] wd_in
 );
   int bank;
+  bit armed = 1'b0;
 
   initial bank = path_index($sformatf("%m"), "banks[");
 
-  always @(posedge clk)
-    if (bank >= 0 && ce_in === 1'b1)
+  always @(posedge clk) begin
+    armed |= foehn_tb.in_reset;
+    if (armed && bank >= 0 && ce_in === 1'b1)
       foehn_tb.token_access(bank, we_in === 1'b1, addr_in, wd_in);
+  end
 endmodule
 
 module foehn_cache_ram_probe (
@@ -47,12 +51,15 @@ module foehn_cache_ram_probe (
   input logic [7:0] addr_in
 );
   int macro_index;
+  bit armed = 1'b0;
 
   initial macro_index = path_index($sformatf("%m"), "u_cache.u_ram");
 
-  always @(posedge clk)
-    if (macro_index >= 0 && ce_in === 1'b1)
+  always @(posedge clk) begin
+    armed |= foehn_tb.in_reset;
+    if (armed && macro_index >= 0 && ce_in === 1'b1)
       foehn_tb.cache_access(macro_index, we_in === 1'b1, addr_in);
+  end
 endmodule
 
 module foehn_queue_ram_probe (
@@ -60,9 +67,13 @@ module foehn_queue_ram_probe (
   input logic        wen_in,
   input logic [63:0] wdata_in
 );
-  always @(posedge wclk)
-    if (wen_in === 1'b1)
+  bit armed = 1'b0;
+
+  always @(posedge wclk) begin
+    armed |= foehn_tb.in_reset;
+    if (armed && wen_in === 1'b1)
       foehn_tb.queue_write(wdata_in[9:0]);
+  end
 endmodule
 
 bind fakeram_256x64 foehn_token_ram_probe u_token_ram_probe (.*);
