@@ -1,6 +1,6 @@
 include = "signoff/foehn_dec.limits.toml"
 design = "design.json"
-patience = 3
+patience = 4
 
 [vars]
 base = "build/foehn_dec"
