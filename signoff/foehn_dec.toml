@@ -34,6 +34,17 @@ model = ["rtl/macros/fakeram7_64x256.v"]
 name = "fakeregfile_128x64"
 model = ["rtl/macros/fakeregfile_128x64.v"]
 
+# directed runs of the revision on their own top, for the mutant draw and
+# coverage; the late fill test is left out, as its probe sits in the arc
+# cache, which the draw's flattened netlist no longer holds
+[[extra_bench]]
+top = "foehn_rev_tb"
+files = ["tb/foehn_model.sv", "tb/foehn_workload.sv", "tb/foehn_score_source.sv", "tb/foehn_arc_memory.sv",
+  "tb/foehn_bp_memory.sv", "tb/foehn_ring_check.sv", "tb/foehn_rev_probes.sv", "tb/foehn_rev_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=stale_tags", "+test=signature", "+test=stream_credit", "+test=base_change", "+test=resets",
+  "+test=epsilon_lines", "+test=epsilon_bound", "+test=epsilon_prune"]
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_out*"]

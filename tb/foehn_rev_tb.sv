@@ -191,6 +191,18 @@ module foehn_rev_tb;
   longint open_at = 0;
   int pin_writes = 0;
 
+  // bank accesses and pops at the pins, kept only by the tests that time them
+  typedef struct {
+    longint at;
+    bit write;
+    bit [7:0] row;
+  } pin_access_t;
+
+  bit pin_log_on = 1'b0;
+  pin_access_t pin_log[BANKS][$];
+  longint writes_of[int][$];
+  longint pops_of[int][$];
+
   // clear rows at the pins ahead of the start token
   int zero_rows[BANKS] = '{default: 0};
   longint last_zero_write = -1;
@@ -199,7 +211,7 @@ module foehn_rev_tb;
   // arc reads at the port
   longint read_cycle[bit [39:0]];
   int read_count[bit [39:0]];
-  bit no_epsilon_miss = 1'b0;
+  int no_miss_from = -1;
   longint last_r_beat = -100;
   longint r_held = 0;
   longint bank_accesses[BANKS] = '{default: 0};
@@ -400,6 +412,8 @@ module foehn_rev_tb;
       return;
     key = bank * 256 + int'(row);
     bank_accesses[bank]++;
+    if (pin_log_on)
+      log_access(bank, write, row, data);
     if (!write) begin
       read_at[bank][row] = cycle;
       if (row_watched.exists(key))
@@ -424,6 +438,23 @@ module foehn_rev_tb;
     check_probe_order(bank, row, data, old, old_fresh);
     if (!state_written.exists(int'(data[39:24])))
       state_written[int'(data[39:24])] = cycle;
+  endfunction
+
+  // A pop reads its slot and writes the same word back with inq clear.
+  function automatic void log_access(int bank, bit write, bit [7:0] row, bit [63:0] data);
+    pin_access_t access;
+    bit [63:0] old;
+    access.at = cycle;
+    access.write = write;
+    access.row = row;
+    pin_log[bank].push_back(access);
+    if (!write || data == '0 || in_reset)
+      return;
+    old = shadow[bank][row];
+    if (old[54] && data == {old[63:55], 1'b0, old[53:0]})
+      pops_of[int'(data[39:24])].push_back(read_at[bank][row]);
+    else
+      writes_of[int'(data[39:24])].push_back(cycle);
   endfunction
 
   // arc cache probe
@@ -606,8 +637,10 @@ module foehn_rev_tb;
       fr.kept++;
     dut_kept[f] = sample_values[0];
     dut_evictions[f] = sample_values[1];
-    if (no_epsilon_miss && f >= 2 && sample_values[2] != 0)
-      fail($sformatf("utterance %0d frame %0d: %0d epsilon misses with at most two epsilon states in each set",
+    if (fault == "epsilon_miss" && f == 1)
+      sample_values[2]++;
+    if (no_miss_from >= 0 && f >= no_miss_from && sample_values[2] != 0)
+      fail($sformatf("utterance %0d frame %0d: %0d epsilon misses where every epsilon line was read ahead",
                      sample.utterance, f, sample_values[2]));
     if (!in_sync)
       return;
@@ -1359,9 +1392,9 @@ module foehn_rev_tb;
         fail("epsilon line case: the model does not relax every epsilon state in frames 2 on");
     end
     read_count.delete();
-    no_epsilon_miss = 1'b1;
+    no_miss_from = 2;
     wait_done(1, 40000);
-    no_epsilon_miss = 1'b0;
+    no_miss_from = -1;
     if (fault == "epsilon_lines")
       read_count[WFST_BASE + 40'h20_0000 + 40'(holders[0]) * 40'd32]++;
     foreach (holders[i]) begin
@@ -1373,6 +1406,186 @@ module foehn_rev_tb;
         fail($sformatf("epsilon line of state %0d read %0d times in the utterance", holders[i], read_count[address]));
     end
     $display("%0d epsilon lines checked, %0d lines read in all", $size(holders), read_count.size());
+  endtask
+
+  // A chain of epsilon states H0 to H9, each in an epsilon set of its own and H(k) in bank k mod 8,
+  // with an epsilon arc to T(k) four banks on. The arcs of H(k) carry label k+1, which passes the
+  // beam only in frame k+1, so H(k) is reached in frame k and once more through its self-loop in
+  // frame k+1, then dies. Its first push finds its line cold and requests it, so that pop is no
+  // miss, and its second pop finds the line in the cache. Nothing else runs in T(k)'s bank then, so
+  // that pop must write T(k) within the 8 cycles of an epsilon relaxation, taken at the pins from
+  // the read of the popped slot.
+  task automatic run_epsilon_bound();
+    graph g;
+    stream s;
+    bit [15:0] scores[];
+    int start;
+    int holders[10];
+    int targets[10];
+    bit set_used[int];
+    int judged;
+    utterance_result u;
+    g = new(WFST_BASE, 64'(seed) ^ 64'h47);
+    start = state_with(slot_of(2, 120), 0);
+    foreach (holders[k]) begin
+      holders[k] = -1;
+      for (int high = 0; high < 64 && holders[k] < 0; high++) begin
+        int candidate;
+        candidate = state_with(slot_of(k % BANKS, 20 + 3 * k), high);
+        if (!set_used.exists((candidate % 64) / 2)) begin
+          holders[k] = candidate;
+          set_used[(candidate % 64) / 2] = 1'b1;
+        end
+      end
+      targets[k] = state_with(slot_of((k + 4) % BANKS, 70 + 3 * k), (seed + k) % 64);
+    end
+    g.emitting(start, holders[0], 0, 0);
+    foreach (holders[k]) begin
+      g.emitting(holders[k], holders[k], k + 1, 30);
+      if (k + 1 < $size(holders))
+        g.emitting(holders[k], holders[k + 1], k + 1, 10);
+      g.epsilon(holders[k], targets[k], 40);
+    end
+    g.write(image);
+    begin_segment("epsilon bound");
+    s = new();
+    s.configure(8'h7F, make_settings(20000, 20000, 10, WFST_BASE, BP_BASE, 1023, start));
+    for (int f = 0; f < $size(holders); f++) begin
+      scores = new[SCORES];
+      foreach (scores[i])
+        scores[i] = 16'hFFFF;
+      scores[f] = 16'd0;
+      s.frame(scores);
+    end
+    s.configure(8'h80, make_settings(0, 0, 0, 0, 0, 0, 0));
+    send(s);
+    u = model.utterances[0];
+    begin
+      bit reached;
+      reached = u.frames.size() == $size(holders);
+      for (int f = 1; f < $size(holders) && reached; f++)
+        if (!u.frames[f].kept_next.exists(holders[f - 1]) || !u.frames[f].kept_next.exists(holders[f]) ||
+            !u.frames[f].kept_next.exists(targets[f - 1]) || !u.frames[f].kept_next.exists(targets[f]))
+          reached = 1'b0;
+      if (!reached)
+        fail("epsilon bound case: the model does not relax two holders in each frame");
+    end
+    pin_log_on = 1'b1;
+    no_miss_from = 0;
+    wait_done(1, 30000);
+    no_miss_from = -1;
+    pin_log_on = 1'b0;
+
+    judged = 0;
+    for (int k = 0; k + 1 < $size(holders); k++) begin
+      longint popped;
+      longint written;
+      int bank;
+      bit [9:0] h;
+      int others;
+      if (!pops_of.exists(holders[k]) || pops_of[holders[k]].size() != 2) begin
+        fail($sformatf("state %0d popped %0d times in two frames with one push each", holders[k],
+                       pops_of.exists(holders[k]) ? pops_of[holders[k]].size() : 0));
+        continue;
+      end
+      popped = pops_of[holders[k]][(fault == "epsilon_late") ? 0 : 1];
+      written = -1;
+      if (writes_of.exists(targets[k]))
+        foreach (writes_of[targets[k]][i])
+          if (written < 0 && writes_of[targets[k]][i] > popped)
+            written = writes_of[targets[k]][i];
+      if (written < 0) begin
+        fail($sformatf("state %0d not written after the pop of state %0d", targets[k], holders[k]));
+        continue;
+      end
+      h = slot_hash(16'(targets[k]));
+      bank = int'(h[2:0]);
+      others = 0;
+      foreach (pin_log[bank][i])
+        if (pin_log[bank][i].at > popped && pin_log[bank][i].at < written && pin_log[bank][i].row[6:0] != h[9:3])
+          others++;
+      if (others != 0) begin
+        $display("pop of state %0d not timed: %0d other accesses in bank %0d", holders[k], others, bank);
+        continue;
+      end
+      judged++;
+      if (written - popped > 8)
+        fail($sformatf("pop of state %0d with its line in the cache wrote state %0d %0d cycles after its read",
+                       holders[k], targets[k], written - popped));
+      else
+        $display("pop of state %0d wrote state %0d %0d cycles after its read", holders[k], targets[k],
+                 written - popped);
+    end
+    if (judged < 6)
+      fail($sformatf("epsilon bound case: only %0d pops timed", judged));
+  endtask
+
+  // Three tokens and the epsilon state E reach the first histogram bin in frame 0 with a cap of
+  // two, so the running cutoff closes at the top of that bin. E's epsilon line is held back for
+  // 300 cycles, so its four arcs reach the lanes long after the cutoff closed. Each costs more
+  // than the cutoff and passes the beam, so each must be pruned and none of D0 to D3 written.
+  task automatic run_epsilon_prune();
+    graph g;
+    slot_pool pool;
+    stream s;
+    rng random;
+    bit [15:0] scores[];
+    frame_config_t settings;
+    int start;
+    int kept[3];
+    int source;
+    int sinks[4];
+    bit [39:0] line;
+    utterance_result u;
+    random = new(64'(seed) + 61);
+    g = new(WFST_BASE, 64'(seed) ^ 64'h61);
+    pool = new(64'(seed) ^ 64'h6161);
+    start = pool.take();
+    foreach (kept[i]) begin
+      kept[i] = pool.take();
+      g.emitting(start, kept[i], 0, 10 * i);
+    end
+    source = pool.take();
+    g.emitting(start, source, 0, 30);
+    foreach (sinks[i]) begin
+      sinks[i] = pool.take();
+      g.epsilon(source, sinks[i], 300 + 100 * i);
+    end
+    g.write(image);
+    line = WFST_BASE + EPS_OFFSET + 40'(source) * 40'd32;
+    held_latency[line] = 300;
+    plain_latency = 20;
+    begin_segment("epsilon prune");
+    settings = make_settings(20000, 20000, 8, WFST_BASE, BP_BASE, 2, start);
+    s = new();
+    s.configure(8'h7F, settings);
+    repeat (2) begin
+      random_scores(random, 0, 1000, scores);
+      scores[0] = 16'd0;
+      s.frame(scores);
+    end
+    s.configure(8'h80, settings);
+    send(s);
+    u = model.utterances[0];
+    if (u.frames.size() != 2 || u.frames[0].cutoff_next != 24'd255 || u.frames[0].kept_next.size() != 4 ||
+        !u.frames[0].kept_next.exists(source) || u.frames[0].pruned != $size(sinks))
+      fail("epsilon prune case: the model does not prune the four epsilon arcs under a cutoff of 255");
+    pin_log_on = 1'b1;
+    wait_done(1, 20000);
+    pin_log_on = 1'b0;
+    held_latency.delete();
+    u_arc.latency = 60;
+    if (fault == "epsilon_prune")
+      writes_of[sinks[2]].push_back(cycle);
+    if (!read_cycle.exists(line) || !writes_of.exists(source))
+      fail("epsilon prune case: the epsilon line or its state not seen");
+    else
+      $display("state %0d written at cycle %0d, its epsilon line requested at cycle %0d and held 300 cycles",
+               source, writes_of[source][0], read_cycle[line]);
+    foreach (sinks[i])
+      if (writes_of.exists(sinks[i]))
+        fail($sformatf("state %0d written at cycle %0d by an epsilon arc above the running cutoff", sinks[i],
+                       writes_of[sinks[i]][0]));
   endtask
 
   // DR-40. In frame 2, sixteen epsilon states Q are pushed first and their pops wait aside on slow
@@ -1705,6 +1918,14 @@ module foehn_rev_tb;
       "late_fill": begin
         deadline = 30000;
         run_late_fill();
+      end
+      "epsilon_bound": begin
+        deadline = 30000;
+        run_epsilon_bound();
+      end
+      "epsilon_prune": begin
+        deadline = 20000;
+        run_epsilon_prune();
       end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
