@@ -235,6 +235,30 @@ module foehn_rev_tb;
   int tag_clears = 0;
   int clears_in_flight = 0;
 
+  // arc reads at the port by id, from the AR transfer to the R transfer
+  typedef struct {
+    bit [39:0] address;
+    longint issued;
+  } port_read_t;
+
+  bit port_watch = 1'b0;
+  port_read_t port_reads[int];
+  port_read_t start_reads[int];
+  port_read_t abandoned[int];
+  longint landed_at[int];
+  port_read_t reissued[int];
+  longint utterance_start_at = -1;
+  longint port_release_at = -1;
+  longint first_offer_after_reset = -1;
+  longint start_token_at = -1;
+  int beats_offered_in_reset = 0;
+  bit last_arvalid = 1'b0;
+  bit [8:0] last_arid = '0;
+  bit [39:0] last_araddr = '0;
+  bit last_rready = 1'b0;
+  bit last_rst_n = 1'b0;
+  bit last_status_done = 1'b0;
+
   // monitor state
   bit in_reset = 1'b0;
   bit reset_applied = 1'b0;
@@ -391,6 +415,7 @@ module foehn_rev_tb;
     if (!cleared)
       return;
     start_tokens++;
+    start_token_at = cycle;
     if (data[63:56] != 8'd0 || !data[55] || data[23:0] != 24'd0)
       fail($sformatf("first token after the clear is state %0d at cost %0d tag %0d, not a start token", data[39:24],
                      data[23:0], data[63:56]));
@@ -538,6 +563,69 @@ module foehn_rev_tb;
       u_arc.latency = (arc_axi_arvalid && held_latency.exists(arc_axi_araddr)) ? held_latency[arc_axi_araddr] :
                       plain_latency;
   end
+
+  // Arc read port transfers, sampled a quarter period after the edge: arready and rvalid change
+  // only at the falling edge, so a transfer at this edge is the last sample's arvalid or rready
+  // with the present arready or rvalid. The subordinate is reset with the core, so the reads
+  // outstanding at a core reset are abandoned.
+  always @(posedge core_clk) begin
+    #(period_ns * 0.25);
+    if (port_watch)
+      port_step();
+    last_arvalid = arc_axi_arvalid;
+    last_arid = arc_axi_arid;
+    last_araddr = arc_axi_araddr;
+    last_rready = arc_axi_rready;
+    last_rst_n = core_rst_n;
+    last_status_done = status_done;
+  end
+
+  function automatic void port_step();
+    port_read_t r;
+    int id;
+    if (!core_rst_n) begin
+      if (arc_axi_rvalid)
+        beats_offered_in_reset++;
+      if (fault != "reset_lines")
+        port_reads.delete();
+      return;
+    end
+    if (!last_rst_n) begin
+      port_release_at = cycle;
+      first_offer_after_reset = -1;
+      return;
+    end
+    if (first_offer_after_reset < 0 && arc_axi_arvalid)
+      first_offer_after_reset = cycle;
+
+    // utterance start
+    if (last_status_done && !status_done) begin
+      utterance_start_at = cycle;
+      start_reads = port_reads;
+    end
+
+    if (last_arvalid && arc_axi_arready) begin
+      id = int'(last_arid);
+      if (port_reads.exists(id))
+        fail($sformatf("arid %0d issued again while its read of cycle %0d is outstanding", id, port_reads[id].issued));
+      r.address = last_araddr;
+      r.issued = cycle;
+      port_reads[id] = r;
+      if ((abandoned.exists(id) || landed_at.exists(id)) && !reissued.exists(id))
+        reissued[id] = r;
+    end else if (last_arvalid && !(arc_axi_arvalid && arc_axi_arid == last_arid && arc_axi_araddr == last_araddr)) begin
+      fail($sformatf("AR offer of arid %0d withdrawn or changed before arready", last_arid));
+    end
+
+    if (arc_axi_rvalid && last_rready) begin
+      id = int'(arc_axi_rid);
+      if (!port_reads.exists(id))
+        fail($sformatf("R beat taken for arid %0d, which has no read outstanding", id));
+      port_reads.delete(id);
+      if (start_reads.exists(id) && !landed_at.exists(id))
+        landed_at[id] = cycle;
+    end
+  endfunction
 
   // live tokens of the next half written in this frame, within the model's cutoff. They go to
   // next_found and not to a ref argument, which keeps the simulator from inlining the function.
@@ -1792,6 +1880,283 @@ module foehn_rev_tb;
     end
   endtask
 
+  // Lines in flight at an utterance start and at a core reset. Utterance 0 ends on the frame in
+  // which S is pushed and then evicted by T before its pop, as in the late fill case, so the
+  // read of S's epsilon line is still out when utterance 1 starts at the same WFST base.
+  // Utterance 1 expands A and Q0 again, whose lines utterance 0 read, pushes S while the old
+  // read is out and, in its last frame, R, whose home epsilon line is S's. A third utterance then
+  // runs with slow reads and a slow AR channel until the core is reset with reads outstanding
+  // and an AR offered, and the same utterance is decoded again after the release.
+  task automatic run_utterance_lines();
+    graph g;
+    graph reset_graph;
+    slot_pool pool;
+    stream s;
+    rng random;
+    bit [15:0] scores[];
+    frame_config_t settings;
+    int members[$];
+    int start;
+    int start_again;
+    int middle[2];
+    int source_a;
+    int source_q[4];
+    int source_s;
+    int source_t;
+    int window[3];
+    int state_s;
+    int state_t;
+    int state_r;
+    int queued[16];
+    int sinks[16];
+    int s_target;
+    int r_target;
+    bit set_used[int];
+    bit expanded[int];
+    bit [39:0] base;
+    bit [39:0] s_line;
+    int s_id;
+    utterance_result u;
+    random = new(64'(seed) + 61);
+    pool = new(64'(seed) ^ 64'h5050);
+    base = WFST_BASE;
+    g = new(base, 64'(seed) ^ 64'h50);
+
+    // probe window of bank 5 at rows 60 to 63, and the sources in slot order A, Q, S, T
+    for (int row = 60; row <= 64; row++)
+      pool.reserve(slot_of(5, row));
+    foreach (window[i])
+      window[i] = state_on_slot(slot_of(5, 60 + i), 0);
+    state_s = state_on_slot(slot_of(5, 63), 0);
+    state_t = state_on_slot(slot_of(5, 60), 1);
+    pool.reserve(slot_of(0, 10));
+    source_a = state_on_slot(slot_of(0, 10), 0);
+    foreach (source_q[k]) begin
+      pool.reserve(slot_of(k + 1, 10));
+      source_q[k] = state_on_slot(slot_of(k + 1, 10), 0);
+    end
+    pool.reserve(slot_of(5, 20));
+    source_s = state_on_slot(slot_of(5, 20), 0);
+    pool.reserve(slot_of(6, 30));
+    source_t = state_on_slot(slot_of(6, 30), 0);
+
+    // R shares S's home epsilon line, and every Q has an epsilon set of its own
+    state_r = -1;
+    for (int k = 1; k < 1024 && state_r < 0; k++) begin
+      int candidate;
+      candidate = state_s ^ (k << 6);
+      if (!pool.taken.exists(int'(slot_hash(16'(candidate))))) begin
+        state_r = candidate;
+        pool.reserve(int'(slot_hash(16'(candidate))));
+      end
+    end
+    set_used[(state_s % 64) / 2] = 1'b1;
+    foreach (queued[i]) begin
+      do
+        queued[i] = pool.take();
+      while (set_used.exists((queued[i] % 64) / 2));
+      set_used[(queued[i] % 64) / 2] = 1'b1;
+      sinks[i] = pool.take();
+    end
+    start = pool.take();
+    start_again = pool.take();
+    middle[0] = pool.take();
+    middle[1] = pool.take();
+    s_target = pool.take();
+    r_target = pool.take();
+
+    // utterance 0: start, middles, then A, Q, S's and T's sources in frame 2
+    g.emitting(start, middle[0], 0, 0);
+    g.emitting(start, middle[1], 0, 0);
+    g.emitting(middle[0], source_a, 0, 0);
+    for (int k = 0; k < 3; k++)
+      g.emitting(middle[0], source_q[k], 0, 0);
+    g.emitting(middle[1], source_q[3], 0, 0);
+    g.emitting(middle[1], source_s, 0, 0);
+    g.emitting(middle[1], source_t, 0, 0);
+    foreach (window[i])
+      g.emitting(source_a, window[i], 0, 100);
+    foreach (queued[i]) begin
+      g.emitting(source_q[i / 4], queued[i], 0, 10 + i);
+      g.epsilon(queued[i], sinks[i], 50);
+    end
+    g.emitting(source_s, state_s, 0, 2000);
+    g.emitting(source_t, state_t, 0, 1500);
+    g.epsilon(state_s, s_target, 3);
+
+    // utterance 1: A, Q0 and S from its start, then the window, and R from A0 in its last frame
+    g.emitting(start_again, source_a, 0, 0);
+    g.emitting(start_again, source_q[0], 0, 0);
+    g.emitting(start_again, state_s, 0, 40);
+    g.emitting(window[0], state_r, 0, 10);
+    g.epsilon(state_r, r_target, 5);
+    g.write(image);
+
+    // Utterance 0 holds the Q lines past the push of S, orders the lines of S's and T's sources,
+    // and holds S's epsilon line past its end.
+    s_line = base + EPS_OFFSET + 40'(state_s) * 40'd32;
+    s_id = 448 + state_s % 64;
+    foreach (queued[i])
+      held_latency[base + EPS_OFFSET + 40'(queued[i]) * 40'd32] = 400;
+    held_latency[base + 40'(source_s) * 40'd32] = 120;
+    held_latency[base + 40'(source_t) * 40'd32] = 180;
+    held_latency[s_line] = 1500;
+    plain_latency = 20;
+    u_arc.latency_spread = 0;
+    port_watch = 1'b1;
+
+    begin_segment("utterance lines");
+    model.deterministic_next = 1'b1;
+    settings = make_settings(100000, 100000, 10, base, BP_BASE, 1023, start);
+    s = new();
+    s.configure(8'h7F, settings);
+    for (int f = 0; f < 6; f++) begin
+      if (f == 3) begin
+        s.configure(8'h80, settings);
+        settings.start_state = 16'(start_again);
+        settings.bp_base = BP_BASE + BP_STEP;
+        s.configure(8'h7F, settings);
+      end
+      random_scores(random, 0, 1000, scores);
+      scores[0] = 16'd0;
+      s.frame(scores);
+    end
+    s.configure(8'h80, settings);
+    send(s);
+    u = model.utterances[1];
+    if (model.utterances[0].frames.size() != 3 || model.utterances[0].frames[2].evictions != 1 ||
+        model.utterances[0].frames[2].kept_next.exists(s_target) || u.frames.size() != 3 ||
+        !u.frames[0].kept_next.exists(s_target) || !u.frames[1].kept_states.exists(source_a) ||
+        !u.frames[2].kept_next.exists(r_target))
+      fail("utterance lines case: the model does not evict S in utterance 0 and reach S and R in utterance 1");
+    wait_done(1, 20000);
+
+    // utterance 1 holds A's line, so that R is pushed after S's old line has landed
+    held_latency.delete();
+    held_latency[base + 40'(source_a) * 40'd32] = 1200;
+    wait_done(2, 20000);
+    held_latency.delete();
+
+    begin
+      int checked;
+      longint since;
+      longint s_landed;
+      since = (fault == "utterance_lines") ? cycle : utterance_start_at;
+      $display("utterance start at cycle %0d with %0d reads outstanding at the port, %0d of them landed after it",
+               utterance_start_at, start_reads.size(), landed_at.size());
+      if (!start_reads.exists(s_id) || start_reads[s_id].address != s_line || !landed_at.exists(s_id)) begin
+        fail($sformatf("epsilon line of state %0d was not read across the utterance start (case not reached)", state_s));
+      end else begin
+        s_landed = landed_at[s_id];
+        $display("arid %0d (epsilon line of state %0d) issued at cycle %0d, landed at cycle %0d", s_id, state_s,
+                 start_reads[s_id].issued, s_landed);
+        if (read_cycle.exists(s_line) && read_cycle[s_line] > since)
+          $display("epsilon line of state %0d read again at cycle %0d", state_s, read_cycle[s_line]);
+        if (!reissued.exists(s_id) || reissued[s_id].address != base + EPS_OFFSET + 40'(state_r) * 40'd32)
+          fail($sformatf("arid %0d not issued again for the epsilon line of state %0d", s_id, state_r));
+        else
+          $display("arid %0d issued again at cycle %0d for the epsilon line of state %0d", s_id,
+                   reissued[s_id].issued, state_r);
+      end
+
+      // every line that utterance 1 uses was read after its start
+      foreach (u.frames[f])
+        foreach (u.frames[f].kept_states[state])
+          expanded[state] = 1'b1;
+      checked = 0;
+      foreach (expanded[state])
+        checked += line_read_since(base + 40'(state) * 40'd32, since, $sformatf("emitting line of state %0d", state));
+      for (int i = 0; i < 4; i++)
+        checked += line_read_since(base + EPS_OFFSET + 40'(queued[i]) * 40'd32, since,
+                                   $sformatf("epsilon line of state %0d", queued[i]));
+      checked += line_read_since(s_line, since, $sformatf("epsilon line of state %0d", state_s));
+      checked += line_read_since(base + EPS_OFFSET + 40'(state_r) * 40'd32, since,
+                                 $sformatf("epsilon line of state %0d", state_r));
+      $display("%0d lines used by utterance 1 read after its start", checked);
+    end
+
+    // core reset with slow reads outstanding and an AR offered, once the final pass is compared
+    while (samples.size() != 0)
+      @(negedge core_clk);
+    reset_graph = member_graph(64'(seed), WFST_BASE + 2 * WFST_STEP, 400, 30, 10, 1500, 1'b1, members);
+    reset_graph.write(image);
+    settings = make_settings(20000, 8000, 9, WFST_BASE + 2 * WFST_STEP, BP_BASE, 300, members[0]);
+    u_arc.latency = 300;
+    u_arc.arready_percent = 40;
+    begin_segment("before core reset");
+    random = new(64'(seed) + 67);
+    send(utterance_stream(settings, random, 8, 0, 2500));
+    begin
+      longint limit_cycle;
+      limit_cycle = cycle + 20000;
+      do begin
+        @(posedge core_clk);
+        #(period_ns * 0.3);
+      end while (cycle < limit_cycle && !(frame_index >= 2 && port_reads.size() >= 16 && arc_axi_arvalid));
+      if (!(frame_index >= 2 && port_reads.size() >= 16 && arc_axi_arvalid))
+        fail("core reset: no AR offered with reads outstanding (case not reached)");
+      abandoned = port_reads;
+      reissued.delete();
+      landed_at.delete();
+      start_reads.delete();
+      $display("core reset at cycle %0d in frame %0d with %0d reads outstanding and arid %0d offered", cycle,
+               frame_index, port_reads.size(), arc_axi_arid);
+      core_rst_n = 1'b0;
+      wait (in_reset);
+    end
+    u_arc.latency = 40;
+    u_arc.latency_spread = 20;
+    u_arc.arready_percent = 100;
+    random = new(64'(seed) + 67);
+    restart_after_reset(utterance_stream(settings, random, 8, 0, 2500), "after core reset", 6);
+    wait_done(done_count + 1, 40000);
+
+    begin
+      int again;
+      int same_id;
+      int checked;
+      u = model.utterances[0];
+      again = 0;
+      same_id = 0;
+      foreach (abandoned[id])
+        if (read_cycle.exists(abandoned[id].address) && read_cycle[abandoned[id].address] > port_release_at) begin
+          again++;
+          if (reissued.exists(id) && reissued[id].address == abandoned[id].address)
+            same_id++;
+        end
+      $display("%0d reads abandoned at the reset, %0d of their lines read again after the release, %0d with the same arid",
+               abandoned.size(), again, same_id);
+      $display("%0d cycles in reset with a beat offered and none taken", beats_offered_in_reset);
+      if (abandoned.size() == 0 || again == 0)
+        fail("core reset: no line read again whose read the reset abandoned (case not reached)");
+
+      // every line that the utterance after the reset uses was read after the release
+      expanded.delete();
+      foreach (u.frames[f])
+        foreach (u.frames[f].kept_states[state])
+          expanded[state] = 1'b1;
+      checked = 0;
+      foreach (expanded[state])
+        checked += line_read_since(WFST_BASE + 2 * WFST_STEP + 40'(state) * 40'd32, port_release_at,
+                                   $sformatf("emitting line of state %0d", state));
+      $display("%0d emitting lines used after the release read after it", checked);
+      if (first_offer_after_reset < 0 || start_token_at < port_release_at || first_offer_after_reset <= start_token_at)
+        fail($sformatf("first AR after the release offered at cycle %0d, start token written at cycle %0d",
+                       first_offer_after_reset, start_token_at));
+      else
+        $display("first AR after the release offered at cycle %0d, after the start token of cycle %0d",
+                 first_offer_after_reset, start_token_at);
+    end
+    port_watch = 1'b0;
+  endtask
+
+  function automatic int line_read_since(bit [39:0] address, longint since, string what);
+    if (read_cycle.exists(address) && read_cycle[address] > since)
+      return 1;
+    fail($sformatf("%s (%h) not read since cycle %0d", what, address, since));
+    return 0;
+  endfunction
+
   // A core reset with every port in mid-transfer and a beat offered in the first cycle after
   // it, then ring resets while the next utterance decodes. The ring stages are judged in every
   // ring cycle, the first ones after each release included.
@@ -1918,6 +2283,10 @@ module foehn_rev_tb;
       "late_fill": begin
         deadline = 30000;
         run_late_fill();
+      end
+      "utterance_lines": begin
+        deadline = 40000;
+        run_utterance_lines();
       end
       "epsilon_bound": begin
         deadline = 30000;
