@@ -461,6 +461,11 @@ the runs. The assertions are in the RTL and are active in every run.
        compared with the model, and is failed by its fault in ``make
        bench-rev-selftest``. A copy of the RTL whose late fill sets the line
        valid failed it, and so did one whose clear drops the pending flag.
+       ``utterance_lines`` of ``make bench-rev`` meets the same case at an
+       utterance start, where the read lands 1,092 cycles after the clear,
+       and checks at the ports that the next utterance reads every line it
+       uses again. Copies of the RTL whose utterance start keeps the tags or
+       drops the pending flag failed it.
    * - DR-41
      - The revision's flops and multiplexers double the cell estimate of the
        requirements and raise utilization on the fixed outline.
