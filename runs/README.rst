@@ -218,6 +218,28 @@ extracted parasitics). Area is the standard-cell area without macros.
      - 184,056
      -
      - 16-layout-1-1
+   * - base rebuilt from b05a501 with the north-edge reserve
+     - 19b678a, 6
+     - routed, views, own checks; whole sign-off OPEN
+     - +33.9 (sign-off +48.2)
+     - 0
+     - +11.6 (sign-off +12.3)
+     - 1 first, 0 final
+     - 0
+     - 184,056
+     - 30,349
+     - 20-signoff-base-1-1
+   * - late change on that base
+     - 19b678a, 6
+     - ECO routed, views, ECO checks; whole sign-off stopped
+     - +10.8
+     - 0
+     - +14.6
+     - not counted by the incremental route
+     - 0
+     - 184,382
+     - 30,376
+     - 20-signoff-base-1-1
 
 The layout 1.1 row is in run record 16-layout-1-1: RTL 45e0850, LANES 6,
 routed with views and the late change, setup +60.2 ps, hold +11.8 ps, no
@@ -238,3 +260,7 @@ banks' slot state, kept, and the arc supply changes, not kept).
 ``make signoff`` in a clean checkout of fb50605 (183,849 cells, 3 edges of
 global route overflow, no router violations), its own checks, and the whole
 sign-off runs of its base.
+
+19-mutant-tests holds the mutant draw with the revision bench as an extra
+bench of the sign-off configurations. 20-signoff-base-1-1 holds the base
+rebuilt from b05a501 and its whole sign-off run with the record.
