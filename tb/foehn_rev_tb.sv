@@ -1683,6 +1683,81 @@ module foehn_rev_tb;
   // WFST base, so the read is outstanding at the tag clear and fills after it. Early in frame 3 R,
   // whose home epsilon line is S's, is pushed while that read is out, and late in frame 3 S is
   // pushed again after the fill, with other epsilon arcs at the new base.
+  // states of the late fill and utterance lines tests
+  // The pool's reserves and takes keep the order that each test had on its own, so that both
+  // draw the same states for a seed as before.
+  typedef struct {
+    int window[3];
+    int state_s;
+    int state_t;
+    int state_r;
+    int source_a;
+    int source_q[4];
+    int source_s;
+    int source_t;
+    int queued[16];
+    int sinks[16];
+  } line_states_t;
+
+  function automatic line_states_t line_states(slot_pool pool);
+    line_states_t w;
+    bit set_used[int];
+    for (int row = 60; row <= 64; row++)
+      pool.reserve(slot_of(5, row));
+    foreach (w.window[i])
+      w.window[i] = state_on_slot(slot_of(5, 60 + i), 0);
+    w.state_s = state_on_slot(slot_of(5, 63), 0);
+    w.state_t = state_on_slot(slot_of(5, 60), 1);
+    pool.reserve(slot_of(0, 10));
+    w.source_a = state_on_slot(slot_of(0, 10), 0);
+    foreach (w.source_q[k]) begin
+      pool.reserve(slot_of(k + 1, 10));
+      w.source_q[k] = state_on_slot(slot_of(k + 1, 10), 0);
+    end
+    pool.reserve(slot_of(5, 20));
+    w.source_s = state_on_slot(slot_of(5, 20), 0);
+    pool.reserve(slot_of(6, 30));
+    w.source_t = state_on_slot(slot_of(6, 30), 0);
+    w.state_r = -1;
+    for (int k = 1; k < 1024 && w.state_r < 0; k++) begin
+      int candidate;
+      candidate = w.state_s ^ (k << 6);
+      if (!pool.taken.exists(int'(slot_hash(16'(candidate))))) begin
+        w.state_r = candidate;
+        pool.reserve(int'(slot_hash(16'(candidate))));
+      end
+    end
+    set_used[(w.state_s % 64) / 2] = 1'b1;
+    foreach (w.queued[i]) begin
+      do
+        w.queued[i] = pool.take();
+      while (set_used.exists((w.queued[i] % 64) / 2));
+      set_used[(w.queued[i] % 64) / 2] = 1'b1;
+      w.sinks[i] = pool.take();
+    end
+    return w;
+  endfunction
+
+  // arcs from the start through the middles to the sources and their targets
+  function automatic void line_sources(graph g, line_states_t w, int start, int middle_0, int middle_1);
+    g.emitting(start, middle_0, 0, 0);
+    g.emitting(start, middle_1, 0, 0);
+    g.emitting(middle_0, w.source_a, 0, 0);
+    for (int k = 0; k < 3; k++)
+      g.emitting(middle_0, w.source_q[k], 0, 0);
+    g.emitting(middle_1, w.source_q[3], 0, 0);
+    g.emitting(middle_1, w.source_s, 0, 0);
+    g.emitting(middle_1, w.source_t, 0, 0);
+    foreach (w.window[i])
+      g.emitting(w.source_a, w.window[i], 0, 100);
+    foreach (w.queued[i]) begin
+      g.emitting(w.source_q[i / 4], w.queued[i], 0, 10 + i);
+      g.epsilon(w.queued[i], w.sinks[i], 50);
+    end
+    g.emitting(w.source_s, w.state_s, 0, 2000);
+    g.emitting(w.source_t, w.state_t, 0, 1500);
+  endfunction
+
   task automatic run_late_fill();
     graph old_graph;
     graph new_graph;
@@ -1693,20 +1768,10 @@ module foehn_rev_tb;
     frame_config_t settings;
     int start;
     int middle[2];
-    int source_a;
-    int source_q[4];
-    int source_s;
-    int source_t;
-    int window[3];
-    int state_s;
-    int state_t;
-    int state_r;
-    int queued[16];
-    int sinks[16];
     int old_target;
     int new_target;
     int r_target;
-    bit set_used[int];
+    line_states_t w;
     bit [39:0] old_base;
     bit [39:0] new_base;
     bit [39:0] s_old_line;
@@ -1720,43 +1785,8 @@ module foehn_rev_tb;
     old_graph = new(old_base, 64'(seed) ^ 64'h40);
     new_graph = new(new_base, 64'(seed) ^ 64'h41);
 
-    // probe window of bank 5 at rows 60 to 63, and the sources in slot order A, Q, S, T
-    for (int row = 60; row <= 64; row++)
-      pool.reserve(slot_of(5, row));
-    window[0] = state_on_slot(slot_of(5, 60), 0);
-    window[1] = state_on_slot(slot_of(5, 61), 0);
-    window[2] = state_on_slot(slot_of(5, 62), 0);
-    state_s = state_on_slot(slot_of(5, 63), 0);
-    state_t = state_on_slot(slot_of(5, 60), 1);
-    pool.reserve(slot_of(0, 10));
-    source_a = state_on_slot(slot_of(0, 10), 0);
-    foreach (source_q[k]) begin
-      pool.reserve(slot_of(k + 1, 10));
-      source_q[k] = state_on_slot(slot_of(k + 1, 10), 0);
-    end
-    pool.reserve(slot_of(5, 20));
-    source_s = state_on_slot(slot_of(5, 20), 0);
-    pool.reserve(slot_of(6, 30));
-    source_t = state_on_slot(slot_of(6, 30), 0);
-
-    // R shares S's home epsilon line, and every Q has an epsilon set of its own
-    state_r = -1;
-    for (int k = 1; k < 1024 && state_r < 0; k++) begin
-      int candidate;
-      candidate = state_s ^ (k << 6);
-      if (!pool.taken.exists(int'(slot_hash(16'(candidate))))) begin
-        state_r = candidate;
-        pool.reserve(int'(slot_hash(16'(candidate))));
-      end
-    end
-    set_used[(state_s % 64) / 2] = 1'b1;
-    foreach (queued[i]) begin
-      do
-        queued[i] = pool.take();
-      while (set_used.exists((queued[i] % 64) / 2));
-      set_used[(queued[i] % 64) / 2] = 1'b1;
-      sinks[i] = pool.take();
-    end
+    // probe window, sources, R and the queued states
+    w = line_states(pool);
     start = pool.take();
     middle[0] = pool.take();
     middle[1] = pool.take();
@@ -1765,51 +1795,36 @@ module foehn_rev_tb;
     r_target = pool.take();
 
     // WFST at the old base
-    old_graph.emitting(start, middle[0], 0, 0);
-    old_graph.emitting(start, middle[1], 0, 0);
-    old_graph.emitting(middle[0], source_a, 0, 0);
-    for (int k = 0; k < 3; k++)
-      old_graph.emitting(middle[0], source_q[k], 0, 0);
-    old_graph.emitting(middle[1], source_q[3], 0, 0);
-    old_graph.emitting(middle[1], source_s, 0, 0);
-    old_graph.emitting(middle[1], source_t, 0, 0);
-    foreach (window[i])
-      old_graph.emitting(source_a, window[i], 0, 100);
-    foreach (queued[i]) begin
-      old_graph.emitting(source_q[i / 4], queued[i], 0, 10 + i);
-      old_graph.epsilon(queued[i], sinks[i], 50);
-    end
-    old_graph.emitting(source_s, state_s, 0, 2000);
-    old_graph.emitting(source_t, state_t, 0, 1500);
-    old_graph.epsilon(state_s, old_target, 3);
+    line_sources(old_graph, w, start, middle[0], middle[1]);
+    old_graph.epsilon(w.state_s, old_target, 3);
     old_graph.write(image);
 
     // WFST at the new base: the frame 3 tokens, R from A0 and S again from A1
-    foreach (window[i])
-      new_graph.state(window[i]);
-    new_graph.state(state_t);
-    foreach (queued[i]) begin
-      new_graph.state(queued[i]);
-      new_graph.state(sinks[i]);
+    foreach (w.window[i])
+      new_graph.state(w.window[i]);
+    new_graph.state(w.state_t);
+    foreach (w.queued[i]) begin
+      new_graph.state(w.queued[i]);
+      new_graph.state(w.sinks[i]);
     end
-    new_graph.emitting(window[0], state_r, 0, 10);
-    new_graph.emitting(window[1], state_s, 0, 20);
-    new_graph.epsilon(state_r, r_target, 5);
-    new_graph.epsilon(state_s, new_target, 7);
+    new_graph.emitting(w.window[0], w.state_r, 0, 10);
+    new_graph.emitting(w.window[1], w.state_s, 0, 20);
+    new_graph.epsilon(w.state_r, r_target, 5);
+    new_graph.epsilon(w.state_s, new_target, 7);
     new_graph.write(image);
 
     // reads held back: the Q lines past the push of S, the lines of S's and T's sources so that
     // they come in that order, S's epsilon line past the end of frame 2, and A1's line at the
     // new base past the late fill
-    s_old_line = old_base + EPS_OFFSET + 40'(state_s) * 40'd32;
-    s_new_line = new_base + EPS_OFFSET + 40'(state_s) * 40'd32;
-    r_new_line = new_base + EPS_OFFSET + 40'(state_r) * 40'd32;
-    foreach (queued[i])
-      held_latency[old_base + EPS_OFFSET + 40'(queued[i]) * 40'd32] = 400;
-    held_latency[old_base + 40'(source_s) * 40'd32] = 120;
-    held_latency[old_base + 40'(source_t) * 40'd32] = 180;
+    s_old_line = old_base + EPS_OFFSET + 40'(w.state_s) * 40'd32;
+    s_new_line = new_base + EPS_OFFSET + 40'(w.state_s) * 40'd32;
+    r_new_line = new_base + EPS_OFFSET + 40'(w.state_r) * 40'd32;
+    foreach (w.queued[i])
+      held_latency[old_base + EPS_OFFSET + 40'(w.queued[i]) * 40'd32] = 400;
+    held_latency[old_base + 40'(w.source_s) * 40'd32] = 120;
+    held_latency[old_base + 40'(w.source_t) * 40'd32] = 180;
     held_latency[s_old_line] = 900;
-    held_latency[new_base + 40'(window[1]) * 40'd32] = 1000;
+    held_latency[new_base + 40'(w.window[1]) * 40'd32] = 1000;
     plain_latency = 20;
     u_arc.latency_spread = 0;
 
@@ -1830,9 +1845,9 @@ module foehn_rev_tb;
     s.configure(8'h80, settings);
     send(s);
     u = model.utterances[0];
-    if (u.frames.size() != 4 || u.frames[2].evictions != 1 || !u.frames[2].kept_next.exists(state_t) ||
-        u.frames[2].kept_next.exists(state_s) || u.frames[2].kept_next.exists(old_target) ||
-        !u.frames[3].kept_next.exists(state_s) || !u.frames[3].kept_next.exists(new_target) ||
+    if (u.frames.size() != 4 || u.frames[2].evictions != 1 || !u.frames[2].kept_next.exists(w.state_t) ||
+        u.frames[2].kept_next.exists(w.state_s) || u.frames[2].kept_next.exists(old_target) ||
+        !u.frames[3].kept_next.exists(w.state_s) || !u.frames[3].kept_next.exists(new_target) ||
         !u.frames[3].kept_next.exists(r_target) || u.frames[3].kept_next.exists(old_target))
       fail("late fill case: the model does not evict S in frame 2 and relax it at the new base in frame 3");
     read_count.delete();
@@ -1843,11 +1858,11 @@ module foehn_rev_tb;
 
     // the case: S evicted by T, and S's line read at the old base out at the tag clear of frame 3
     // and filled after it
-    if (shadow[5][{1'b1, 7'd63}][39:24] != 16'(state_t))
-      fail($sformatf("slot of state %0d holds state %0d after frame 2, not state %0d", state_s,
-                     shadow[5][{1'b1, 7'd63}][39:24], state_t));
+    if (shadow[5][{1'b1, 7'd63}][39:24] != 16'(w.state_t))
+      fail($sformatf("slot of state %0d holds state %0d after frame 2, not state %0d", w.state_s,
+                     shadow[5][{1'b1, 7'd63}][39:24], w.state_t));
     else
-      $display("slot of state %0d (bank 5 row 63) taken by state %0d in frame 2", state_s, state_t);
+      $display("slot of state %0d (bank 5 row 63) taken by state %0d in frame 2", w.state_s, w.state_t);
     begin
       late_fill_t found;
       bit reached;
@@ -1859,20 +1874,20 @@ module foehn_rev_tb;
         end
       if (!reached) begin
         fail($sformatf("epsilon line of state %0d at the old base was not outstanding at a tag clear (case not reached)",
-                       state_s));
+                       w.state_s));
       end else begin
         $display("epsilon line %0d of state %0d read at the old base at cycle %0d, tag clear at cycle %0d, filled at cycle %0d",
-                 found.line, state_s, read_cycle[s_old_line], found.cleared, found.filled);
+                 found.line, w.state_s, read_cycle[s_old_line], found.cleared, found.filled);
         if (!read_cycle.exists(r_new_line) || read_cycle[r_new_line] >= found.filled)
-          fail($sformatf("epsilon line of state %0d not read while the old line of state %0d was outstanding", state_r,
-                         state_s));
+          fail($sformatf("epsilon line of state %0d not read while the old line of state %0d was outstanding", w.state_r,
+                         w.state_s));
         else
           $display("epsilon line of state %0d, on the same set, read at cycle %0d while the old read was outstanding",
-                   state_r, read_cycle[r_new_line]);
+                   w.state_r, read_cycle[r_new_line]);
         if (!read_cycle.exists(s_new_line) || read_cycle[s_new_line] <= found.filled)
-          fail($sformatf("epsilon line of state %0d not read at the new base after the late fill", state_s));
+          fail($sformatf("epsilon line of state %0d not read at the new base after the late fill", w.state_s));
         else
-          $display("epsilon line of state %0d read at the new base at cycle %0d", state_s, read_cycle[s_new_line]);
+          $display("epsilon line of state %0d read at the new base at cycle %0d", w.state_s, read_cycle[s_new_line]);
       end
       foreach (read_count[address])
         if (read_count[address] != 1)
@@ -1899,19 +1914,9 @@ module foehn_rev_tb;
     int start;
     int start_again;
     int middle[2];
-    int source_a;
-    int source_q[4];
-    int source_s;
-    int source_t;
-    int window[3];
-    int state_s;
-    int state_t;
-    int state_r;
-    int queued[16];
-    int sinks[16];
     int s_target;
     int r_target;
-    bit set_used[int];
+    line_states_t w;
     bit expanded[int];
     bit [39:0] base;
     bit [39:0] s_line;
@@ -1922,42 +1927,8 @@ module foehn_rev_tb;
     base = WFST_BASE;
     g = new(base, 64'(seed) ^ 64'h50);
 
-    // probe window of bank 5 at rows 60 to 63, and the sources in slot order A, Q, S, T
-    for (int row = 60; row <= 64; row++)
-      pool.reserve(slot_of(5, row));
-    foreach (window[i])
-      window[i] = state_on_slot(slot_of(5, 60 + i), 0);
-    state_s = state_on_slot(slot_of(5, 63), 0);
-    state_t = state_on_slot(slot_of(5, 60), 1);
-    pool.reserve(slot_of(0, 10));
-    source_a = state_on_slot(slot_of(0, 10), 0);
-    foreach (source_q[k]) begin
-      pool.reserve(slot_of(k + 1, 10));
-      source_q[k] = state_on_slot(slot_of(k + 1, 10), 0);
-    end
-    pool.reserve(slot_of(5, 20));
-    source_s = state_on_slot(slot_of(5, 20), 0);
-    pool.reserve(slot_of(6, 30));
-    source_t = state_on_slot(slot_of(6, 30), 0);
-
-    // R shares S's home epsilon line, and every Q has an epsilon set of its own
-    state_r = -1;
-    for (int k = 1; k < 1024 && state_r < 0; k++) begin
-      int candidate;
-      candidate = state_s ^ (k << 6);
-      if (!pool.taken.exists(int'(slot_hash(16'(candidate))))) begin
-        state_r = candidate;
-        pool.reserve(int'(slot_hash(16'(candidate))));
-      end
-    end
-    set_used[(state_s % 64) / 2] = 1'b1;
-    foreach (queued[i]) begin
-      do
-        queued[i] = pool.take();
-      while (set_used.exists((queued[i] % 64) / 2));
-      set_used[(queued[i] % 64) / 2] = 1'b1;
-      sinks[i] = pool.take();
-    end
+    // probe window, sources, R and the queued states
+    w = line_states(pool);
     start = pool.take();
     start_again = pool.take();
     middle[0] = pool.take();
@@ -1966,40 +1937,25 @@ module foehn_rev_tb;
     r_target = pool.take();
 
     // utterance 0: start, middles, then A, Q, S's and T's sources in frame 2
-    g.emitting(start, middle[0], 0, 0);
-    g.emitting(start, middle[1], 0, 0);
-    g.emitting(middle[0], source_a, 0, 0);
-    for (int k = 0; k < 3; k++)
-      g.emitting(middle[0], source_q[k], 0, 0);
-    g.emitting(middle[1], source_q[3], 0, 0);
-    g.emitting(middle[1], source_s, 0, 0);
-    g.emitting(middle[1], source_t, 0, 0);
-    foreach (window[i])
-      g.emitting(source_a, window[i], 0, 100);
-    foreach (queued[i]) begin
-      g.emitting(source_q[i / 4], queued[i], 0, 10 + i);
-      g.epsilon(queued[i], sinks[i], 50);
-    end
-    g.emitting(source_s, state_s, 0, 2000);
-    g.emitting(source_t, state_t, 0, 1500);
-    g.epsilon(state_s, s_target, 3);
+    line_sources(g, w, start, middle[0], middle[1]);
+    g.epsilon(w.state_s, s_target, 3);
 
     // utterance 1: A, Q0 and S from its start, then the window, and R from A0 in its last frame
-    g.emitting(start_again, source_a, 0, 0);
-    g.emitting(start_again, source_q[0], 0, 0);
-    g.emitting(start_again, state_s, 0, 40);
-    g.emitting(window[0], state_r, 0, 10);
-    g.epsilon(state_r, r_target, 5);
+    g.emitting(start_again, w.source_a, 0, 0);
+    g.emitting(start_again, w.source_q[0], 0, 0);
+    g.emitting(start_again, w.state_s, 0, 40);
+    g.emitting(w.window[0], w.state_r, 0, 10);
+    g.epsilon(w.state_r, r_target, 5);
     g.write(image);
 
     // Utterance 0 holds the Q lines past the push of S, orders the lines of S's and T's sources,
     // and holds S's epsilon line past its end.
-    s_line = base + EPS_OFFSET + 40'(state_s) * 40'd32;
-    s_id = 448 + state_s % 64;
-    foreach (queued[i])
-      held_latency[base + EPS_OFFSET + 40'(queued[i]) * 40'd32] = 400;
-    held_latency[base + 40'(source_s) * 40'd32] = 120;
-    held_latency[base + 40'(source_t) * 40'd32] = 180;
+    s_line = base + EPS_OFFSET + 40'(w.state_s) * 40'd32;
+    s_id = 448 + w.state_s % 64;
+    foreach (w.queued[i])
+      held_latency[base + EPS_OFFSET + 40'(w.queued[i]) * 40'd32] = 400;
+    held_latency[base + 40'(w.source_s) * 40'd32] = 120;
+    held_latency[base + 40'(w.source_t) * 40'd32] = 180;
     held_latency[s_line] = 1500;
     plain_latency = 20;
     u_arc.latency_spread = 0;
@@ -2026,14 +1982,14 @@ module foehn_rev_tb;
     u = model.utterances[1];
     if (model.utterances[0].frames.size() != 3 || model.utterances[0].frames[2].evictions != 1 ||
         model.utterances[0].frames[2].kept_next.exists(s_target) || u.frames.size() != 3 ||
-        !u.frames[0].kept_next.exists(s_target) || !u.frames[1].kept_states.exists(source_a) ||
+        !u.frames[0].kept_next.exists(s_target) || !u.frames[1].kept_states.exists(w.source_a) ||
         !u.frames[2].kept_next.exists(r_target))
       fail("utterance lines case: the model does not evict S in utterance 0 and reach S and R in utterance 1");
     wait_done(1, 20000);
 
     // utterance 1 holds A's line, so that R is pushed after S's old line has landed
     held_latency.delete();
-    held_latency[base + 40'(source_a) * 40'd32] = 1200;
+    held_latency[base + 40'(w.source_a) * 40'd32] = 1200;
     wait_done(2, 20000);
     held_latency.delete();
 
@@ -2045,18 +2001,19 @@ module foehn_rev_tb;
       $display("utterance start at cycle %0d with %0d reads outstanding at the port, %0d of them landed after it",
                utterance_start_at, start_reads.size(), landed_at.size());
       if (!start_reads.exists(s_id) || start_reads[s_id].address != s_line || !landed_at.exists(s_id)) begin
-        fail($sformatf("epsilon line of state %0d was not read across the utterance start (case not reached)", state_s));
+        fail($sformatf("epsilon line of state %0d was not read across the utterance start (case not reached)",
+                       w.state_s));
       end else begin
         s_landed = landed_at[s_id];
-        $display("arid %0d (epsilon line of state %0d) issued at cycle %0d, landed at cycle %0d", s_id, state_s,
+        $display("arid %0d (epsilon line of state %0d) issued at cycle %0d, landed at cycle %0d", s_id, w.state_s,
                  start_reads[s_id].issued, s_landed);
         if (read_cycle.exists(s_line) && read_cycle[s_line] > since)
-          $display("epsilon line of state %0d read again at cycle %0d", state_s, read_cycle[s_line]);
-        if (!reissued.exists(s_id) || reissued[s_id].address != base + EPS_OFFSET + 40'(state_r) * 40'd32)
-          fail($sformatf("arid %0d not issued again for the epsilon line of state %0d", s_id, state_r));
+          $display("epsilon line of state %0d read again at cycle %0d", w.state_s, read_cycle[s_line]);
+        if (!reissued.exists(s_id) || reissued[s_id].address != base + EPS_OFFSET + 40'(w.state_r) * 40'd32)
+          fail($sformatf("arid %0d not issued again for the epsilon line of state %0d", s_id, w.state_r));
         else
           $display("arid %0d issued again at cycle %0d for the epsilon line of state %0d", s_id,
-                   reissued[s_id].issued, state_r);
+                   reissued[s_id].issued, w.state_r);
       end
 
       // every line that utterance 1 uses was read after its start
@@ -2067,11 +2024,11 @@ module foehn_rev_tb;
       foreach (expanded[state])
         checked += line_read_since(base + 40'(state) * 40'd32, since, $sformatf("emitting line of state %0d", state));
       for (int i = 0; i < 4; i++)
-        checked += line_read_since(base + EPS_OFFSET + 40'(queued[i]) * 40'd32, since,
-                                   $sformatf("epsilon line of state %0d", queued[i]));
-      checked += line_read_since(s_line, since, $sformatf("epsilon line of state %0d", state_s));
-      checked += line_read_since(base + EPS_OFFSET + 40'(state_r) * 40'd32, since,
-                                 $sformatf("epsilon line of state %0d", state_r));
+        checked += line_read_since(base + EPS_OFFSET + 40'(w.queued[i]) * 40'd32, since,
+                                   $sformatf("epsilon line of state %0d", w.queued[i]));
+      checked += line_read_since(s_line, since, $sformatf("epsilon line of state %0d", w.state_s));
+      checked += line_read_since(base + EPS_OFFSET + 40'(w.state_r) * 40'd32, since,
+                                 $sformatf("epsilon line of state %0d", w.state_r));
       $display("%0d lines used by utterance 1 read after its start", checked);
     end
 
