@@ -265,11 +265,11 @@ SLOW_LIBERTY := $(foreach vt,$(VT_LIST),$(KIT_LIB)/asap7sc7p5t_INVBUF_$(vt)_SS_n
   control-x control-x-rtl control-x-synth control-x-selftest \
   check-vt check-vt-selftest check-clock-tree check-clock-tree-selftest
 
-ci-checks: check-placed equiv check-floorplan
+ci-checks: check-placed equiv check-floorplan check-bench-lists
 own-checks: scan-shift control-x check-vt check-floorplan check-clock-tree bench-probes bench-rev
 check-selftests: check-placed-selftest check-floorplan-selftest equiv-selftest scan-shift-selftest \
   control-x-selftest check-vt-selftest check-clock-tree-selftest check-eco-selftest budget-selftest \
-  bench-rev-selftest
+  bench-rev-selftest check-bench-lists-selftest
 
 # A check passes when its command ends with 0, prints at least one PASS line
 # and no FAIL line, so a crash or a script that stops early fails.
@@ -532,6 +532,21 @@ bench-rev-selftest: $(BENCH_REV)/bench
 	  $(BENCH_REV)/bench +test=$$test +fault=$$fault +period_ns=1.176 > $$log 2>&1; \
 	  if grep -q '^BENCH FAIL' $$log; then echo "PASS $$test fails with the fault $$fault"; grep -m 1 '^ERROR' $$log; \
 	  else echo "FAIL $$test passes with the fault $$fault (log $$log)"; status=1; fi; done; exit $$status)
+
+# the sign-off configurations' revision bench against the lists above; the
+# late fill test is left out there, as its probe sits in the arc cache
+BENCH_LIST_CHECK = python3 scripts/check_bench_lists.py --top foehn_rev_tb --files "$(BENCH_REV_FILES)" \
+  --tests "$(BENCH_REV_TESTS)" --leave-out late_fill
+
+.PHONY: check-bench-lists check-bench-lists-selftest
+check-bench-lists: scripts/check_bench_lists.py signoff/$(TOP).toml signoff/$(TOP)_eco.toml
+	$(call run_check,bench_lists,$(BENCH_LIST_CHECK) signoff/$(TOP).toml signoff/$(TOP)_eco.toml)
+
+# one test and one file dropped from a copy
+check-bench-lists-selftest: scripts/check_bench_lists.py signoff/$(TOP)_eco.toml
+	@mkdir -p $(CHECKS)
+	sed -e 's/ "+test=resets",//' -e 's/ "tb\/foehn_ring_check.sv",//' signoff/$(TOP)_eco.toml > $(CHECKS)/damaged_lists.toml
+	$(call expect_failure,bench_lists_selftest,$(BENCH_LIST_CHECK) $(CHECKS)/damaged_lists.toml,files tests)
 
 # control outputs known after reset, in the RTL and the synthesized netlist
 
