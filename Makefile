@@ -463,6 +463,19 @@ bench-probes: $(BENCH_PROBES)/bench
 	    echo "PASS bench with probes $$run"; else echo "FAIL bench with probes $$run (log $$log)"; status=1; fi; \
 	  grep -h '^FIGURE' $$log | sed "s/^/  $$run /"; done; exit $$status)
 
+# workload on seeds 2 to 40, beyond the runs of design.json; seeds 8, 11 and 24
+# fail and are listed as misses in the README
+WORKLOAD_SEEDS ?= $(shell seq 2 40)
+
+.PHONY: bench-seeds
+bench-seeds: $(BENCH_PROBES)/bench
+	$(call run_check,bench_seeds,status=0; for seed in $(WORKLOAD_SEEDS); do \
+	  log=$(BENCH_PROBES)/workload_seed_$$seed.log; \
+	  $(BENCH_PROBES)/bench +test=workload +seed=$$seed +period_ns=1.176 > $$log 2>&1; \
+	  if grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL\|Assertion failed\|%Error' $$log; then \
+	    echo "PASS workload seed $$seed"; else echo "FAIL workload seed $$seed (log $$log)"; \
+	    grep -m 1 '^ERROR' $$log; status=1; fi; done; exit $$status)
+
 # Memory budget of the workload against a frame of 565 cycles, on seeds 1 to
 # 6 at the LANES given. Each LANES has its own bench folder, built from a copy
 # of the top whose LANES default is set, as the bench does not pass it down.
