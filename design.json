@@ -48,8 +48,8 @@
     "plusargs": [
       "+test=workload",
       "+test=backpressure",
-      "+test=backpressure +seed=2",
       "+test=core_reset",
+      "+test=core_reset +seed=2",
       "+test=ring_reset",
       "+test=epsilon",
       "+test=config",

@@ -33,3 +33,40 @@ netlist (its mutant bench with no mutant on). Both kinds of error come from
 checks that the bench keeps on after evictions, which make the design's
 token set depend on the order of updates. Whether the design or the bench's
 band is at fault was not traced.
+
+Runs of design.json
+-------------------
+
+The sign-off bench's twelve runs are the most that the command takes. The
+second backpressure run (seed 2) caught no mutant that another run of the
+set misses, and the core reset test on seed 2 catches survivor 11 of the
+general draw (``u_bp.flush`` stuck at 1): with only short bursts the test's
+first reset point, a burst half sent, is never met, and the run fails with
+``core reset 1: the traffic to cut was not seen``. The command's mutant
+bench of the late change's run (no mutant, 8, 25, 101 and 11, every run of
+the new set, its plusargs as in its ``.cmd`` files) gave these catches:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - runs of the new set that fail
+   * - none
+     - none (core_reset seed 2 passes)
+   * - 8
+     - workload, core_reset, core_reset seed 2, epsilon, config
+   * - 25
+     - backpressure, core_reset, core_reset seed 2, epsilon, config, long
+   * - 101
+     - backpressure
+   * - 11
+     - core_reset seed 2
+
+design.json now runs the core reset test on seed 2 in place of the second
+backpressure run, so the design's own bench would catch 26 of 30 of the
+general draw, the bar, where it caught 25. The other survivors (0, 6, 14
+and 22) failed none of the bench's tests on seeds 1 to 8. A
+``signoff run --only bench,coverage,mutants,gatesim`` of the new set passed
+bench and coverage and had not finished mutants and gatesim when the
+session landed, so the command has not judged the new draw or the gate
+runs of the new test.
