@@ -65,7 +65,8 @@ the new set, its plusargs as in its ``.cmd`` files) gave these catches:
 design.json now runs the core reset test on seed 2 in place of the second
 backpressure run, so the design's own bench would catch 26 of 30 of the
 general draw, the bar, where it caught 25. The other survivors (0, 6, 14
-and 22) failed none of the bench's tests on seeds 1 to 8. A
+and 22) failed no run of ten of the bench's tests (all but long) on seeds
+1 to 8, apart from the workload on seed 8, which fails with no mutant on. A
 ``signoff run --only bench,coverage,mutants,gatesim`` of the new set passed
 bench and coverage and had not finished mutants and gatesim when the
 session landed, so the command has not judged the new draw or the gate
