@@ -455,11 +455,13 @@ $(BENCH_PROBES)/bench: $(RTL_FILES) $(BENCH_FILES) $(BENCH_PROBE_FILES) $(MACRO_
 	$(call build_bench,$(BENCH_PROBES),$(RTL_FILES))
 
 # a run passes on its BENCH PASS line with no BENCH FAIL and no failed assertion
+bench_log_passed = grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL\|Assertion failed\|%Error' $$log
+
 bench-probes: $(BENCH_PROBES)/bench
 	$(call run_check,bench_probes,$(bench_lists_read); status=0; for run in $(BENCH_RUNS); do \
 	  log=$(BENCH_PROBES)/$$(echo $$run | tr -c 'a-z0-9\n' _).log; \
 	  $(BENCH_PROBES)/bench $$(echo $$run | tr , " ") +period_ns=1.176 > $$log 2>&1; \
-	  if grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL\|Assertion failed\|%Error' $$log; then \
+	  if $(bench_log_passed); then \
 	    echo "PASS bench with probes $$run"; else echo "FAIL bench with probes $$run (log $$log)"; status=1; fi; \
 	  grep -h '^FIGURE' $$log | sed "s/^/  $$run /"; done; exit $$status)
 
@@ -472,7 +474,7 @@ bench-seeds: $(BENCH_PROBES)/bench
 	$(call run_check,bench_seeds,status=0; for seed in $(WORKLOAD_SEEDS); do \
 	  log=$(BENCH_PROBES)/workload_seed_$$seed.log; \
 	  $(BENCH_PROBES)/bench +test=workload +seed=$$seed +period_ns=1.176 > $$log 2>&1; \
-	  if grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL\|Assertion failed\|%Error' $$log; then \
+	  if $(bench_log_passed); then \
 	    echo "PASS workload seed $$seed"; else echo "FAIL workload seed $$seed (log $$log)"; \
 	    grep -m 1 '^ERROR' $$log; status=1; fi; done; exit $$status)
 
@@ -498,7 +500,7 @@ budget: $(BUDGET)/bench scripts/budget_table.py
 	@status=0; for seed in $(BUDGET_SEEDS); do \
 	  log=$(BUDGET)/workload_seed$$seed.log; \
 	  $(BUDGET)/bench +test=workload +seed=$$seed +period_ns=1.176 > $$log 2>&1; \
-	  if grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL\|Assertion failed\|%Error' $$log; then \
+	  if $(bench_log_passed); then \
 	    echo "PASS workload seed $$seed, LANES $(LANES)"; else echo "FAIL workload seed $$seed, LANES $(LANES) (log $$log)"; status=1; fi; \
 	  grep -h '^budget run\|^FIGURE relax_per_cycle' $$log | sed "s/^/  /"; done; \
 	python3 scripts/budget_table.py $(foreach seed,$(BUDGET_SEEDS),$(BUDGET)/workload_seed$(seed).log) \
@@ -535,7 +537,7 @@ bench-rev: $(BENCH_REV)/bench
 	$(call run_check,bench_rev,status=0; for test in $(BENCH_REV_TESTS); do \
 	  log=$(BENCH_REV)/$$test.log; start=$$(date +%s); \
 	  $(BENCH_REV)/bench +test=$$test +period_ns=1.176 > $$log 2>&1; \
-	  if grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL\|Assertion failed\|%Error' $$log; then \
+	  if $(bench_log_passed); then \
 	    echo "PASS $$test ($$(( $$(date +%s) - start )) s)"; \
 	  else echo "FAIL $$test (log $$log)"; grep -m 5 '^ERROR' $$log; status=1; fi; done; exit $$status)
 

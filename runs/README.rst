@@ -264,3 +264,9 @@ sign-off runs of its base.
 19-mutant-tests holds the mutant draw with the revision bench as an extra
 bench of the sign-off configurations. 20-signoff-base-1-1 holds the base
 rebuilt from b05a501 and its whole sign-off run with the record.
+
+21-bench-simulators compares the bench figures of the project's simulator
+with the sign-off command's, 22-workload-seeds holds the workload on seeds
+2 to 40 and the swap of one run of design.json, and 23-signoff-eco-partial
+the late change's whole run on the layout of record 20, which had passed 23
+checks and had no verdict when the session landed.
