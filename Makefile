@@ -229,15 +229,20 @@ signoff: views
 	$(MAKE) signoff-runs || status=1; \
 	exit $$status
 
-# The command takes the release bars and the record in runs of their own, so
-# each revision gets a whole run that writes its figures to runs/signoff.csv
-# and then a release run, under which an open item fails. Each prints its
-# verdict line as it ends.
+# The command takes the release bars and the record in runs of their own
+# (given both, it refuses: a release compares its figures with the record),
+# so each revision gets a whole run that writes its figures to
+# runs/signoff.csv and then a release run, under which an open item fails.
+# Each prints its verdict line as it ends. SIGNOFF_JOBS sets the command's
+# cores: without it, the late change's whole run of run record 23 ran its
+# two single-core timing audits one after the other, and at 12 the run of
+# run record 24 ran them side by side.
+SIGNOFF_JOBS ?= 12
 signoff-runs:
 	@status=0; \
 	for config in $(TOP) $(TOP)_eco; do \
-	  signoff run signoff/$$config.toml --record --out build/signoff/$$config || status=1; \
-	  signoff run signoff/$$config.toml --release --out build/signoff/$${config}_release || status=1; \
+	  signoff run signoff/$$config.toml --record -j $(SIGNOFF_JOBS) --out build/signoff/$$config || status=1; \
+	  signoff run signoff/$$config.toml --release -j $(SIGNOFF_JOBS) --out build/signoff/$${config}_release || status=1; \
 	done; \
 	exit $$status
 
