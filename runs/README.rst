@@ -270,3 +270,11 @@ with the sign-off command's, 22-workload-seeds holds the workload on seeds
 2 to 40 and the swap of one run of design.json, and 23-signoff-eco-partial
 the late change's whole run on the layout of record 20, which had passed 23
 checks and had no verdict when the session landed.
+
+24-signoff-eco-checks holds the layouts rebuilt from 38a2bae on a new
+machine (the same cell counts as records 20 and 23), the base's mutant and
+gate-level checks on the present run set of design.json (26 of 30 and 17
+of 20 by the sign-off bench alone), and the late change's runs of the
+checks that its whole run had not reached, with the record: every check
+passed but the throughput goal, in runs of some checks each, not in one
+whole run.
