@@ -129,16 +129,57 @@ is open, on its pending row. With these three runs every row of the late
 change in ``runs/signoff.csv`` now comes from the 1.1 layout; before them
 they were release 1.0's.
 
+The late change's other checks at 12 cores
+------------------------------------------
+
+To see how long the rest of a whole run takes at 12 cores,
+``signoff run signoff/foehn_dec_eco.toml --only
+lock,design,coverage,mutants,gatesim,equiv,rtl,structure,crossings,macros,grid,antenna,power,ir,drc,lvs
+-j 12`` ran at e4280ed, without the record, beside the test command
+(``.ci/run``, which passed 9 of 9 steps in 834 s in a clean clone)::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  design       14 of 14 items passed, 85 s
+    PASS  structure    7 of 7 items passed, 109 s
+    PASS  grid         7 of 7 items passed, 167 s
+    PASS  coverage     3 of 3 items passed, 183 s
+    PASS  equiv        6 of 6 items passed, 254 s
+    PASS  macros       19 of 19 items passed, 260 s
+    PASS  crossings    4 of 4 items passed, 304 s
+    PASS  lvs          7 of 7 items passed, 801 s
+    PASS  gatesim      24 of 24 items passed, 1372 s
+    PASS  power        4 of 4 items passed, 1672 s
+    PASS  mutants      2 of 2 items passed, 1731 s
+            note: all: 86.7% by the design's own bench alone, which is what binds at a release
+            note: control: 85.0% by the design's own bench alone, which is what binds at a release
+    PASS  drc          3 of 3 items passed, 1797 s
+            note: the deck ran on 207 of the die's 1035 windows; --seed draws others
+    PASS  rtl          7 of 7 items passed, 1886 s
+            note: not a full proof: 100 of 130555 compare points rest on 20000 random cycles [...]
+    PASS  ir           2 of 2 items passed, 2019 s
+    SIGNOFF PARTIAL foehn_dec_eco (not signed off): 15 passed; [...]
+
+The run's worst static drop is 14.8 mV, 2.12% (the larger rail), at 162.0
+mW. The rtl check took 1,886 s here against 5,734 s in the whole run of
+run record 23 without ``-j``. The least free memory while it ran beside
+the test command was about 10 GB of 47, with no swap used. So at 12 cores
+these checks take about 34 minutes and the timing and routing checks about
+99, and a whole run, which holds both, should take about two hours if they
+share the cores as well as here. That is an estimate from these two runs,
+not a measured whole run.
+
 Where the late change stands
 ----------------------------
 
 On this layout every check of the late change has now passed in one run or
-another (run record 23's 23 and this record's), but no single whole run
+another (run record 23's 23, and all of them again in this record's runs), but no single whole run
 holds them, so the late change has no verdict, and the done criterion of a
 whole run with the record and a release run is still open for it. The base
 still lacks its release run. The command refuses ``--release`` together
 with ``--record`` ("CI and releases compare figures with the record; write
 it in a run of your own"), so each revision needs two whole runs. With
-``-j 12`` the timing audits run side by side, which should bring a whole
-run of the late change near the base's 4 hours of run record 20; ``make
-signoff-runs`` now passes ``-j 12``.
+``-j 12`` the timing audits run side by side, and by the runs above a
+whole run of the late change should take about two hours, against the
+base's 4 hours of run record 20 without ``-j``; ``make signoff-runs`` now
+passes ``-j 12``.
