@@ -231,15 +231,16 @@ extracted parasitics). Area is the standard-cell area without macros.
      - 20-signoff-base-1-1
    * - late change on that base
      - 19b678a, 6
-     - ECO routed, views, ECO checks; whole sign-off stopped
-     - +10.8
+     - ECO routed, views, ECO checks; whole sign-off stopped twice; every
+       check passed in runs of some checks each, goals open
+     - +10.8 (sign-off +25.9)
      - 0
-     - +14.6
+     - +14.6 (sign-off +12.3)
      - not counted by the incremental route
      - 0
      - 184,382
      - 30,376
-     - 20-signoff-base-1-1
+     - 20-signoff-base-1-1, 23-signoff-eco-partial, 24-signoff-eco-checks
 
 The layout 1.1 row is in run record 16-layout-1-1: RTL 45e0850, LANES 6,
 routed with views and the late change, setup +60.2 ps, hold +11.8 ps, no
