@@ -16,7 +16,7 @@ specification.
 
 Budgets are external delays in the ``func`` mode, counted as the integration
 notes, section 2, describe. In the ``shift`` mode every port has 3.0 ns. The
-top module has the parameter ``LANES`` (default 8), which changes no port.
+top module has the parameter ``LANES`` (default 6), which changes no port.
 
 1.1 Clocks, resets and test
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -399,9 +399,9 @@ inputs. Ready can be low for any number of cycles on either side.
 --------------
 
 Beats are taken in the order sent. A beat with ``score_cfg`` = 1 is a
-configuration packet and any other beat is a score beat. ``score_ready`` is
-low while the next beat cannot be stored, which is the case while both score
-sets hold frames that are not done, and it can be low in other cycles too. A
+configuration packet and any other beat is a score beat. While both score
+sets hold frames that are not done, the skid buffer takes up to two more
+beats and ``score_ready`` is then low. It can be low in other cycles too. A
 packet behind a waiting score beat waits with it.
 
 3.1 Configuration packet
@@ -519,10 +519,11 @@ outcome. The order in which lines are read is free.
 ------------------------
 
 The k-th confirmed record of an utterance, counting from 0, is written at
-address a = B + 8k, where B is the backpointer base of the frame whose walk
-confirms the record, frame N for the final pass (specification, section 4.8).
-The record is in byte lanes a[4:0] to a[4:0]+7, which is bits 64*a[4:3]+63 to
-64*a[4:3] of its beat, little endian. The write rules are:
+address a = (B + 8k) modulo 2^40, where B is the backpointer base of the
+frame whose walk confirms the record, frame N for the final pass
+(specification, section 4.8). The record is in byte lanes a[4:0] to
+a[4:0]+7, which is bits 64*a[4:3]+63 to 64*a[4:3] of its beat, little
+endian. The write rules are:
 
 * Bursts are INCR with 32-byte beats and 1 to 4 beats (``awlen`` 0 to 3).
   ``awaddr`` is the address of the burst's first record, and the following
@@ -683,7 +684,8 @@ section 5.
    * - A pop lookup and a push prefetch for epsilon lines
      - The pop lookup goes first. A prefetch that finds no room is dropped,
        and the line is fetched at the pop.
-   * - A line read outstanding when a frame start clears the arc cache tags
+   * - A line read outstanding when a frame start or an utterance start
+       clears the arc cache tags
      - The clear drops the line's valid flag and keeps its pending flag. The
        fill writes the line's macros and clears pending, and the line stays
        invalid, so its data, which may be of the old WFST base, is never used.

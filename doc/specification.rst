@@ -136,9 +136,9 @@ are divided into three regions:
    * - Epsilon
      - 448 to 511
      - Sets of two ways, lines 448 + s[5:0] and 448 + (s[5:0] ^ 1), tag
-       s[15:5]. A line is requested when its state is pushed and pinned
-       while the state is queued. A pushed state takes an empty way of its
-       set first, its home line before the other, else a way that is not
+       {s[15:6], s[0]}. A line is requested when its state is pushed and
+       pinned while the state is queued. A pushed state takes an empty way of
+       its set first, its home line before the other, else a way that is not
        pinned, so two queued states on one index do not evict each other. A
        pop reads its home line, and one whose line is in the other way finds
        it at the lookup and reads it from aside, which is no miss. In an
@@ -280,10 +280,10 @@ its bits 4:0 are ignored.
      - Byte address of state s
      - Contents
    * - Emitting lines
-     - ``wfst_base + 32*s``
+     - ``wfst_base + 32*s`` modulo 2^40
      - Up to four emitting arcs, unused arcs with valid = 0
    * - Epsilon lines
-     - ``wfst_base + 0x20_0000 + 32*s``
+     - ``wfst_base + 0x20_0000 + 32*s`` modulo 2^40
      - Up to four epsilon arcs, read only for tokens with eps = 1
 
 3.4 Backpointer record
@@ -334,16 +334,17 @@ cleared. A frame uses its own shadow set from its start to its end, so a
 packet never changes a frame whose first beat has passed. A frame whose WFST
 base differs from the previous frame's clears the arc cache tags at its start.
 
-A frame with the start flag begins an utterance and waits until the previous
-utterance is done. Before it is decoded, the token store (both halves) with
-its slot state, the region counters of both record buffers and the arc cache
-tags are cleared,
-which takes 256 cycles with all banks in parallel. The utterance frame
-counter is set to 0, and the start token (start state, cost 0, eps = 0) is
-written into half 0 at the probe 0 slot of its state with tag 0. It is
-offered only once the store has gone idle after the clear, so it is written
-at least 8 cycles after the last row of the clear. The start state's epsilon
-arcs are not followed, and best(0) = cutoff(0) = 0.
+A frame with the start flag begins an utterance. The utterance starts, and
+``status_done`` and ``status_idle`` fall, when its start frame is complete
+and the previous utterance is done. Before that frame is decoded, the token
+store (both halves) with its slot state, the region counters of both record
+buffers and the arc cache tags are cleared, which takes 256 cycles with all
+banks in parallel. The utterance frame counter is set to 0, and the start
+token (start state, cost 0, eps = 0) is written into half 0 at the probe 0
+slot of its state with tag 0. It is offered only once the store has gone idle
+after the clear, so it is written at least 8 cycles after the last row of the
+clear. The start state's epsilon arcs are not followed, and
+best(0) = cutoff(0) = 0.
 
 Frames outside an utterance, after a reset or after an utterance is done and
 without the start flag, are taken from the stream and discarded. The source
@@ -520,14 +521,15 @@ pass walks the frame N+1 tokens with cutoff(N+1) and lookahead(N). It
 confirms records under the same two limits and counts tokens kept, and reads
 no arcs. Its first walk read is issued no earlier than 8 cycles after it
 starts, so that frame N's figures stay on the status port for two turns of
-the status rotation even when the pass finds no token. When the drain
-has finished and every write response has been received, ``status_done`` is
-set and the utterance ends. When the utterance has no complete frame, it ends
-at once without a pass. An end packet with no utterance in progress sets
-``status_done`` in the same way. After a core reset no packet acts before the
-clear of the store is over, so such a done comes at least 256 cycles after
-the release. Packets after the end packet never affect frame N or
-the final pass.
+the status rotation even when the pass finds no token. At its end the pass
+replaces tokens kept (``status_stat`` 0) and leaves frame N's evictions and
+epsilon misses. When the drain has finished and every write response has been
+received, ``status_done`` is set and the utterance ends. When the utterance
+has no complete frame, it ends at once without a pass. An end packet with no
+utterance in progress sets ``status_done`` in the same way. After a core
+reset no packet acts before the clear of the store is over, so such a done
+comes at least 256 cycles after the release. Packets after the end packet
+never affect frame N or the final pass.
 
 4.9 Results and the order of updates
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -681,9 +683,17 @@ every update writes back within 5 cycles of a grant that kept the port.
 The slice must sustain at least 2.5 arc relaxations per cycle on the
 workload, measured at the built ``LANES`` = 6. The workload is an HMM-like
 WFST of about 8,000 states, each with a self-loop and one to three forward
-arcs. One state in ten has an epsilon arc and one arc in thirty is a word
-end. The maximum of 600 active tokens is reached in most frames, and the AXI
-read latency is 60 cycles plus up to 20 at random.
+arcs (to the next state, a skip to the state after it and a jump to a
+random state). One state in ten has an epsilon arc and one arc in thirty is
+a word end. Arc weights are drawn from 0 to 1,200 on self-loops and
+next-state arcs, 200 to 1,800 on skips, 400 to 2,400 on jumps and 100 to
+1,500 on epsilon arcs. Every arc into a state reads that state's score,
+whose index is drawn once for the state. The start state opens a tree of
+four arcs at each node, one level of emitting arcs (weights 0 to 400) and
+three of epsilon arcs (0 to 1,500), to 256 word starts, so that the token
+cap (M) is reached from frame 1 on. The workload run has 20 frames of scores
+drawn evenly from 0 to 3,000, with beam 7,000, lookahead 3,500, shift 8 and
+M 600. The AXI read latency is 60 cycles plus up to 20 at random.
 
 A relaxation is one arc whose cost a lane computed and tested, emitting or
 epsilon. Because the closure overlaps the walk, the design may pop a token
