@@ -13,6 +13,7 @@ from the review of the second revision after release 1.0, and DR-34 onward
 from a review by a reader who had only the requirements and the revised
 specification. The RTL as built excludes the cases of DR-38, DR-40 and
 DR-44, and the findings on parts that were not built say so in their rows.
+DR-47 to DR-49 are faults of function found on the RTL of release 1.1.
 Runs are testbench runs and trial flow runs, whose records are kept with
 the runs. The assertions are in the RTL and are active in every run.
 
@@ -225,11 +226,13 @@ the runs. The assertions are in the RTL and are active in every run.
        taken from the writes reads 84 where the model gives 81.
      - low
      - best(f+1) is the lowest cost of every arc that passes the beam test,
-       pruned or not.
+       pruned or not, and the histogram keeps at least the lowest occupied
+       bin (DR-49), so the cutoff here stays at 95 and no arc of bin 5 is
+       pruned.
      - ``closure`` (all next costs in bin 5, 256 states against a cap of
-       100, the cheapest arcs late in the walk), with best(f+1) compared
-       with the model after every frame when the monitor's probes are built
-       in.
+       100, the cheapest arcs late in the walk, cutoff 95, no arc pruned and
+       256 tokens kept in frame 4), with best(f+1) compared with the model
+       after every frame when the monitor's probes are built in.
    * - DR-20
      - The ring pins were given at y 93 to 186 um, and on the fixed outline
        about 113 east ring pins would fall into the south half of the east
@@ -536,3 +539,31 @@ the runs. The assertions are in the RTL and are active in every run.
        the update, with no register added.
      - ``make budget`` (probe retries and token bank ports, 72.8% against
        95.8% at release 1.0). ``signature`` of ``make bench-rev``.
+   * - DR-47
+     - A start packet, 244 beats of a frame, an end packet alone, then the
+       frame's last beat. The done of the end is followed by an utterance
+       started from that frame, which never ends.
+     - high
+     - An end packet taken between the beats of a frame clears the start
+       flag of that frame's shadow set, so the frame is discarded.
+     - ``end_loading`` of ``make bench-rev``.
+   * - DR-48
+     - An end packet accepted 3 cycles before frame N's end is marked on the
+       score set that the frame end has just released, which still reads
+       full for a cycle. No final pass follows, and the mark acts on the
+       next frame loaded into that set.
+     - high
+     - A set whose release is in flight counts as empty wherever the frame
+       sequence reads the full flags, so the end applies at once.
+     - ``end_release`` of ``make bench-rev``, which sweeps the end packet
+       over the cycles around the frame end.
+   * - DR-49
+     - Shift 8, every arc 300 to 400, so every token of frame 3 lies in bin
+       1 and bin 0 is empty. With more than M tokens in bin 1 the cutoff is
+       255, below every token, and frame 3 expands nothing.
+     - high
+     - k is the larger of the lowest occupied bin and the largest bin that
+       fits M, in the running and the final cutoff alike (section 4.6 of
+       the specification).
+     - ``lowest_bin`` of ``make bench-rev``, and ``closure`` of the
+       sign-off bench.

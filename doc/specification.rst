@@ -353,7 +353,9 @@ frame, and the outcome is undefined otherwise.
 
 A packet with both the start and the end bit ends the current utterance
 first and then marks the next frame as a start. An end packet without the
-start bit cancels a start that is still pending.
+start bit cancels a start that is still pending, and also a start whose frame
+has begun to load, and that frame is discarded. A packet with both bits
+discards such a frame in the same way.
 
 4.3 Frame sequence
 ~~~~~~~~~~~~~~~~~~
@@ -402,8 +404,11 @@ cost exceeds hist_cut. hist_cut is the formula for cutoff_hist in section 4.6
 applied to the next half's histogram at that moment, or to a registered copy
 of it taken some cycles earlier. During a frame a token is created, improved
 or replaced by a cheaper one, and never leaves, so every cumulative count of
-the histogram only rises. hist_cut therefore only falls and ends no lower than
-the final cutoff_hist, and a pruned arc's cost exceeds cutoff(f+1). A pruned
+the histogram only rises and the lowest occupied bin only falls. hist_cut
+therefore only falls and ends no lower than the final cutoff_hist, and a
+pruned arc's cost exceeds cutoff(f+1). Because the lowest occupied bin is
+always kept, a pruned arc costs more than a token already written, so it is
+never the cheapest arc of the frame. A pruned
 token would not be expanded in frame f+1, its epsilon successors cost at least
 as much, and pruning changes neither cutoff(f+1) nor the kept tokens. Which
 arcs are pruned depends on the order of the updates.
@@ -476,15 +481,14 @@ section 4.9.
 ~~~~~~~~~~~~~~~~
 
 best(f+1) is the lowest cost of every arc of frame f that passed the beam
-test, pruned or not, or 0xFFFFFF when none passed. Counting the pruned arcs
-keeps best(f+1) from rising when the lowest occupied bin alone holds more
-than M tokens and closes the running cutoff below the cheapest arc. The histogram has 32 bins over the live
-next-half tokens, bin = min(31, cost >> shift), kept exact as tokens are
-created, improved and replaced. A bin counts up to 1,024 tokens. Let M be the
-maximum number of active tokens and k the largest bin for which bins 0 to k
-hold at most M tokens together. Then cutoff_hist = ((k+1) << shift) - 1,
-(1 << shift) - 1 when bin 0 alone holds more than M, and 0xFFFFFF when all
-32 bins together hold at most M, so the last bin never cuts. The next cutoff is
+test, pruned or not, or 0xFFFFFF when none passed. The histogram has 32 bins
+over the live next-half tokens, bin = min(31, cost >> shift), kept exact as
+tokens are created, improved and replaced. A bin counts up to 1,024 tokens.
+Let M be the maximum number of active tokens and k the larger of the lowest
+occupied bin and the largest bin for which bins 0 to k hold at most M tokens
+together. Then cutoff_hist = ((k+1) << shift) - 1, or 0xFFFFFF when k is 31,
+so the last bin never cuts and a crowded lowest bin is kept whole. The next
+cutoff is
 
 ``cutoff(f+1) = min(sat(best(f+1) + beam(f)), cutoff_hist)``
 
