@@ -103,6 +103,7 @@ module frame_ctrl
   logic        utt_done;
   logic        release_now;
   logic        end_arrives;
+  logic [1:0]  set_ready;
 
   assign cur_tag = frame_number[7:0];
   assign next_tag = frame_number[7:0] + 8'd1;
@@ -112,11 +113,14 @@ module frame_ctrl
   assign seed_state = run_cfg.start_state;
   assign flush = state == ST_DRAIN;
 
+  // a set whose release is in flight still reads full for a cycle
+  assign set_ready = set_full & ~set_release;
+
   // an end for the set released in this cycle is taken by the release itself
   assign end_arrives = utt_end_valid & ~utt_end_none;
   assign end_here = end_mark[take_set] | (end_arrives & (utt_end_set == take_set));
   assign release_now = ((state == ST_END) & hist_done & (wait_count == 2'd0))
-    | ((state == ST_IDLE) & ~end_now & set_full[take_set] & sched_idle & ~shadow_cfg[take_set].utt_start & ~in_utt);
+    | ((state == ST_IDLE) & ~end_now & set_ready[take_set] & sched_idle & ~shadow_cfg[take_set].utt_start & ~in_utt);
 
   // frame sequence
   always_ff @(posedge clk) begin
@@ -167,7 +171,7 @@ module frame_ctrl
       // utterance end: mark the frame it applies to, or end now if that
       // frame has already been decoded
       if (end_arrives & ~(release_now & (utt_end_set == take_set))) begin
-        if (set_full[utt_end_set]) begin
+        if (set_ready[utt_end_set]) begin
           end_mark[utt_end_set] <= 1'b1;
         end else begin
           end_now <= 1'b1;
@@ -201,7 +205,7 @@ module frame_ctrl
             end else begin
               state <= ST_DONE;
             end
-          end else if (set_full[take_set] & sched_idle) begin
+          end else if (set_ready[take_set] & sched_idle) begin
             if (shadow_cfg[take_set].utt_start) begin
               run_cfg <= shadow_cfg[take_set];
               state <= ST_CLEAR;

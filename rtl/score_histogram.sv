@@ -94,6 +94,9 @@ module score_histogram
   logic [3:0][10:0] group_bins;
   logic [3:0][12:0] prefix;
   logic [3:0] fits;
+  logic [3:0] lowest;
+  logic empty_in;
+  logic empty_below;
   logic [COST_W-1:0] cutoff_hist;
   logic [5:0] bins_kept;
 
@@ -114,8 +117,16 @@ module score_histogram
   assign room_in = scan_first ? {2'd0, max_active} : room;
   assign keep_in = scan_first ? 5'd0 : keep_bin;
 
+  // a bin with no token below it is kept even when it alone passes the cap
+  assign empty_in = scan_first || empty_below;
+  assign lowest[0] = empty_in;
+
+  for (genvar j = 1; j < 4; j++) begin : below
+    assign lowest[j] = empty_in && prefix[j - 1] == '0;
+  end
+
   for (genvar j = 0; j < 4; j++) begin : limits
-    assign fits[j] = !room_in[11] && prefix[j] <= {2'd0, room_in[10:0]};
+    assign fits[j] = lowest[j] || (!room_in[11] && prefix[j] <= {2'd0, room_in[10:0]});
   end
 
   always_comb begin
@@ -134,6 +145,7 @@ module score_histogram
   always_ff @(posedge clk) begin
     room <= room_in[11] || prefix[3] > {2'd0, room_in[10:0]} ? 12'h800 : room_in - prefix[3][11:0];
     keep_bin <= keep_scan;
+    empty_below <= empty_in && prefix[3] == '0;
   end
 
   always_ff @(posedge clk) begin
@@ -178,7 +190,6 @@ module score_histogram
     end
   end
 
-  // keep_bin stays 0 when bin 0 alone is over the limit
   assign bins_kept = {1'b0, keep_bin} + 6'd1;
   // every bin under the limit: no histogram cut, so the catch-all bin keeps its tokens
   assign cutoff_hist = (keep_bin == 5'd31) ? COST_MAX : (COST_W'(bins_kept) << bucket_shift) - COST_W'(1);

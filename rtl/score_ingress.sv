@@ -200,6 +200,11 @@ module score_ingress
         end else if (head_data[7]) begin
           start_pending <= 1'b0;
         end
+
+        // an end between the beats of a start frame cancels that start too
+        if (head_data[7] & (beat_count != 9'd0)) begin
+          shadow_cfg[load_set].utt_start <= 1'b0;
+        end
       end
       if (score_take & (beat_count == 9'd0)) begin
         shadow_cfg[load_set] <= work_cfg;

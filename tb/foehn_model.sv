@@ -506,12 +506,18 @@ package foehn_model;
       return (index > 31) ? 31 : int'(index);
     endfunction
 
-    // end-of-frame histogram formula over the given bins
+    // end-of-frame histogram formula over the given bins, which keeps at
+    // least the lowest occupied bin
     function bit [23:0] histogram_cut(int counts[BINS], bit [3:0] shift, bit [9:0] max_active);
       int sum;
       int k;
+      int lowest;
       sum = 0;
       k = -1;
+      lowest = BINS - 1;
+      for (int i = BINS - 1; i >= 0; i--)
+        if (counts[i] != 0)
+          lowest = i;
       for (int i = 0; i < BINS; i++) begin
         sum += counts[i];
         if (sum <= int'(max_active))
@@ -519,8 +525,8 @@ package foehn_model;
         else
           break;
       end
-      if (k < 0)
-        return (24'd1 << shift) - 24'd1;
+      if (lowest > k)
+        k = lowest;
       if (k == BINS - 1)
         return COST_MAX;
       return (24'(k + 1) << shift) - 24'd1;

@@ -1503,8 +1503,9 @@ module foehn_tb;
       fail($sformatf("lines of the start state's arcs read in order %p, arc order %p", seen, expected));
   endfunction
 
-  // DR-19: the running cutoff closes at 79 before the cheapest arcs of frame 3 arrive, and
-  // best(4) must still be the cheapest arc, which the per-frame check compares.
+  // DR-19: every next cost of frame 3 lies in bin 5, which alone passes the cap. The lowest
+  // occupied bin is kept, so the cutoff stays at 95, no arc is pruned and frame 4 expands all
+  // 256 tokens, with best(4) the cheapest arc, which the per-frame check compares.
   task automatic run_one_bin();
     graph g;
     int start;
@@ -1529,7 +1530,7 @@ module foehn_tb;
     first_fetches.delete();
     send(s);
     fr = model.utterances[0].frames[3];
-    if (fr.best_next != 80 || fr.cutoff_next != 79 || fr.pruned < 64 || model.utterances[0].frames[4].kept != 0)
+    if (fr.best_next != 80 || fr.cutoff_next != 95 || fr.pruned != 0 || model.utterances[0].frames[4].kept != 256)
       fail($sformatf("one-bin case: the model gives best %0d, cutoff %0d, %0d pruned, %0d kept", fr.best_next,
                      fr.cutoff_next, fr.pruned, model.utterances[0].frames[4].kept));
     first = phases.frames.size();
