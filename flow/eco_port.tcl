@@ -233,8 +233,9 @@ proc legalize_only {cells} {
 # Buffers where the moved nets need them, and nowhere else. No cell of the
 # base is resized or moved, and nets that kept their wires (the clock tree
 # among them) get no buffer; on those, estimates would also read slew
-# limits broken that extraction finds met. The hold margin is the base's:
-# on base4 extraction read the R inputs' hold 14 ps below the global-route
+# limits broken that extraction finds met. Hold is repaired as in the base,
+# with 15 ps of margin and the read port's inputs taken 10 ps early, since on
+# base4 extraction read the R inputs' hold 14 ps below the global-route
 # estimate. Returns the cells added.
 proc repair_moved_nets {} {
   set block [ord::get_db_block]
@@ -258,7 +259,7 @@ proc repair_moved_nets {} {
   global_route -start_incremental
   repair_design
   repair_timing -setup -sequence buffer -skip_last_gasp
-  repair_timing -hold -hold_margin 5
+  repair_hold $::env(SDC) 15
   set added [lmap inst [$block getInsts] {expr {[dict exists $before $inst] ? [continue] : $inst}}]
   legalize_only $added
   global_route -end_incremental -congestion_iterations 100
