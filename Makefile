@@ -525,11 +525,11 @@ BENCH_REV := $(BUILD)/bench_rev
 BENCH_REV_FILES := tb/foehn_model.sv tb/foehn_workload.sv tb/foehn_score_source.sv tb/foehn_arc_memory.sv \
   tb/foehn_bp_memory.sv tb/foehn_ring_check.sv tb/foehn_rev_probes.sv tb/foehn_rev_tb.sv
 BENCH_REV_TESTS := stale_tags signature stream_credit base_change resets epsilon_lines late_fill epsilon_bound \
-  epsilon_prune utterance_lines
+  epsilon_prune utterance_lines end_loading end_release lowest_bin
 BENCH_REV_FAULTS := stale_tags:stale_tags signature:signature stream_credit:credit base_change:base_change \
   resets:resets epsilon_lines:epsilon_lines late_fill:late_fill signature:start_gap epsilon_bound:epsilon_miss \
   epsilon_bound:epsilon_late epsilon_prune:epsilon_prune utterance_lines:utterance_lines \
-  utterance_lines:reset_lines
+  utterance_lines:reset_lines end_loading:end_loading end_release:end_release lowest_bin:lowest_bin
 
 .PHONY: bench-rev bench-rev-selftest
 $(BENCH_REV)/bench: $(RTL_FILES) $(BENCH_REV_FILES) $(MACRO_MODELS) $(CHECKS)/cells.v

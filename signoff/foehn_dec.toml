@@ -43,7 +43,8 @@ files = ["tb/foehn_model.sv", "tb/foehn_workload.sv", "tb/foehn_score_source.sv"
   "tb/foehn_bp_memory.sv", "tb/foehn_ring_check.sv", "tb/foehn_rev_probes.sv", "tb/foehn_rev_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=stale_tags", "+test=signature", "+test=stream_credit", "+test=base_change", "+test=resets",
-  "+test=epsilon_lines", "+test=epsilon_bound", "+test=epsilon_prune", "+test=utterance_lines"]
+  "+test=epsilon_lines", "+test=epsilon_bound", "+test=epsilon_prune", "+test=utterance_lines", "+test=end_loading",
+  "+test=end_release", "+test=lowest_bin"]
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

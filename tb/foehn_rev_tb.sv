@@ -288,8 +288,28 @@ module foehn_rev_tb;
   int compared_stores = 0;
   int compared_records = 0;
 
-  // frame ends of the last utterance done
+  // frame ends and tokens kept of the last utterance done
   longint closed_end_at[int];
+  int closed_kept[int];
+
+  // set by finish_run
+  bit finished = 1'b0;
+
+  // dones expected of utterances without a complete frame, which the model does not hold
+  int bare_dones = 0;
+  longint done_rose_at = -1;
+
+  // packets taken and status_frame steps, by edge
+  bit last_score_ready = 1'b0;
+  bit [7:0] last_status_frame = '0;
+  longint packets_taken[$];
+  longint frame_stepped[int];
+
+  // beats driven at the port by the test itself
+  logic drive_valid = 1'b0;
+  logic drive_cfg = 1'b0;
+  logic drive_last = 1'b0;
+  logic [255:0] drive_data = '0;
 
   function automatic void fail(string text);
     errors++;
@@ -580,6 +600,18 @@ module foehn_rev_tb;
     last_status_done = status_done;
   end
 
+  // Score port transfers and status_frame steps, sampled as the arc read port above, since
+  // score_ready and status_frame change at the edge and the score beats at the falling edge.
+  always @(posedge core_clk) begin
+    #(period_ns * 0.25);
+    if (core_rst_n && score_valid && score_cfg && last_score_ready)
+      packets_taken.push_back(cycle);
+    if (status_frame != last_status_frame)
+      frame_stepped[int'(status_frame)] = cycle;
+    last_score_ready = score_ready;
+    last_status_frame = status_frame;
+  end
+
   function automatic void port_step();
     port_read_t r;
     int id;
@@ -807,6 +839,15 @@ module foehn_rev_tb;
     u = current_utterance();
     done_count++;
     u_source.done_seen = done_count;
+    if (bare_dones > 0) begin
+      bare_dones--;
+      if (frame_index != 0)
+        fail($sformatf("done after %0d frames where an utterance without a complete frame ends", frame_index));
+      else
+        $display("cycle %0d: utterance without a complete frame done", cycle);
+      new_utterance_state();
+      return;
+    end
     if (u == null) begin
       fail("status_done rose with no utterance expected");
       return;
@@ -825,6 +866,7 @@ module foehn_rev_tb;
     $display("utterance %0d of %s done: %0d frames, %0d records, %0d lines outstanding", utterance_index, model.name,
              frame_index, u.records.size(), u_arc.outstanding.size());
     closed_end_at = frame_end_at;
+    closed_kept = dut_kept;
     utterance_index++;
     new_utterance_state();
   endfunction
@@ -901,6 +943,7 @@ module foehn_rev_tb;
     end
     previous_frame = status_frame;
     if (status_done && !previous_done) begin
+      done_rose_at = cycle;
       last_progress = cycle;
       done_pending = 1'b1;
       open_at = cycle;
@@ -2158,7 +2201,536 @@ module foehn_rev_tb;
     wait_done(1, 80000);
   endtask
 
+  // helpers of the end tests
+
+  function automatic void model_only(stream s);
+    int errors_before;
+    errors_before = model.errors;
+    s.apply(model);
+    if (model.errors != errors_before)
+      fail("reference model reported errors on this stream");
+  endfunction
+
+  task automatic wait_clear();
+    longint limit_cycle;
+    bit cleared;
+    limit_cycle = cycle + 2000;
+    do begin
+      @(negedge core_clk);
+      cleared = 1'b1;
+      foreach (zero_rows[b])
+        if (zero_rows[b] < 256)
+          cleared = 1'b0;
+    end while (!cleared && cycle < limit_cycle);
+    if (!cleared)
+      fail("clear of the store after the reset not seen at the bank pins");
+    wait_cycles(8);
+  endtask
+
+  task automatic drive_on();
+    @(negedge core_clk);
+    drive_valid = 1'b0;
+    force score_valid = drive_valid;
+    force score_cfg = drive_cfg;
+    force score_last = drive_last;
+    force score_data = drive_data;
+  endtask
+
+  task automatic drive_off();
+    @(negedge core_clk);
+    drive_valid = 1'b0;
+    release score_valid;
+    release score_cfg;
+    release score_last;
+    release score_data;
+  endtask
+
+  // one beat, held from a falling edge until ready is seen there, so it is taken at the next edge
+  task automatic drive_beat(bit cfg, bit last, bit [255:0] data);
+    @(negedge core_clk);
+    drive_valid = 1'b1;
+    drive_cfg = cfg;
+    drive_last = last;
+    drive_data = data;
+    while (score_ready !== 1'b1)
+      @(negedge core_clk);
+  endtask
+
+  task automatic drive_scores(int count, bit last);
+    for (int k = 0; k < count; k++)
+      drive_beat(1'b0, last && k == count - 1, {16{16'(k)}});
+  endtask
+
+  // Nothing may be decoded while the block waits. From 32 cycles after the end packet, the one at
+  // index end_packet of the packets taken, status_done and status_idle stay high, and status_frame
+  // stays 0 and no line is requested throughout. An end with no utterance in progress may take
+  // status_idle low for a few cycles even with status_done already high.
+  task automatic watch_discarded(int cycles, int end_packet);
+    longint settled;
+    bit fell;
+    bit stepped;
+    bit requested;
+    settled = -1;
+    fell = 1'b0;
+    stepped = 1'b0;
+    requested = 1'b0;
+    repeat (cycles) begin
+      @(negedge core_clk);
+      last_progress = cycle;
+      if (settled < 0 && packets_taken.size() > end_packet)
+        settled = packets_taken[end_packet] + 32;
+      if (settled >= 0 && cycle >= settled && !fell && !(status_done && status_idle)) begin
+        fell = 1'b1;
+        fail($sformatf("status_done %0d and status_idle %0d %0d cycles after the end packet", status_done, status_idle,
+                       cycle - packets_taken[end_packet]));
+      end
+      if (!stepped && status_frame != 8'd0) begin
+        stepped = 1'b1;
+        fail($sformatf("status_frame %0d for a frame outside an utterance", status_frame));
+      end
+      if (!requested && arc_axi_arvalid) begin
+        requested = 1'b1;
+        fail($sformatf("arc line %h requested for a frame outside an utterance", arc_axi_araddr));
+      end
+    end
+    if (settled < 0)
+      fail($sformatf("end packet not taken in %0d cycles", cycles));
+  endtask
+
+  // The frame whose first beat follows the start packet gets an end packet after its beat 243
+  // and completes 35 beats later, past its 256th beat. It belongs to no utterance, so the end
+  // gives a done at once and nothing is decoded.
+  task automatic run_end_loading();
+    frame_config_t first;
+    frame_config_t second;
+    longint reads_before;
+    int packets_before;
+    graph g;
+    slot_pool pool;
+    rng random;
+    stream s;
+    int start;
+    int leaves[$];
+    bit [39:0] loading_line;
+    bit [15:0] scores[];
+    int splits[3] = '{1, 128, 255};
+    int dones;
+
+    // end alone, between the beats of the start frame
+    begin_segment("end while loading");
+    bare_dones = 1;
+    wait_clear();
+    reads_before = u_arc.reads;
+    packets_before = packets_taken.size();
+    first = CONFIG_RESET;
+    first.start_state = 16'd5;
+    drive_on();
+    drive_beat(1'b1, 1'b0, config_beat(8'h40, first));
+    drive_scores(244, 1'b0);
+    drive_beat(1'b1, 1'b0, config_beat((fault == "end_loading") ? 8'h00 : 8'h80, first));
+    fork
+      begin
+        drive_scores(35, 1'b1);
+        drive_off();
+      end
+      watch_discarded(10000, packets_before + 1);
+    join
+    if (packets_taken.size() != packets_before + 2)
+      fail($sformatf("%0d packets taken, 2 driven", packets_taken.size() - packets_before));
+    else
+      $display("end packet taken at cycle %0d, done at cycle %0d", packets_taken[packets_before + 1], done_rose_at);
+    if (u_arc.reads != reads_before)
+      fail($sformatf("%0d arc lines read for a frame outside an utterance", u_arc.reads - reads_before));
+
+    // the same with 256 beats, the end after beat 0, 127 or 254
+    foreach (splits[i]) begin
+      scores = new[SCORES];
+      s = new();
+      s.configure(8'h40, first);
+      s.frame(scores, splits[i], config_beat(8'h80, first));
+      packets_before = packets_taken.size();
+      u_source.add(s);
+      watch_discarded(1000, packets_before + 1);
+      if (u_source.busy())
+        fail($sformatf("frame with the end after beat %0d not fully taken", splits[i] - 1));
+    end
+    if (u_arc.reads != reads_before)
+      fail($sformatf("%0d arc lines read for frames outside an utterance", u_arc.reads - reads_before));
+
+    // end and start between the beats of the start frame: that frame is discarded and the next
+    // one starts an utterance from the start state of the second packet
+    random = new(64'(seed) + 73);
+    g = new(WFST_BASE, 64'(seed) ^ 64'h73);
+    pool = new(64'(seed) ^ 64'h7373);
+    pool.reserve(int'(slot_hash(16'd5)));
+    start = pool.take();
+    emitting_tree(g, pool, random, start, 2, leaves);
+    foreach (leaves[i])
+      g.emitting(leaves[i], leaves[(i + 1) % leaves.size()], int'(random.below(SCORES)), random.range(0, 300));
+    g.write(image);
+    loading_line = WFST_BASE + 40'd5 * 40'd32;
+    first = make_settings(100000, 100000, 10, WFST_BASE, BP_BASE, 1023, 5);
+    second = first;
+    second.start_state = 16'(start);
+    core_reset_assert();
+    u_source.flush();
+    begin_segment("start again while loading");
+    bare_dones = 1;
+    zero_rows = '{default: 0};
+    core_reset_release(6);
+    wait (!in_reset);
+    wait_clear();
+    s = new();
+    s.configure(8'h7F, first);
+    s.configure(8'hC0, second);
+    model_only(s);
+    read_count.delete();
+    dones = done_count;
+    drive_on();
+    drive_beat(1'b1, 1'b0, config_beat(8'h7F, first));
+    drive_scores(244, 1'b0);
+    drive_beat(1'b1, 1'b0, config_beat(8'hC0, second));
+    drive_scores(35, 1'b1);
+    drive_off();
+    s = new();
+    add_frames(s, random, 4, 0, 1000);
+    s.configure(8'h80, second);
+    send(s);
+    if (model.utterances.size() != 1 || model.utterances[0].frames.size() != 4 ||
+        model.utterances[0].frames[0].kept_next.size() != 4)
+      fail("end and start case: the model does not decode four frames from the second start state");
+    wait_done(dones + 2, 20000);
+    if (bare_dones != 0)
+      fail("no done for the utterance without a complete frame");
+    if (read_count.exists(loading_line))
+      fail($sformatf("emitting line of state 5, the start state of the discarded frame, read %0d times",
+                     read_count[loading_line]));
+    if (closed_end_at.size() != 4)
+      fail($sformatf("utterance after the discarded frame ended %0d frames", closed_end_at.size()));
+  endtask
+
+  // states and settings of the end release test
+  int release_chain[4];
+  frame_config_t release_settings;
+  rng release_random;
+
+  // One point of an end sweep. The utterance decodes frames 0 to last with one token each, the
+  // read of frame last's only line is held for hold cycles, and its last packet, the swept end,
+  // follows delay idle cycles. The offset is from the edge that takes that packet to the edge at
+  // which status_frame steps to last + 1.
+  task automatic end_point(string variant, int last, int hold, int delay, bit opening, bit lose_end,
+                           output int offset);
+    stream s;
+    bit [15:0] scores[];
+    bit [7:0] swept;
+    int packets_before;
+    int count;
+    longint limit_cycle;
+    utterance_result u;
+    held_latency.delete();
+    held_latency[WFST_BASE + 40'(release_chain[last]) * 40'd32] = hold;
+    s = new();
+    count = 1;
+    if (opening) begin
+      s.configure(8'h7F, release_settings);
+      count++;
+    end
+    for (int f = 0; f <= last; f++) begin
+      random_scores(release_random, 0, 1000, scores);
+      scores[0] = 16'd0;
+      s.frame(scores);
+    end
+    if (variant == "end twice" || variant == "end, start, end") begin
+      s.configure(8'h80, release_settings);
+      count++;
+    end
+    if (variant == "end, start, end") begin
+      s.configure(8'h40, release_settings);
+      count++;
+    end
+    swept = (variant == "end and start") ? 8'hC0 : 8'h80;
+    if (lose_end)
+      swept = 8'h00;
+    s.idle(delay);
+    s.configure(swept, release_settings);
+    frame_stepped.delete();
+    packets_before = packets_taken.size();
+    send(s);
+    u = model.utterances[model.utterances.size() - 1];
+    if (swept != 8'h00 && (u.frames.size() != last + 1 || u.records.size() != last + 1))
+      fail($sformatf("end release case: the model decodes %0d frames and confirms %0d records", u.frames.size(),
+                     u.records.size()));
+
+    limit_cycle = cycle + 6000;
+    while (cycle < limit_cycle && !(packets_taken.size() >= packets_before + count && frame_stepped.exists(last + 1)))
+      @(negedge core_clk);
+    if (!(packets_taken.size() >= packets_before + count && frame_stepped.exists(last + 1))) begin
+      fail($sformatf("%s, frames 0 to %0d, read held %0d cycles: %0d of %0d packets taken, frame %0d %s", variant,
+                     last, hold, packets_taken.size() - packets_before, count, last,
+                     frame_stepped.exists(last + 1) ? "ended" : "not ended"));
+      finish_run();
+      return;
+    end
+    offset = int'(frame_stepped[last + 1] - packets_taken[packets_before + count - 1]);
+    if (offset >= -4 && offset <= 4)
+      $display("%s, frames 0 to %0d: end taken at cycle %0d, frame %0d ended at offset %0d (read held %0d cycles)",
+               variant, last, packets_taken[packets_before + count - 1], last, offset, hold);
+  endtask
+
+  // An utterance of three frames after a sweep, which an end left on a score set would cut short.
+  // Pending is the number of dones still to come ahead of its own.
+  task automatic three_frames(bit opening, int pending, string after);
+    stream s;
+    bit [15:0] scores[];
+    int dones;
+    held_latency.delete();
+    dones = done_count;
+    s = new();
+    if (opening)
+      s.configure(8'h7F, release_settings);
+    for (int f = 0; f < 3; f++) begin
+      random_scores(release_random, 0, 1000, scores);
+      scores[0] = 16'd0;
+      s.frame(scores);
+    end
+    s.configure(8'h80, release_settings);
+    send(s);
+    wait_done(dones + pending + 1, 8000);
+    if (closed_end_at.size() != 3)
+      fail($sformatf("utterance after %s ended after %0d frames", after, closed_end_at.size()));
+  endtask
+
+  // Frame last's end is swept over offsets -span to span from the swept end packet. Frame ends
+  // follow the held read, though not cycle by cycle, and the idle cycles ahead of the packet fill
+  // in between. An end alone must give the final pass, the records of every frame and a done, and
+  // the utterance after an end with the start bit, or after a second end, must decode all its
+  // frames.
+  task automatic sweep_end(string variant, int last, int span);
+    int reached[int];
+    int offset;
+    int previous;
+    int base;
+    int delay;
+    int hold;
+    int points;
+    int dones;
+    int records;
+    int missing;
+    bit chained;
+    if (finished)
+      return;
+    chained = variant == "end and start";
+    points = 0;
+    dones = done_count;
+    records = compared_records;
+    base = 0;
+    delay = 0;
+
+    // the first point, without delay, places the others
+    for (int t = -span - 1; t <= span; t++) begin
+      int tries;
+      if (reached.exists(t))
+        continue;
+      tries = 0;
+      do begin
+        int records_before;
+        if (t < -span) begin
+          hold = 4;
+        end else if (tries == 0) begin
+          hold = t - base + delay;
+          if (hold < 4) begin
+            delay += 4 - hold;
+            hold = 4;
+          end
+        end else begin
+          delay += offset - t;
+        end
+        records_before = compared_records;
+        previous = offset;
+        end_point(variant, last, hold, (delay > 0) ? delay : 0, !chained || points == 0,
+                  fault == "end_release" && points == 1, offset);
+        if (finished)
+          return;
+        points++;
+        reached[offset] = 1;
+        base = offset - hold + delay;
+        if (t < -span)
+          delay = (base + span + 8 > 0) ? base + span + 8 : 0;
+
+        // the done of this point, or in a chain the one before it
+        if (!chained) begin
+          longint limit_cycle;
+          limit_cycle = cycle + 5000;
+          while (done_count < dones + 1 && cycle < limit_cycle)
+            @(negedge core_clk);
+          if (done_count < dones + 1) begin
+            fail($sformatf("%s, frames 0 to %0d: no done within 5000 cycles of the end at offset %0d", variant, last,
+                           offset));
+            finish_run();
+            return;
+          end
+          dones++;
+          if (compared_records - records_before != last + 1)
+            fail($sformatf("%s, frames 0 to %0d, offset %0d: %0d records compared, %0d confirmed", variant, last,
+                           offset, compared_records - records_before, last + 1));
+        end else if (points >= 2) begin
+          if (done_count < dones + 1) begin
+            fail($sformatf("%s, frames 0 to %0d: no done for the end at offset %0d", variant, last, previous));
+            finish_run();
+            return;
+          end
+          dones++;
+        end
+        tries++;
+      end while (t >= -span && !reached.exists(t) && tries < 4);
+    end
+
+    if (chained || variant != "end") begin
+      three_frames(!chained, chained ? 1 : 0, $sformatf("the sweep of %s", variant));
+      if (chained && compared_records - records != points * (last + 1) + 3)
+        fail($sformatf("%s, frames 0 to %0d: %0d records compared, %0d confirmed", variant, last,
+                       compared_records - records, points * (last + 1) + 3));
+    end
+
+    missing = 0;
+    for (int t = -span; t <= span; t++)
+      if (!reached.exists(t)) begin
+        missing++;
+        fail($sformatf("%s, frames 0 to %0d: offset %0d not reached", variant, last, t));
+      end
+    $display("%s, frames 0 to %0d: %0d points, %0d of the offsets %0d to %0d reached", variant, last, points,
+             2 * span + 1 - missing, -span, span);
+  endtask
+
+  // One token a frame on a chain of four states whose arcs are word ends, so each frame confirms
+  // the record of the frame before and the final pass that of the last frame.
+  task automatic run_end_release();
+    graph g;
+    slot_pool pool;
+    int span;
+    release_random = new(64'(seed) + 71);
+    g = new(WFST_BASE, 64'(seed) ^ 64'h71);
+    pool = new(64'(seed) ^ 64'h7171);
+    foreach (release_chain[i])
+      release_chain[i] = pool.take();
+    for (int i = 0; i < 3; i++)
+      g.emitting(release_chain[i], release_chain[i + 1], 0, 10 + 10 * i, 1'b1, 100 + i);
+    g.write(image);
+    release_settings = make_settings(100000, 100000, 10, WFST_BASE, BP_BASE, 1023, release_chain[0]);
+    plain_latency = 4;
+    u_arc.latency_spread = 0;
+    begin_segment("end release");
+    span = 4;
+    for (int last = 0; last < 3; last++)
+      sweep_end("end", last, span);
+    for (int last = 0; last < 3; last++)
+      sweep_end("end and start", last, span);
+
+    // The sets load alternately, so an end left on the score set of frame 2 would act on frame 1
+    // of the next utterance, which needs a frame 2 to show it.
+    sweep_end("end twice", 2, span);
+    sweep_end("end, start, end", 2, span);
+    held_latency.delete();
+    u_arc.latency = 60;
+    u_arc.latency_spread = 20;
+  endtask
+
+  // The start state reaches 4 states in frame 0, 16 in frame 1 and 64 in frame 2 over arcs of
+  // 300 to 400 with every score 0, and each of these frames writes tokens of 300 to 400, all in
+  // one bin above bin 0, which holds more than the cap by frame 2. That bin is kept whole, and the
+  // 64 leaves, on self-loops, are expanded in frame 3 and every frame after it. At shift 2 the
+  // tokens fall in the last bin.
+  task automatic run_lowest_bin();
+    graph g;
+    slot_pool pool;
+    rng random;
+    stream s;
+    bit [15:0] scores[];
+    int start;
+    int level[$];
+    int next_level[$];
+    int shifts[4] = '{8, 8, 8, 2};
+    int caps[4] = '{4, 16, 40, 40};
+    int cost_of[int];
+    int frames;
+    int dones;
+    random = new(64'(seed) + 79);
+    g = new(WFST_BASE, 64'(seed) ^ 64'h79);
+    pool = new(64'(seed) ^ 64'h7979);
+    start = pool.take();
+    level.push_back(start);
+    cost_of[start] = 0;
+    for (int depth = 0; depth < 3; depth++) begin
+      int best;
+      best = cost_of[level[0]];
+      foreach (level[i])
+        if (cost_of[level[i]] < best)
+          best = cost_of[level[i]];
+      next_level.delete();
+
+      // weights that keep every written token at 300 to 400
+      foreach (level[i])
+        for (int j = 0; j < 4; j++) begin
+          int child;
+          int weight;
+          child = pool.take();
+          weight = random.range(300, 400 - (cost_of[level[i]] - best));
+          g.emitting(level[i], child, int'(random.below(SCORES)), weight);
+          cost_of[child] = cost_of[level[i]] - best + weight;
+          next_level.push_back(child);
+        end
+      level = next_level;
+    end
+    foreach (level[i])
+      g.emitting(level[i], level[i], int'(random.below(SCORES)), random.range(300, 400));
+    g.write(image);
+
+    begin_segment("lowest bin");
+    frames = 6;
+    scores = new[SCORES];
+    s = new();
+    foreach (caps[c]) begin
+      s.configure(8'h7F, make_settings(5000, 5000, shifts[c], WFST_BASE, BP_BASE, caps[c], start));
+      repeat (frames)
+        s.frame(scores);
+      s.configure(8'h80, make_settings(0, 0, 0, 0, 0, 0, 0));
+    end
+    send(s);
+    foreach (caps[c]) begin
+      utterance_result u;
+      bit [23:0] cut;
+      u = model.utterances[c];
+      cut = (shifts[c] == 8) ? 24'd511 : COST_MAX;
+      if (u.frames.size() != frames || u.frames[2].kept_next.size() != 64 ||
+          u.frames[2].best_next < (24'd1 << shifts[c]) || u.frames[2].cutoff_hist != cut || u.frames[3].kept != 64)
+        fail($sformatf("lowest bin case, shift %0d cap %0d: the model does not keep frame 3's 64 tokens in one bin",
+                       shifts[c], caps[c]));
+      for (int f = 4; f < u.frames.size(); f++)
+        if (u.frames[f].kept == 0)
+          fail($sformatf("lowest bin case, shift %0d cap %0d: frame %0d empty in the model", shifts[c], caps[c], f));
+    end
+    if (fault == "lowest_bin")
+      model.utterances[0].frames[3].kept = 0;
+
+    dones = done_count;
+    foreach (caps[c]) begin
+      string kept;
+      wait_done(dones + c + 1, 10000);
+      kept = "";
+      for (int f = 0; f < frames; f++)
+        kept = {kept, $sformatf(" %0d", closed_kept.exists(f) ? closed_kept[f] : -1)};
+      $display("shift %0d, cap %0d: tokens kept in frames 0 to %0d:%s", shifts[c], caps[c], frames - 1, kept);
+      if (!closed_kept.exists(3) || closed_kept[3] != 64)
+        fail($sformatf("shift %0d cap %0d: frame 3 kept %0d tokens, 64 written in the lowest occupied bin", shifts[c],
+                       caps[c], closed_kept.exists(3) ? closed_kept[3] : -1));
+      for (int f = 4; f < frames; f++)
+        if (!closed_kept.exists(f) || closed_kept[f] == 0)
+          fail($sformatf("shift %0d cap %0d: frame %0d kept no token", shifts[c], caps[c], f));
+    end
+  endtask
+
   function automatic void finish_run();
+    finished = 1'b1;
     errors += u_source.errors + u_arc.errors + u_bp.errors + u_ring.errors;
     foreach (bank_seen[b])
       if (!bank_seen[b])
@@ -2252,6 +2824,18 @@ module foehn_rev_tb;
       "epsilon_prune": begin
         deadline = 20000;
         run_epsilon_prune();
+      end
+      "end_loading": begin
+        deadline = 30000;
+        run_end_loading();
+      end
+      "end_release": begin
+        deadline = 120000;
+        run_end_release();
+      end
+      "lowest_bin": begin
+        deadline = 30000;
+        run_lowest_bin();
       end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
