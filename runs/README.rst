@@ -241,6 +241,17 @@ extracted parasitics). Area is the standard-cell area without macros.
      - 184,382
      - 30,376
      - 20-signoff-base-1-1, 23-signoff-eco-partial, 24-signoff-eco-checks
+   * - base on the mended RTL
+     - bc4e87d, 6
+     - routed, views, own checks; whole sign-off OPEN
+     - +27.4 (sign-off +34.1)
+     - 0
+     - +11.2 (sign-off +12.1)
+     - 2 first, 2 final, one track each
+     - 0
+     - 184,495
+     - 30,284
+     - 25-fault-mends
 
 The layout 1.1 row is in run record 16-layout-1-1: RTL 45e0850, LANES 6,
 routed with views and the late change, setup +60.2 ps, hold +11.8 ps, no
@@ -279,3 +290,8 @@ of 20 by the sign-off bench alone), and the late change's runs of the
 checks that its whole run had not reached, with the record: every check
 passed but the throughput goal, in runs of some checks each, not in one
 whole run.
+
+25-fault-mends holds the mends of three decoder faults and of the late
+change's hold margin, the directed tests that fail before the mends, both
+revisions laid out again on the mended RTL, and their whole sign-off runs
+with the record.

@@ -4,19 +4,19 @@ foehn_dec,bench_cycles,23319
 foehn_dec,bench_eps_misses,326
 foehn_dec,bench_evictions,1803
 foehn_dec,bench_relax_per_cycle,1.622
-foehn_dec,cell_area_um2,30349.2
+foehn_dec,cell_area_um2,30283.6
 foehn_dec,core_area_um2,97212.7
 foehn_dec,die_area_um2,100089
 foehn_dec,excepted_endpoints,84
 foehn_dec,exceptions,16
-foehn_dec,hold_slack_ns,0.012343
+foehn_dec,hold_slack_ns,0.012081
 foehn_dec,max_delays_ns,2.085
 foehn_dec,period_ns,1.176
-foehn_dec,power_mw,162.134
-foehn_dec,setup_slack_ns,0.048238
-foehn_dec,synth_cells,144522
+foehn_dec,power_mw,161.846
+foehn_dec,setup_slack_ns,0.034108
+foehn_dec,synth_cells,145892
 foehn_dec,timed_endpoints,186250
-foehn_dec,wire_length_um,2.20715e+06
+foehn_dec,wire_length_um,2.15642e+06
 foehn_dec_eco,bench_arc_read_busy,0.471
 foehn_dec_eco,bench_cycles,23319
 foehn_dec_eco,bench_eps_misses,326
