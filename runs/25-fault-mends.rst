@@ -225,3 +225,58 @@ bench alone caught 26 of 30 and 17 of 20, the revision bench 3 and 1 more,
 and the survivors are 22 (the staging count), 99 (the pinned epsilon line)
 and 107 (the fill-line parity of ``rd_ready``). The three new tests
 caught no mutant of these draws.
+
+Whole run of the late change
+----------------------------
+
+``signoff run signoff/foehn_dec_eco.toml --record -j 12 --out
+build/signoff/foehn_dec_eco`` ran alone at commit 5a46ec7, after the base's
+run, and took 6,339 s (1 hour 46 minutes). The audits started about 31
+minutes in and the checks that read them reported at 5,396 to 5,399 s. It
+ended::
+
+    PASS  frozen       6 of 6 items passed, 490 s
+            note: pins: frozen.except allows 329 changes
+    PASS  mutants      2 of 2 items passed, 1829 s
+            note: all: 86.7% by the design's own bench alone, which is what binds at a release
+            note: control: 85.0% by the design's own bench alone, which is what binds at a release
+    PASS  ir           2 of 2 items passed, 5420 s
+    PASS  routing      6 of 6 items passed, 6285 s
+    OPEN  goals        3 of 4 items passed, 0 s
+            fail bench_relax_per_cycle: 1.622 (at least 2.5) [open: ...]
+    N/A   record       19 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN foehn_dec_eco (not signed off): 28 passed; open: goals; not applicable: antenna, rebuilt, levels, faults, record
+
+.. list-table:: Sign-off figures of the late change
+   :header-rows: 1
+
+   * - figure
+     - before the mends (run record 24)
+     - this run
+   * - setup, func, worst at SS / TT / FF (ps)
+     - +25.9 / +156.4 / +223.2
+     - +47.0 / +196.9 / +257.7
+   * - hold, func at SS / TT / FF (ps)
+     - +25.1 / +18.8 / +12.3
+     - +32.1 / +21.4 / +12.1
+   * - shift setup at SS, worst
+     - not recorded
+     - +2.48 ns
+   * - static drop, VDD and VSS
+     - 1.71%, 2.11%
+     - 1.53%, 2.15%
+   * - power at the workload
+     - 162.0 mW
+     - 161.7 mW
+   * - cells changed by the ECO
+     - 0.89%
+     - 0.80%
+
+The worst setup path at SS lies inside lane 1 on ``core_clk`` (+47.0 ps),
+as in the base. The worst path from a port under the late budgets is
+``arc_axi_rlast`` to the read port's error flag (+53.5 ps), and the ring
+input that is worst in the base has +57.3 ps here. The worst hold path at
+FF, from the score buffer's write data to score bank 4 (+12.1 ps), is the
+base's; no path of the read port is among the ten that each hold report
+lists, so the moved nets' hold slack exceeds that of the ten listed paths. The frozen check passed with the
+329 read port pins that the configuration allows to move.

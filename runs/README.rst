@@ -252,6 +252,17 @@ extracted parasitics). Area is the standard-cell area without macros.
      - 184,495
      - 30,284
      - 25-fault-mends
+   * - late change on that base
+     - bc4e87d, 6
+     - ECO routed, views, ECO checks; whole sign-off OPEN
+     - +37.2 (sign-off +47.0)
+     - 0
+     - +11.2 (sign-off +12.1)
+     - not counted by the incremental route
+     - 0
+     - 184,827
+     - 30,313
+     - 25-fault-mends
 
 The layout 1.1 row is in run record 16-layout-1-1: RTL 45e0850, LANES 6,
 routed with views and the late change, setup +60.2 ps, hold +11.8 ps, no
