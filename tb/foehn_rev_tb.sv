@@ -2201,7 +2201,7 @@ module foehn_rev_tb;
     wait_done(1, 80000);
   endtask
 
-  // helpers of the end tests
+  // tasks shared by the end tests
 
   function automatic void model_only(stream s);
     int errors_before;
