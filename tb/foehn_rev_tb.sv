@@ -425,12 +425,16 @@ module foehn_rev_tb;
 
   // The first token after a clear of every row is the start token, which may only be offered once
   // the store is idle and so reaches the pins at least 8 cycles after the last row of the clear.
-  function automatic void check_start_token(bit [63:0] data);
-    bit cleared;
-    cleared = 1'b1;
+  function automatic bit store_cleared();
     foreach (zero_rows[b])
       if (zero_rows[b] < 256)
-        cleared = 1'b0;
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic void check_start_token(bit [63:0] data);
+    bit cleared;
+    cleared = store_cleared();
     zero_rows = '{default: 0};
     if (!cleared)
       return;
@@ -2217,10 +2221,7 @@ module foehn_rev_tb;
     limit_cycle = cycle + 2000;
     do begin
       @(negedge core_clk);
-      cleared = 1'b1;
-      foreach (zero_rows[b])
-        if (zero_rows[b] < 256)
-          cleared = 1'b0;
+      cleared = store_cleared();
     end while (!cleared && cycle < limit_cycle);
     if (!cleared)
       fail("clear of the store after the reset not seen at the bank pins");
