@@ -143,7 +143,8 @@ top module has the parameter ``LANES`` (default 6), which changes no port.
      - 1
      - core
      - 470 ps
-     - No utterance in progress and the drain is empty
+     - No utterance in progress and the drain is empty. An end packet with
+       no utterance in progress takes it to 0 for one cycle
    * - ``status_done``
      - out
      - 1

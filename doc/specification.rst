@@ -530,10 +530,11 @@ replaces tokens kept (``status_stat`` 0) and leaves frame N's evictions and
 epsilon misses. When the drain has finished and every write response has been
 received, ``status_done`` is set and the utterance ends. When the utterance
 has no complete frame, it ends at once without a pass. An end packet with no
-utterance in progress sets ``status_done`` in the same way. After a core
-reset no packet acts before the clear of the store is over, so such a done
-comes at least 256 cycles after the release. Packets after the end packet
-never affect frame N or the final pass.
+utterance in progress sets ``status_done`` in the same way, and takes
+``status_idle`` to 0 for one cycle just before, even when ``status_done`` is
+already 1. After a core reset no packet acts before the clear of the store is
+over, so such a done comes at least 256 cycles after the release. Packets
+after the end packet never affect frame N or the final pass.
 
 4.9 Results and the order of updates
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -688,14 +689,14 @@ The slice must sustain at least 2.5 arc relaxations per cycle on the
 workload, measured at the built ``LANES`` = 6. The workload is an HMM-like
 WFST of about 8,000 states, each with a self-loop and one to three forward
 arcs (to the next state, a skip to the state after it and a jump to a
-random state). One state in ten has an epsilon arc and one arc in thirty is
-a word end. Arc weights are drawn from 0 to 1,200 on self-loops and
-next-state arcs, 200 to 1,800 on skips, 400 to 2,400 on jumps and 100 to
-1,500 on epsilon arcs. Every arc into a state reads that state's score,
-whose index is drawn once for the state. The start state opens a tree of
-four arcs at each node, one level of emitting arcs (weights 0 to 400) and
-three of epsilon arcs (0 to 1,500), to 256 word starts, so that the token
-cap (M) is reached from frame 1 on. The workload run has 20 frames of scores
+random state). About one state in ten has an epsilon arc and one arc in 35
+is a word end, on a third of the jumps. Arc weights are drawn from 0 to
+1,200 on self-loops and next-state arcs, 200 to 1,800 on skips, 400 to 2,400
+on jumps and 100 to 1,500 on epsilon arcs. Every arc into a state reads
+that state's score, whose index is drawn once for the state. The start state
+opens a tree of four arcs at each node, one level of emitting arcs (weights 0
+to 400) and three of epsilon arcs (0 to 1,500), to 256 word starts, so that
+the token cap (M) is reached from frame 1 on. The workload run has 20 frames of scores
 drawn evenly from 0 to 3,000, with beam 7,000, lookahead 3,500, shift 8 and
 M 600. The AXI read latency is 60 cycles plus up to 20 at random.
 
@@ -868,8 +869,8 @@ channel sustains 0.8 lines a cycle, or about 450 in a frame of 565 cycles.
      - 16 buckets of 64. One entry for each slot, so it never overflows.
    * - Record regions
      - 32 per bank
-     - 256 records a frame. The workload has about 1,410 / 30 = 47 word-end
-       relaxations a frame, about 6 for each bank.
+     - 256 records a frame. The workload has about 1,410 / 35 = 40 word-end
+       relaxations a frame, about 5 for each bank.
    * - Slot state
      - 7,168 flops
      - 7 bits for each of the 1,024 rows: the bin and signature of the next
