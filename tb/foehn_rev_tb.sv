@@ -2264,8 +2264,9 @@ module foehn_rev_tb;
 
   // Nothing may be decoded while the block waits. From 32 cycles after the end packet, the one at
   // index end_packet of the packets taken, status_done and status_idle stay high, and status_frame
-  // stays 0 and no line is requested throughout. An end with no utterance in progress may take
-  // status_idle low for a few cycles even with status_done already high.
+  // stays 0 and no line is requested throughout. An end with no utterance in progress sets
+  // status_done a few cycles after the packet and takes status_idle low for the cycle before, even
+  // with status_done already high, so the check starts 32 cycles after the packet.
   task automatic watch_discarded(int cycles, int end_packet);
     longint settled;
     bit fell;
